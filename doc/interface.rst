@@ -1,0 +1,429 @@
+Sheathbill-PB interface
+=======================
+
+Sheathbill-PB buffers the host's persistent writes for one DDR5 channel. Writes are
+coalesced per line within an epoch, and epochs are handed to the DDR5 controller's
+write port strictly in order: no line of an epoch leaves before every line of the
+epoch before it has been acknowledged by the media. This document gives what is seen
+at the ports and registers, fully enough to verify the block from. The block's
+internals are in the design plan.
+
+All ports of the core domain are sampled on the rising edge of ``clk``. A transfer on a
+valid/ready port happens at an edge where both are high. APB ports belong to ``pclk``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - 1, 1
+     - in
+     - core clock (1.0 GHz) and core reset, active low
+   * - ``pclk``, ``presetn``
+     - 1, 1
+     - in
+     - APB clock (100 MHz, asynchronous to ``clk``) and APB reset, active low
+   * - ``scan_en``, ``test_mode``
+     - 1, 1
+     - in
+     - scan shift enable and test mode; both low in functional use
+   * - ``scan_in``, ``scan_out``
+     - 64, 64
+     - in, out
+     - scan chains, used only with ``scan_en`` high
+   * - ``wr_valid``, ``wr_ready``
+     - 1, 1
+     - in, out
+     - host write handshake; ``wr_ready`` is a register output
+   * - ``wr_addr``
+     - 46
+     - in
+     - line address (64-byte lines)
+   * - ``wr_data``, ``wr_be``
+     - 512, 64
+     - in
+     - line data and byte enables; byte ``i`` is ``wr_data[8i+7:8i]``
+   * - ``wr_barrier``
+     - 1
+     - in
+     - closes the current epoch after this write
+   * - ``lk_req_valid``, ``lk_req_ready``
+     - 1, 1
+     - in, out
+     - lookup request handshake; ``lk_req_ready`` is a register output
+   * - ``lk_req_addr``
+     - 46
+     - in
+     - line address to look up
+   * - ``lk_rsp_valid``, ``lk_rsp_hit``
+     - 1, 1
+     - out
+     - lookup response, one per request, in request order, no backpressure
+   * - ``lk_rsp_data``, ``lk_rsp_mask``
+     - 512, 64
+     - out
+     - buffered bytes of the line and their byte mask
+   * - ``dr_valid``, ``dr_ready``
+     - 1, 1
+     - out, in
+     - drain handshake to the DDR5 controller's write port
+   * - ``dr_addr``, ``dr_data``, ``dr_mask``, ``dr_epoch``
+     - 46, 512, 64, 4
+     - out
+     - drained line, its byte mask and its epoch number
+   * - ``ack_valid``, ``ack_epoch``
+     - 1, 4
+     - in
+     - one media acknowledgment per drained line, with the line's epoch number
+   * - ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata``
+     - 12, 1, 1, 1, 32
+     - in
+     - APB3 request
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - 32, 1, 1
+     - out
+     - APB3 response
+
+Output values outside a transfer are defined, so that they can be checked:
+
+- ``lk_rsp_hit``, ``lk_rsp_data`` and ``lk_rsp_mask`` are zero in every cycle in which
+  ``lk_rsp_valid`` is low, and ``lk_rsp_data`` and ``lk_rsp_mask`` are zero on a miss.
+- ``dr_addr``, ``dr_data``, ``dr_mask`` and ``dr_epoch`` are zero in every cycle in
+  which ``dr_valid`` is low.
+- Bytes of ``lk_rsp_data`` and ``dr_data`` whose mask bit is low are zero.
+- ``apb_prdata`` is zero on a write, on an error and outside the cycle in which
+  ``apb_pready`` is high.
+
+Epochs
+------
+
+An epoch is a group of writes that may reach the media in any order among themselves.
+Epoch numbers on the ports are 4-bit counts that wrap at 16. After a core reset the
+open epoch is number 0. Each close ends the open epoch and opens the next number.
+
+A close happens for one of these reasons:
+
+- a write with ``wr_barrier`` high closes the epoch after itself, whether or not it
+  carries byte enables (``wr_be`` zero makes it a barrier alone);
+- a flush requested through the CONTROL register closes the epoch after every write
+  accepted before the APB write that requested it, if the open epoch holds any line;
+- the idle timer closes it after IDLE_CYCLES consecutive cycles with no write
+  accepted, if the open epoch holds any line;
+- a write whose set is full in its bank closes the open epoch just ahead of itself, if
+  that epoch holds any line (an implicit close, described under Full sets).
+
+A barrier always creates a new epoch number, even if the epoch it closes holds no line,
+so that the controller can see the barrier count. An epoch without lines sends nothing
+on ``dr_`` and retires at once. At most ``EPOCHS`` epochs are in flight (open, closed,
+or draining). A close that would exceed this waits, and while it waits the block
+accepts writes up to its queue capacity and then holds ``wr_ready`` low.
+
+The guarantees, which the testbench checks:
+
+- Barrier order: a write accepted at or before a barrier write lands in an epoch with a
+  lower number (in sequence, counting wraps) than any write accepted after it. The same
+  holds for a flush around the APB write that requested it.
+- Same-line order: of two writes to one line address, the later one never lands in an
+  earlier epoch.
+- Drain order: every line of epoch E is handed over on ``dr_`` and acknowledged before
+  any line of a later epoch is handed over.
+- Implicit closes only add epoch boundaries, so both orders above still hold.
+  Writes accepted without a barrier between them may land in different epochs.
+
+Host writes
+-----------
+
+A write is accepted at an edge where ``wr_valid`` and ``wr_ready`` are high. The block
+accepts one write per cycle when consecutive writes go to distinct banks (bank is
+``wr_addr[1:0]``). A bank takes a new write every second cycle, so a burst that
+rotates over the four banks runs at one write per cycle.
+
+Within one epoch, writes to one line address coalesce into a single buffered line. Each
+byte holds the value of the last write that enabled it, and the line's mask is the OR
+of their byte enables. The first write of an epoch to a line that is still buffered
+from an older epoch starts from that older line's bytes and mask, so a drained or
+looked-up line also carries the older bytes that were still buffered (``dr_mask`` can
+be wider than the epoch's own byte enables). Such older bytes always hold the newest
+value written to them before the epoch's first write to the line. A write with
+``wr_be`` zero changes no line.
+
+Capacity is 256 lines per bank, in 64 sets of 4 ways (set is ``wr_addr[7:2]``). One
+line address can occupy several ways at once, one per epoch in flight.
+
+Full sets
+~~~~~~~~~
+
+A write that needs a new way in a set whose four ways are all held is parked inside the
+block. It is not lost and ``wr_ready`` still follows the queue capacity. While it is
+parked, no later write is started, lookups and drains go on, and the open epoch is
+closed just ahead of the parked write if it holds any line. The write is started again
+once the drain has handed over a line of that set. The PARKS counter counts these
+events. A parked write can stall writes for the time it takes to drain and acknowledge
+the epochs that hold the set.
+
+Lookups
+-------
+
+A lookup request is accepted at an edge where ``lk_req_valid`` and ``lk_req_ready`` are
+high. Exactly one response follows, in request order, marked by ``lk_rsp_valid`` for one
+cycle. The response returns the buffered line of the newest epoch that holds the
+address:
+
+- ``lk_rsp_hit`` high, with that line's bytes and mask, as under Host writes;
+- or ``lk_rsp_hit`` low with zero data and mask, if no line of the address is
+  buffered.
+
+A lookup sees every write accepted in an earlier cycle: each byte enabled by such a
+write, and not overwritten since, is either in the response with that write's value or
+a newer one, or was handed over on ``dr_`` between the lookup's acceptance and its
+response. Writes accepted in the same cycle as the lookup or later may or may not be
+seen, so their order against the lookup is free.
+
+A line can be handed over on ``dr_`` after the lookup is accepted and before it is
+answered, and the response then misses it or returns only the bytes still buffered.
+The controller must therefore merge into each pending read every ``dr_`` line of the
+same address that it accepted between the lookup request and its response, with the
+response's masked bytes taking precedence, because they are at least as new.
+
+Latency. Without contention, ``lk_rsp_valid`` is seen high at the sixth rising edge
+after the edge that accepted the request, from every bank. The limit is seven. A
+lookup can wait longer when a write to the same line accepted no later than the lookup
+is still waiting to start or is parked, when an older lookup waits, or when a write or
+drain that has waited eight cycles for the bank goes first. Lookups never starve
+writes or drains: the block then lowers ``lk_req_ready``.
+
+Drain
+-----
+
+The block offers the lines of the oldest unacknowledged epoch (the tail) once that
+epoch is closed. ``dr_valid`` stays high until the controller takes the line with
+``dr_ready``, and ``dr_addr``, ``dr_data``, ``dr_mask`` and ``dr_epoch`` do not change
+meanwhile. Lines within an epoch come in any order. Every line of an epoch is handed
+over exactly once. On average at most one line leaves every two cycles, which matches
+the channel.
+
+Each handed-over line must be acknowledged exactly once, with ``ack_valid`` high for one
+cycle and ``ack_epoch`` equal to ``dr_epoch``, any number of cycles later. The tail
+retires when it is closed, every one of its lines has been handed over and
+acknowledged, and no write of it is still in progress. Then the next epoch's first
+line is offered. With the next epoch closed and buffered, the gap from the tail's last
+handshake to the next epoch's first is at most the acknowledgment latency plus 5 cycles
+(45 cycles at a 40-cycle acknowledgment latency) when the controller holds ``dr_ready``
+high.
+
+An acknowledgment is an error, counted in ACK_ERRORS and otherwise ignored, when its
+epoch is not the tail's or when every line of the tail that was handed over has already
+been acknowledged. Acknowledgments are ignored while the core is in reset. The
+acknowledgment source must be reset together with the core, because a core reset
+restarts the epoch numbers.
+
+Throughput
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured as
+     - Limit
+   * - ``ingress_per_kcycle``
+     - writes accepted per 1,000 cycles, first to last, in a burst of 512 writes
+       rotating over the banks, while an older closed epoch of at least 256 lines drains
+       with ``dr_ready`` high, and no lookup
+     - at least 990
+   * - ``drain_per_kcycle``
+     - lines handed over per 1,000 cycles, first to last, in the same window
+     - at least 480
+   * - ``epoch_gap_cycles``
+     - largest gap from an epoch's last handed-over line to the next epoch's first, with
+       each acknowledgment 40 cycles after its line and the next epoch closed and
+       buffered
+     - at most 45
+   * - ``lookup_latency_cycles``
+     - largest latency of uncontended lookups, over all four banks, as defined under
+       Lookups
+     - at most 7
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - two writes to one line, one epoch
+     - coalesced; each byte holds the later write's value where both enable it
+   * - two writes to one line, a barrier between
+     - two lines in consecutive epochs; the newer one carries the older bytes still
+       buffered
+   * - write then lookup of the same line, lookup accepted a cycle later or more
+     - the lookup waits until the write has taken a way, then sees it, also when the
+       write is parked or held behind a barrier or a full queue
+   * - write and lookup of the same line accepted in the same cycle
+     - order free
+   * - barrier write whose set is full
+     - the open epoch is closed ahead of it if it holds a line, the write lands in the
+       next epoch, and the barrier then closes that epoch after it
+   * - flush or idle close while a barrier close is pending
+     - taken after the barrier close; if the epoch opened by the barrier holds no line,
+       the flush or idle close does nothing
+   * - flush or idle close and an incoming write in the same cycle
+     - the write is accepted first and lands in the closed epoch
+   * - close with ``EPOCHS`` epochs in flight
+     - waits until the tail retires
+   * - drain handshake and lookup of the same line
+     - the lookup returns the line, or misses it if the handshake came first (see
+       Lookups for the controller's merge)
+   * - drain and write to a line of the tail
+     - a write of the open epoch never changes a line of an older epoch; it takes a new
+       way
+   * - acknowledgment in the cycle the tail retires
+     - counted against the old tail only if it names it; otherwise it is an error
+   * - acknowledgment and handshake of the same epoch in one cycle
+     - both are counted; the acknowledgment must be for a line handed over earlier
+
+Registers
+---------
+
+Registers are 32 bits wide, in the core domain, at word addresses. An access to an
+unmapped address, or a write to a read-only register other than the counters, ends with
+``apb_pslverr`` high and changes nothing. An access takes several ``pclk`` cycles,
+because it crosses into the core clock domain and back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x5342_5042
+     - identification
+   * - 0x004
+     - CONTROL
+     - RW
+     - 0
+     - bit 0 FLUSH: write 1 to request a flush; reads 1 until the flush has been taken
+   * - 0x008
+     - IDLE_CYCLES
+     - RW
+     - 1024
+     - bits 15:0, cycles without a write before the idle close; 0 turns it off
+   * - 0x00C
+     - STATUS
+     - RO
+     - 0
+     - bits 3:0 head (open epoch), 7:4 tail, 12:8 epochs in flight, 13 flush pending,
+       14 a write is parked, 15 buffer empty (no line buffered and no write in progress)
+   * - 0x010
+     - EPOCHS
+     - RO
+     - ``EPOCHS``
+     - epochs in flight at most
+   * - 0x020
+     - WRITES
+     - counter
+     - 0
+     - writes accepted
+   * - 0x024
+     - LOOKUPS
+     - counter
+     - 0
+     - lookups accepted
+   * - 0x028
+     - LOOKUP_HITS
+     - counter
+     - 0
+     - lookup responses with ``lk_rsp_hit`` high
+   * - 0x02C
+     - LINES_DRAINED
+     - counter
+     - 0
+     - ``dr_`` handshakes
+   * - 0x030
+     - ACKS
+     - counter
+     - 0
+     - acknowledgments accepted (not errors)
+   * - 0x034
+     - ACK_ERRORS
+     - counter
+     - 0
+     - acknowledgments rejected
+   * - 0x038
+     - EPOCHS_CLOSED
+     - counter
+     - 0
+     - closes of every kind
+   * - 0x03C
+     - PARKS
+     - counter
+     - 0
+     - writes parked on a full set
+
+Counters are 32 bits and wrap. A write of any value to a counter clears it. STATUS reads
+0x0000_8100 after reset: the buffer is empty, head and tail are 0, and the open epoch
+counts as one epoch in flight.
+
+Resets
+------
+
+Each reset is sampled by two flip-flops in its own clock domain on assertion and on
+release, so every output changes only at a clock edge. The block acts on a reset two
+edges of its clock after the port goes low and leaves it two edges after the port goes
+high. No port accepts a transfer while the logic behind it is in reset: ``wr_ready``,
+``lk_req_ready`` and ``dr_valid`` are low from the second ``clk`` edge after ``rst_n``
+falls, and acknowledgments are ignored from then on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - 4 ``clk`` periods plus 4 ``pclk`` periods (44 ns at 1.0 and 10 ns)
+     - discards every buffered line, queued write and pending lookup; epoch numbers
+       restart at 0; registers and counters return to their reset values; an APB access
+       in progress ends with ``apb_pslverr`` high
+   * - ``presetn``
+     - 4 ``pclk`` periods plus 4 ``clk`` periods
+     - ends the APB access in progress without a response; the core keeps running,
+       its registers keep their values, and a register write in progress may or may not
+       take effect
+   * - both
+     - the longer of the two
+     - as both rows
+
+The core reset discards data that the host may regard as persistent: the integration
+notes require that the controller treats a core reset of the buffer as a loss of the
+buffered epochs and resets the acknowledgment source with it. A lookup accepted before
+the reset is not answered. A line offered on ``dr_`` but not yet taken is withdrawn.
+
+After a core reset the first write, lookup and handshake can take place at the first
+edge at which the ready output is high again. After an APB reset alone, the first access
+can start at the first ``pclk`` edge after ``presetn`` has been high for two edges.
+
+While the core is in reset, an APB access completes within three ``pclk`` cycles with
+``apb_pslverr`` high. A core reset that begins during an access makes it end with
+``apb_pslverr`` high, whether the register access has reached the core or not; a write
+may or may not have taken effect, but the reset clears it in any case.
+
+Test mode
+---------
+
+With ``test_mode`` high the reset synchronizers pass the reset ports straight through,
+so that scan can control reset. With ``scan_en`` high the scan chains shift from
+``scan_in[i]`` to ``scan_out[i]``. Chain 63 holds the ``pclk`` domain. Both clocks run at
+100 MHz in shift. The chain order is in the hand-off files of the layout.
