@@ -2,7 +2,7 @@
 module sheathbill_pb
   import pb_pkg::*;
 #(
-  parameter int EPOCHS = 8
+  parameter int EPOCHS = 4
 ) (
   input  logic                clk,
   input  logic                rst_n,
