@@ -73,8 +73,8 @@ set_output_delay {*}$apb -max $apb_scan_budget [get_ports {scan_out[63]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[63]}]
 
 # RESETS
-# Both resets are asserted asynchronously and released through two flops of their own domain, so the zero input
-# delay is only a start for the bound. In functional mode the timer also follows rst_n through the idle test bypass
+# Both resets may change at any time and are sampled by two flops of their own domain, on assertion and on release,
+# so the zero input delay is only a start for the bound. In functional mode the timer also follows rst_n through the idle test bypass
 # to every register, where one core period is what the synchronized reset needs anyway.
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock pclk [get_ports presetn]

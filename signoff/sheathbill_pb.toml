@@ -15,6 +15,50 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# TIMING
+[timing]
+max_delay_ns = 1.0
+
+[[timing.port]]
+name = ["wr_*", "lk_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["dr_*", "ack_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["wr_*", "lk_*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
@@ -30,7 +74,45 @@ model = ["tb/models/fakeram7_64x256.sv"]
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the layout flow after synthesis"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "port resets, sampled by two flops of their own domain on assertion and on release"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode passes the port resets around their synchronizers, and the tester holds them released while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request"]
+reason = "APB request of the four-phase handshake, pclk to clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.acknowledge"]
+reason = "core acknowledge of the four-phase handshake, clk to pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stable"]
+reason = "synchronized core reset, read by the APB front end to refuse accesses while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.held_addr", "u_apb.held_write", "u_apb.held_wdata"]
+reason = "held stable by pclk while the request is up, loaded by clk on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.response_data", "u_apb.response_error"]
+reason = "held stable by clk while the acknowledge is up, loaded by pclk on the synchronized acknowledge"
