@@ -24,6 +24,7 @@ export DESIGN_NAME PLATFORM_DIR RESULTS_DIR REPORTS_DIR NETLIST SDC_FILE
 all: place layout-reports pictures
 
 include $(sort $(wildcard tools/*.mk))
+include ci.mk
 
 floorplan: $(RESULTS_DIR)/power.odb
 global-place: $(RESULTS_DIR)/scan_stitch.odb
