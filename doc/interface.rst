@@ -323,7 +323,7 @@ because it crosses into the core clock domain and back.
    * - 0x00C
      - STATUS
      - RO
-     - 0
+     - 0x0000_8100
      - bits 3:0 head (open epoch), 7:4 tail, 12:8 epochs in flight, 13 flush pending,
        14 a write is parked, 15 buffer empty (no line buffered and no write in progress)
    * - 0x010

@@ -1,0 +1,178 @@
+Sheathbill-PB design review
+===========================
+
+The plan was reviewed before design work, from the specification and the plan alone.
+Rows 1 to 13 are the findings of that review. A second reading of the plan found cases
+S1 to S5, whose fixes are now in the design plan and the interface document. Every fault
+is stated with the concrete case that shows it. The runs named below are runs of the
+top-level testbench, by their ``+test`` value, together with the port checks that the
+testbench makes in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Epoch E holds all four ways of a set. A write to a fifth line of that set is
+       dispatched in E and a barrier right behind it closes E. The write finds no way, E
+       never counts as closed, and only the drain of E could free a way, so the block
+       deadlocks. A flush or the idle timer in the same window does the same.
+     - serious
+     - The ingress queue orders writes and closes, and a close waits until every write
+       ahead of it holds a way. A write that finds its set full is parked in the queue
+       with every later write to its bank, the open epoch is closed just ahead of it if
+       it holds a line, and the parked write never holds its bank.
+     - fullset (barrier, flush and idle timer, with ``EPOCHS`` epochs in flight and
+       with fewer); random; model/epoch_protocol.m
+   * - 2
+     - A write to line A waits in the ingress queue behind a write to the same bank, a
+       drain or a barrier that waits for an epoch slot. A lookup of A accepted a cycle
+       later reaches the bank first and returns the old line or a miss.
+     - serious
+     - A lookup waits while any write to its line is still in the ingress queue, parked
+       ones included. Case S1 tightens this.
+     - ordering; model/bank_pipeline.m
+   * - 3
+     - After a core reset epoch 0 holds one line. A late acknowledgment for the old
+       epoch 0 brings its count to zero, so epoch 0 retires with a member bit still set
+       and the line drains later under a reused slot, over newer data.
+     - serious
+     - Lines sent and not acknowledged are counted apart from lines allocated. An
+       acknowledgment for an epoch other than the tail, or with no sent line
+       outstanding, is an error that is counted and ignored. Retirement also needs an
+       empty member row, no write in a bank pipeline and no line in the skid queue. The
+       integration notes require the acknowledgment source to be reset with the core.
+     - epochs (acknowledgment errors, a stale acknowledgment after a core reset)
+   * - 4
+     - With writes rotating over the banks at one a cycle, a drain that reads tag, data
+       and mask in one cycle finds one such cycle in four per bank. A rotation that waits
+       for its chosen bank then sends one line every five cycles, not one every two.
+     - serious
+     - Drains read the tag in one cycle and data and mask in the next, like lookups,
+       which leaves two usable slots in every four cycles, and issue skips a busy bank.
+       The drain rate is measured in the same window as the ingress burst.
+     - workload (``ingress_per_kcycle`` at least 990 and ``drain_per_kcycle`` at least
+       480, measured together)
+   * - 5
+     - With each bank's lookup and drain returns routed separately to their pins (615
+       bits each with the tag), a cut inside bank 2 carries about 3,000 wires against
+       about 3,600 usable horizontal tracks.
+     - serious
+     - One lookup return bus and one drain return bus run the full width, and each bank
+       joins them through an AND-OR stage. The worst cut now carries about 2,400 wires
+       against about 3,900 usable tracks.
+     - cut count in the design plan, section Routing cuts; global route overflow of the
+       first placement run (runs table)
+   * - 6
+     - A lookup held back one cycle by a write in bank 0 and the next lookup, to idle
+       bank 1, reach the single response register in the same cycle, and the response
+       has no backpressure.
+     - moderate
+     - Lookups are dispatched in order, one a cycle, only into free slots of their
+       bank, and then run a fixed pipeline, so responses leave in order.
+     - random (response order in the scoreboard); ordering
+   * - 7
+     - A write that holds its bank while it waits for a way keeps every later lookup
+       waiting too, since responses are in order, for hundreds of cycles.
+     - moderate
+     - As in row 1, a parked write never holds its bank.
+     - fullset (lookups to other lines of the full bank, answered within 7 edges)
+   * - 8
+     - ``wr_ready``, ``lk_req_ready`` and ``dr_valid`` come from flops with a synchronous
+       reset. After ``rst_n`` falls mid-cycle they stay high until the next edge, where
+       the neighbour completes a transfer that the block then drops.
+     - moderate
+     - The three outputs are gated by the reset synchronizer output. Since the change of
+       case S5 that output falls at a clock edge, two edges after the port.
+     - reset_core (reset asserted at ten points of a cycle with transfers offered)
+   * - 9
+     - A clock gate enabled only by function logic is off during reset, so the registers
+       behind it keep unknown values after power-up.
+     - moderate
+     - Clock gates are enabled during reset.
+     - four-state reset simulation (own script); sign-off gate-level runs from random and
+       all-ones starts
+   * - 10
+     - The acknowledgment register, counts, retirement, picker, issue, SRAM read, return
+       and port register all follow the last acknowledgment, so an epoch boundary costs
+       about 48 cycles instead of 40, and a write in the picked bank adds more.
+     - moderate
+     - The first lines of the next closed epoch are read into the skid queue while the
+       tail waits, with ``dr_valid`` held low until the tail retires. The gap is 42
+       cycles at a 40-cycle acknowledgment latency, against a limit of 45.
+     - workload (``epoch_gap_cycles``); epochs
+   * - 11
+     - At 16 epochs the block is far above 50,000 cells, and its chains exceed 450 flops.
+     - moderate
+     - None to the structure. The one-hot member matrix is what makes ``EPOCHS`` the
+       size driver that the specification names. ``EPOCHS`` is set at the first
+       synthesis to the value nearest 50,000 cells, and the die and chains follow it.
+       The design plan derives 530 flops a chain at 16 epochs, so that value is out.
+     - synthesis cell counts (design plan, section Sizing); chain length in the
+       floorplan check
+   * - 12
+     - A ``dr_ready`` registered at its pin lets the controller take a line twice, and
+       the second acknowledgment then retires the epoch early.
+     - minor
+     - ``dr_ready`` drives the output register enables and the queue pointer directly,
+       within its 650 ps.
+     - random (``dr_ready`` random and in bursts); sign-off port timing
+   * - 13
+     - An APB read that meets a core reset returns a reset or torn value with
+       ``apb_pslverr`` low.
+     - minor
+     - The response register has no reset, and a core reset seen at any time during an
+       access sets ``apb_pslverr``.
+     - reset_apb (a core reset starting in each cycle of an APB read and write)
+   * - S1
+     - A lookup waits for a matching write only until the write is dispatched. The write
+       then finds its set full and parks, the lookup reads the bank before the write has
+       a way, and it returns stale data.
+     - serious
+     - A lookup is held until every write to its line that is still in the ingress
+       queue has secured a way.
+     - ordering (the matching write parked); model/epoch_protocol.m and
+       model/bank_pipeline.m (each fails with the fix taken out)
+   * - S2
+     - A barrier closes epoch E while writes of E are still in bank pipelines. The drain
+       starts on E and issues a line, then a write still in the pipeline coalesces into
+       that line and sets its member bit again, so the line is issued twice.
+     - serious
+     - The drain issues an epoch's lines only when none of its writes is in a bank
+       pipeline.
+     - fullset; random; model/epoch_protocol.m and model/bank_pipeline.m (each fails
+       with the fix taken out)
+   * - S3
+     - A lookup is accepted, and its line is handed over on ``dr_`` before the lookup
+       reads the bank, so the lookup misses. The controller has not yet written the line
+       to the media, so neither the buffer nor the controller returns it.
+     - serious
+     - Fixed in the interface. The controller merges into each pending read every
+       ``dr_`` line of the same address that it accepted between the lookup's request
+       and its response, with the response's masked bytes taking precedence.
+     - ordering (a line handed over at each edge from 3 before to 8 after its lookup,
+       with the testbench's controller applying the merge); interface document, section
+       Lookups
+   * - S4
+     - Back-to-back lookups to one bank win every free slot, so writes and drains to
+       that bank wait without limit.
+     - moderate
+     - A write or drain that has waited 8 cycles goes before lookups. Lookups then back
+       up and are held off through ``lk_req_ready``.
+     - flood (3,000 lookups to one bank); model/bank_pipeline.m (fails with the fix
+       taken out)
+   * - S5
+     - A reset asserted asynchronously lowers ``wr_ready``, ``lk_req_ready`` and
+       ``dr_valid`` at any point of the neighbour's cycle. The neighbour can then sample
+       a changing level, or see a transfer that the block does not.
+     - serious
+     - Each reset is synchronized on assertion as well as on release, so the outputs
+       change only at clock edges. The minimum reset lengths grow to 4 ``clk`` plus 4
+       ``pclk`` periods (44 ns).
+     - reset_core; reset_apb (both resets at their minimum lengths); port checks that the
+       handshake outputs change only at ``clk`` edges
