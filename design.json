@@ -65,6 +65,7 @@
       "+test=epochs +seed=1",
       "+test=ordering +seed=1",
       "+test=flood +seed=1",
+      "+test=fill +seed=1",
       "+test=apb +seed=1",
       "+test=reset_core +seed=1",
       "+test=reset_apb +seed=1"

@@ -4,6 +4,7 @@ package pb_scoreboard;
 
   typedef struct {
     logic   rst_n;
+    logic   test_mode;
     logic   wr_valid;
     logic   wr_ready;
     addr_t  wr_addr;
@@ -152,6 +153,8 @@ package pb_scoreboard;
     // CORE CLOCK EDGE
     function void clock_edge(core_sample_t s);
       bit forced;
+      bit bypass;
+      int acting;
       cycle++;
       model.begin_edge(cycle);
 
@@ -166,7 +169,14 @@ package pb_scoreboard;
         low_edges = 0;
         high_edges++;
       end
-      forced = low_edges >= 3 || (low_edges == 0 && high_edges <= 2 && last_low_run >= 2);
+      // With test_mode high the synchronizers are bypassed, so the block is in reset exactly while
+      // rst_n is low.
+      bypass = s.test_mode === 1'b1;
+      acting = bypass ? 1 : 3;
+      if (bypass)
+        forced = low_edges >= 1;
+      else
+        forced = low_edges >= 3 || (low_edges == 0 && high_edges <= 2 && last_low_run >= 2);
       if (forced)
         last_reset_edge = cycle;
       if (low_edges >= 4)
@@ -178,7 +188,7 @@ package pb_scoreboard;
           check_drain_hold(s);
         take_events(s, forced);
       end
-      if (low_edges == 3) begin
+      if (low_edges == acting) begin
         model.core_reset();
         pending.delete();
         answered.delete();

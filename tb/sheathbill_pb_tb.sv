@@ -140,6 +140,7 @@ module sheathbill_pb_tb;
     last_clk_rise = $realtime;
     if (board != null) begin
       sample.rst_n = rst_n;
+      sample.test_mode = test_mode;
       sample.wr_valid = wr_valid;
       sample.wr_ready = wr_ready;
       sample.wr_addr = wr_addr;
@@ -194,8 +195,9 @@ module sheathbill_pb_tb;
   end
 
   // The handshake outputs may change only in the time step of a clk edge, whatever the reset does.
+  // With test_mode high the reset reaches them straight from rst_n, so the rule is then off.
   always @(wr_ready or lk_req_ready or dr_valid)
-    if (board != null && board.checking && $realtime != last_clk_rise)
+    if (board != null && board.checking && test_mode !== 1'b1 && $realtime != last_clk_rise)
       model.fail($sformatf("wr_ready, lk_req_ready or dr_valid changed at %0t, between clk edges", $realtime));
 
   // DRIVERS
@@ -1212,6 +1214,55 @@ module sheathbill_pb_tb;
     check_counters();
   endtask
 
+  // TEST: EVERY LINE OF EVERY BANK
+  // Each pass writes all four ways of every set in the given banks within one epoch, looks up a
+  // sample while the sets are full, closes the epoch with a barrier alone and drains it. Tag zero
+  // is a legal address that no other test uses, so one way of every set takes it.
+  task automatic fill_every_line(int first_bank, int bank_count, int zero_way, longint base);
+    addr_t sample[$];
+
+    for (int set = 0; set < 64; set++)
+      for (int way = 0; way < 4; way++)
+        for (int b = 0; b < bank_count; b++) begin
+          addr_t address = line_address(first_bank + b, set, (way == zero_way) ? 0 : base + way);
+          put_write(address, random_enables(0));
+          if ($urandom_range(0, 15) == 0)
+            sample.push_back(address);
+        end
+    wait_writes();
+
+    foreach (sample[i])
+      put_lookup(sample[i]);
+    wait_lookups();
+
+    // At the workload's 480 lines per 1,000 cycles the pass drains in about 2,200 edges.
+    put_write(line_address(first_bank, 0, base), '0, 1);
+    wait_writes();
+    wait_drained(8000);
+    check_quiet_status();
+  endtask
+
+  task automatic test_fill();
+    longint base = fresh_tag() * 4;
+
+    apb_write(REG_IDLE, 0);
+    ready_mode = READY_HIGH;
+    set_ack_latency(40, 40);
+    model.exact_epochs = 1;
+
+    // All banks at once, one pass in every epoch slot
+    for (int pass = 0; pass < epochs; pass++)
+      fill_every_line(0, 4, 2 + pass % 2, base);
+
+    // One bank at a time, so that the drain issues to one bank back to back
+    for (int bank = 0; bank < 4; bank++)
+      fill_every_line(bank, 1, 3 - bank % 2, base);
+
+    model.exact_epochs = 0;
+    apb_expect(REG_CLOSED, model.barriers);
+    check_counters();
+  endtask
+
   // TEST: REGISTERS
   task automatic test_apb();
     logic [31:0] value;
@@ -1394,6 +1445,55 @@ module sheathbill_pb_tb;
       check_quiet_status();
     end
     check_counters();
+
+    // Test mode, in which both reset ports bypass their synchronizers
+    set_ack_latency(40, 40);
+    ready_mode = READY_LOW;
+    wait_cycles(20);
+    @(negedge clk);
+    test_mode = 1'b1;
+    wait_cycles(8);
+    if (wr_ready !== 1'b1 || lk_req_ready !== 1'b1)
+      model.fail($sformatf("wr_ready %b and lk_req_ready %b with test_mode high and rst_n released", wr_ready, lk_req_ready));
+    apb_expect(REG_ID, ID_VALUE);
+    for (int i = 0; i < 12; i++) begin
+      put_write(pool[i], random_enables(0), i == 5);
+      put_lookup(pool[i], 2);
+    end
+    wait_writes();
+    wait_lookups();
+    wait_offered();
+
+    // The core reset must act in the time step in which rst_n falls
+    fork
+      core_reset(minimum_reset_ns());
+      begin
+        wait (rst_n === 1'b0);
+        #0.001;
+        if (wr_ready !== 1'b0 || lk_req_ready !== 1'b0 || dr_valid !== 1'b0)
+          model.fail($sformatf("wr_ready %b, lk_req_ready %b, dr_valid %b just after rst_n fell with test_mode high",
+                               wr_ready, lk_req_ready, dr_valid));
+      end
+    join
+    wait_core_ready();
+    wait_cycles(20);
+    check_reset_registers();
+    for (int i = 0; i < 12; i++)
+      put_lookup(pool[i]);
+    wait_lookups();
+    put_write(pool[0], '0, 1);
+    ready_mode = READY_HIGH;
+    wait_cycles(200);
+    if (model.count_drained != 0)
+      model.fail("a line written before a core reset in test mode was drained after it");
+
+    apb_write(REG_IDLE, 32'h0321);
+    apb_reset(minimum_reset_ns());
+    wait_apb_released();
+    apb_expect(REG_IDLE, 32'h0321);
+    @(negedge clk);
+    test_mode = 1'b0;
+    wait_cycles(8);
   endtask
 
   // TEST: APB RESET AND RESETS DURING APB ACCESSES
@@ -1621,6 +1721,7 @@ module sheathbill_pb_tb;
       "epochs":     test_epochs();
       "ordering":   test_ordering();
       "flood":      test_flood();
+      "fill":       test_fill();
       "apb":        test_apb();
       "reset_core": test_reset_core();
       "reset_apb":  test_reset_apb();
