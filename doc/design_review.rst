@@ -28,7 +28,8 @@ testbench makes in every run.
        with every later write to its bank, the open epoch is closed just ahead of it if
        it holds a line, and the parked write never holds its bank.
      - fullset (barrier, flush and idle timer, with ``EPOCHS`` epochs in flight and
-       with fewer); random; model/epoch_protocol.m
+       with fewer); random. The epoch model cannot reach this deadlock, which needs
+       three tags in one set, and it has one address per bank.
    * - 2
      - A write to line A waits in the ingress queue behind a write to the same bank, a
        drain or a barrier that waits for an epoch slot. A lookup of A accepted a cycle
@@ -139,14 +140,17 @@ testbench makes in every run.
      - ordering (the matching write parked); model/epoch_protocol.m and
        model/bank_pipeline.m (each fails with the fix taken out)
    * - S2
-     - A barrier closes epoch E while writes of E are still in bank pipelines. The drain
-       starts on E and issues a line, then a write still in the pipeline coalesces into
-       that line and sets its member bit again, so the line is issued twice.
+     - A write to a full set parks and closes epoch E just ahead of itself while a later
+       write of E to another bank is still in its bank pipeline. The drain starts on E and
+       issues a line, then that write coalesces into the line and sets its member bit
+       again, so the line is issued twice.
      - serious
      - The drain issues an epoch's lines only when none of its writes is in a bank
        pipeline.
-     - fullset; random; model/epoch_protocol.m and model/bank_pipeline.m (each fails
-       with the fix taken out)
+     - fullset; random; model/epoch_protocol.m (fails with the fix taken out). The
+       bank model cannot show it, since within one bank no write of a closed epoch is
+       still in flight. The bench reaches the window only by chance, so the guard is not
+       shown to be needed by a failing run of the RTL.
    * - S3
      - A lookup is accepted, and its line is handed over on ``dr_`` before the lookup
        reads the bank, so the lookup misses. The controller has not yet written the line
