@@ -9,11 +9,12 @@ define layout_stamp
 endef
 
 # STAGES
+# Arguments: the stage's script, then optionally the name of its log and settings for its environment.
 define run_stage
 	@mkdir -p $(LOG_DIR)
 	rm -f $@
 	@start=$$(date +%s); \
-	laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
-		|| { grep -E "^(Error|\[ERROR)" $(LOG_DIR)/$(1).log | head -20; tail -5 $(LOG_DIR)/$(1).log; exit 1; }; \
-	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(LOG_DIR)/times.txt
+	$(3) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit flow/$(1).tcl > $(LOG_DIR)/$(or $(2),$(1)).log 2>&1 \
+		|| { grep -E "^(Error|\[ERROR)" $(LOG_DIR)/$(or $(2),$(1)).log | head -20; tail -5 $(LOG_DIR)/$(or $(2),$(1)).log; exit 1; }; \
+	echo "$(or $(2),$(1)): $$(( $$(date +%s) - start )) s" | tee -a $(LOG_DIR)/times.txt
 endef
