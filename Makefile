@@ -12,25 +12,37 @@ REPORTS_DIR := $(FLOW_DIR)/reports
 LOG_DIR := $(FLOW_DIR)/logs
 STAMP_DIR := $(FLOW_DIR)/stamps
 PICTURE_DIR := $(FLOW_DIR)/pictures
+FINAL_DIR := $(FLOW_DIR)/final
+VIEWS_DIR := $(FLOW_DIR)/views
 NETLIST ?= $(SYNTH_DIR)/$(DESIGN_NAME).v
 SDC_FILE ?= constraints/func.sdc
 CHECK_DEF ?= $(RESULTS_DIR)/detail_place.def
 PLACED_NETLIST ?= $(RESULTS_DIR)/scan_stitch.v
 FLOW_COMMON := flow/settings.tcl flow/load.tcl $(sort $(wildcard constraints/*.sdc))
 
-export DESIGN_NAME PLATFORM_DIR RESULTS_DIR REPORTS_DIR NETLIST SDC_FILE
+CORNERS := slow fast
+VIEW_SDC := constraints/views/func.sdc
+PYTHON_EXE ?= python3
 
-.PHONY: all floorplan global-place place layout-reports pictures floorplan-check ci-layout FORCE
-all: place layout-reports pictures
+export DESIGN_NAME PLATFORM_DIR RESULTS_DIR REPORTS_DIR NETLIST SDC_FILE FINAL_DIR VIEWS_DIR
+
+.PHONY: all floorplan global-place place layout-reports pictures cts route final gds views floorplan-check ci-layout FORCE
+all: place layout-reports pictures final gds views
 
 include $(sort $(wildcard tools/*.mk))
 include ci.mk
+include checks.mk
 
 floorplan: $(RESULTS_DIR)/power.odb
 global-place: $(RESULTS_DIR)/scan_stitch.odb
 place: $(RESULTS_DIR)/detail_place.odb
 layout-reports: $(REPORTS_DIR)/place_area.txt
 pictures: $(PICTURE_DIR)/placed.png $(PICTURE_DIR)/congestion.png
+cts: $(RESULTS_DIR)/cts_repair.odb
+route: $(RESULTS_DIR)/detail_route.odb
+final: $(FINAL_DIR)/$(DESIGN_NAME).def
+gds: $(FINAL_DIR)/$(DESIGN_NAME).gds
+views: $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
 
 # CI runs the layout through global placement and scan stitching, and checks that placement.
 ci-layout:
@@ -90,6 +102,71 @@ $(STAMP_DIR)/report.sha256: $(RESULTS_DIR)/detail_place.odb FORCE
 $(REPORTS_DIR)/place_area.txt: $(STAMP_DIR)/report.sha256
 	$(call run_stage,report)
 
+$(STAMP_DIR)/cts.sha256: $(RESULTS_DIR)/detail_place.odb FORCE
+	$(call layout_stamp,flow/cts.tcl flow/clock_report.tcl $(FLOW_COMMON) $(STAMP_DIR)/detail_place.sha256)
+$(RESULTS_DIR)/cts.odb: $(STAMP_DIR)/cts.sha256
+	$(call run_stage,cts)
+
+$(STAMP_DIR)/cts_repair.sha256: $(RESULTS_DIR)/cts.odb FORCE
+	$(call layout_stamp,flow/cts_repair.tcl $(FLOW_COMMON) $(STAMP_DIR)/cts.sha256)
+$(RESULTS_DIR)/cts_repair.odb: $(STAMP_DIR)/cts_repair.sha256
+	$(call run_stage,cts_repair)
+
+$(STAMP_DIR)/global_route.sha256: $(RESULTS_DIR)/cts_repair.odb FORCE
+	$(call layout_stamp,flow/global_route.tcl $(FLOW_COMMON) $(STAMP_DIR)/cts_repair.sha256)
+$(RESULTS_DIR)/global_route.odb: $(STAMP_DIR)/global_route.sha256
+	$(call run_stage,global_route)
+
+# Fill goes in ahead of detailed routing, so that the router sees the metal of the decap cells.
+$(STAMP_DIR)/fill.sha256: $(RESULTS_DIR)/global_route.odb FORCE
+	$(call layout_stamp,flow/fill.tcl $(FLOW_COMMON) $(STAMP_DIR)/global_route.sha256)
+$(RESULTS_DIR)/fill.odb: $(STAMP_DIR)/fill.sha256
+	$(call run_stage,fill)
+
+$(STAMP_DIR)/detail_route.sha256: $(RESULTS_DIR)/fill.odb FORCE
+	$(call layout_stamp,flow/detail_route.tcl $(FLOW_COMMON) $(STAMP_DIR)/fill.sha256)
+$(RESULTS_DIR)/detail_route.odb: $(STAMP_DIR)/detail_route.sha256
+	$(call run_stage,detail_route)
+
+$(STAMP_DIR)/eco.sha256: $(RESULTS_DIR)/detail_route.odb FORCE
+	$(call layout_stamp,flow/eco.tcl $(FLOW_COMMON) $(STAMP_DIR)/detail_route.sha256)
+$(RESULTS_DIR)/eco.odb: $(STAMP_DIR)/eco.sha256
+	$(call run_stage,eco)
+
+# HAND-OFF
+# The final stage writes the layout, the netlist and the parasitics of each corner.
+$(STAMP_DIR)/final.sha256: $(RESULTS_DIR)/eco.odb FORCE
+	$(call layout_stamp,flow/final.tcl flow/clock_report.tcl $(FLOW_COMMON) $(STAMP_DIR)/eco.sha256)
+$(FINAL_DIR)/$(DESIGN_NAME).def: $(STAMP_DIR)/final.sha256
+	$(call run_stage,final)
+$(FINAL_DIR)/$(DESIGN_NAME).odb $(FINAL_DIR)/$(DESIGN_NAME).v $(foreach corner,$(CORNERS),$(FINAL_DIR)/$(DESIGN_NAME)_$(corner).spef): \
+	$(FINAL_DIR)/$(DESIGN_NAME).def ;
+
+# Each corner's timing view is written in a session of its own. The first also writes the abstract and the SDC.
+.PRECIOUS: $(STAMP_DIR)/views_%.sha256
+$(STAMP_DIR)/views_%.sha256: $(FINAL_DIR)/$(DESIGN_NAME).def FORCE
+	$(call layout_stamp,flow/views.tcl $(VIEW_SDC) $(FLOW_COMMON) $(STAMP_DIR)/final.sha256)
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(STAMP_DIR)/views_%.sha256
+	$(call run_stage,views,views_$*,VIEW_CORNER=$* SDC_FILE=$(VIEW_SDC))
+$(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).sdc: $(VIEWS_DIR)/$(DESIGN_NAME)_$(firstword $(CORNERS)).lib ;
+views: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).sdc
+
+# The GDS is the final DEF merged with the kit's cell layouts by KLayout, with the platform's layer map.
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+$(STAMP_DIR)/gds.sha256: $(FINAL_DIR)/$(DESIGN_NAME).def FORCE
+	@{ sha256sum flow/gds.py $(GDS_LEFS) $(GDS_CELLS) $(PLATFORM_DIR)/KLayout/asap7.lyt $(STAMP_DIR)/final.sha256; \
+	   $(PYTHON_EXE) -c 'import klayout.db; print("klayout", klayout.db.__version__)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(FINAL_DIR)/$(DESIGN_NAME).gds: $(STAMP_DIR)/gds.sha256
+	rm -f $@
+	$(PYTHON_EXE) flow/gds.py --def $(FINAL_DIR)/$(DESIGN_NAME).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(GDS_LEFS) --cells $(GDS_CELLS) --top $(DESIGN_NAME) --out $@ > $(LOG_DIR)/gds.log 2>&1 \
+		|| { tail -5 $(LOG_DIR)/gds.log; exit 1; }
+	tail -1 $(LOG_DIR)/gds.log
+
 # The DEF and the netlist come with their stage's database.
 $(RESULTS_DIR)/%.def: $(RESULTS_DIR)/%.odb ;
 $(RESULTS_DIR)/%.v: $(RESULTS_DIR)/%.odb ;
@@ -110,3 +187,9 @@ floorplan-check: $(CHECK_DEF)
 	@mkdir -p $(LOG_DIR)
 	CHECK_DEF=$(CHECK_DEF) openroad -no_splash -exit checks/floorplan_check.tcl > $(LOG_DIR)/floorplan_check.log 2>&1; \
 		status=$$?; grep -v "^\[INFO" $(LOG_DIR)/floorplan_check.log | tail -30; test $$status -eq 0
+
+# PROTOCOL MODELS
+# The Murphi models run outside CI; each runs with its fixes and once with each fix taken out, which must fail.
+.PHONY: model
+model:
+	$(MAKE) -C model

@@ -5,19 +5,65 @@ set results_dir $::env(RESULTS_DIR)
 set reports_dir $::env(REPORTS_DIR)
 file mkdir $results_dir $reports_dir
 
-proc read_libraries {} {
-  foreach lib $::liberty_files {
-    read_liberty $lib
+# Placement times the slow corner alone. The stages from the clock tree on name their corners.
+proc read_libraries {{corners {}}} {
+  if {![llength $corners]} {
+    foreach lib $::liberty_files {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [dict get $::corner_liberty $corner] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
-proc open_stage {previous} {
-  read_libraries
+# Once the tree exists, a stage reads the constraints itself after its first parasitics, because the port delays
+# count from the register nearest the mean arrival, which the wires decide.
+proc open_stage {previous {corners {}}} {
+  read_libraries $corners
   read_db [file join $::results_dir $previous.odb]
-  read_constraints
+  if {![info exists ::clock_tree_built]} {
+    read_constraints
+  }
   source [file join $::platform_dir setRC.tcl]
   set_dont_use $::dont_use_cells
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Setup and hold at each corner go into a short summary of the stage, and the worst paths into its own report.
+proc report_corner_timing {stage} {
+  set table [open [file join $::reports_dir ${stage}_slack.txt] w]
+  foreach corner $::corners {
+    set line [format "%-14s %-5s setup %8.1f ps  tns %10.1f ps  hold %8.1f ps  tns %10.1f ps" $stage $corner \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+    puts $line
+    puts $table $line
+  }
+  close $table
+  set paths [file join $::reports_dir ${stage}_timing.txt]
+  report_checks -path_delay max -scenes [lindex $::corners 0] -group_path_count 5 -fields {slew cap fanout} -digits 1 > $paths
+  foreach corner $::corners {
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $paths
+  }
+}
+
+# The routed wires are extracted with the kit's rules, and the timer takes them at every corner. The kit has one
+# set of rules, so every corner reads the same file.
+proc read_extracted {file} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $file
+  read_corner_spef $file
+}
+
+proc read_corner_spef {file} {
+  foreach corner $::corners {
+    read_spef -corner $corner $file
+  }
 }
 
 proc save_stage {stage} {
@@ -78,6 +124,39 @@ proc check_endpoints {} {
   if {![check_setup -verbose -unconstrained_endpoints -no_clock]} {
     error "some endpoints are not timed"
   }
+}
+
+# PORT BUFFERS
+# Every port that switches keeps a buffer of its own. Repairs can fold the buffer of an input into logic, so any
+# input whose net reaches more than buffers gets a new one, and then every port net is kept out of later repairs.
+# Hold buffers then go behind the port buffer.
+proc keep_port_buffers {} {
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          lappend loads [sta::db_to_sta_pin $iterm]
+        }
+      }
+      if {[llength $loads]} {
+        insert_buffer -buffer_cell $::port_buffer -load_pins $loads -buffer_name port_buffer -net_name port_net
+        incr added
+      }
+    }
+    $net setDoNotTouch 1
+  }
+  puts "Port buffers: $added inputs buffered again, every port net kept"
 }
 
 # LAYOUT CHECKS

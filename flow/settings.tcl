@@ -76,3 +76,62 @@ set sync_first_stage {(^|\.)meta(\\?\[\d+\\?\])?(\$|$)}
 # M1 is left to the cell pins.
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# CORNERS
+# From the clock tree on, setup is timed at SS and hold at SS and FF. The SRAMs have only a typical view, which
+# serves both corners under its own 10% derate.
+set corner_processes {slow SS fast FF}
+set corners [dict keys $corner_processes]
+set corner_liberty [dict create]
+foreach {corner process} $corner_processes {
+  set files {}
+  foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend files {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib.gz]
+    }
+    lappend files $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+  foreach master $macro_masters {
+    lappend files $platform_dir/lib/NLDM/$master.lib
+  }
+  dict set corner_liberty $corner $files
+}
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# CLOCK TREE
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_slew 55            ;# ps at SS on register clock pins, under the 60 ps that sign-off allows at TT
+set clock_skew 40            ;# ps, so that routing leaves the port registers within the port skew limit
+set trunk_repeat 110.0       ;# longest trunk wire between two buffers, um
+set sram_lead 60.0           ;# ps at SS by which an SRAM clock pin leads the mean arrival at its bank's registers
+set sram_feed_levels 5       ;# tree levels above the nearest leaf that may feed an SRAM
+set sram_feed_repeat 60.0    ;# longest wire between two buffers of an SRAM branch, um
+set port_skew_limit 30.0     ;# ps between a port register and the mean arrival
+set port_balance_target 20.0 ;# ps from the mean beyond which a port register looks for another leaf
+set port_balance_loads 2     ;# new loads that a leaf may take in one round
+set port_balance_reach 80.0  ;# um to the farthest leaf buffer that it may take
+set port_delay_target 10.0   ;# ps before the mean that a port register with its own clock buffer must reach
+set budget_ports {wr_* lk_* dr_* ack_* apb_* scan_in* scan_out*}
+
+# TIMING REPAIR
+set port_buffer BUFx2_ASAP7_75t_L
+set setup_margin 10.0
+set hold_margin 10.0         ;# ps on estimated wires, for what routing and extraction move
+set eco_hold_margin 5.0      ;# ps on extracted wires, which come within a few ps of sign-off
+
+# GLOBAL ROUTE
+set layer_adjustments {M2 0.50 M3 0.30 M4 0.25 M5 0.25 M6 0.20 M7 0.20}
+
+# DETAILED ROUTE
+set route_iterations 64
+
+# FILL
+# Decap cells fill the wide gaps and plain fillers the rest. Each threshold flavour has its own, to match the
+# implant of the cells beside a gap.
+set filler_masters {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_masters ${cell}_ASAP7_75t_$vt
+  }
+}

@@ -1,8 +1,11 @@
 include = "signoff/sheathbill_pb.limits.toml"
 design = "design.json"
 
+[vars]
+synth_dir = "build/synth"
+
 [files]
-synth = "build/synth/sheathbill_pb.v"
+synth = "$synth_dir/sheathbill_pb.v"
 def = "build/flow/final/sheathbill_pb.def"
 gds = "build/flow/final/sheathbill_pb.gds"
 

@@ -1,0 +1,134 @@
+Layout runs
+===========
+
+Each run names its netlist by the first 12 digits of its SHA-256. ``6dc63f95b2e5`` is
+the ``EPOCHS`` 8 netlist, placed by the placement stages as they stood before the clock
+tree stages existed. ``01cccafb6027`` is the ``EPOCHS`` 4 netlist, placed again by the
+same stages.
+
+Setup is the worst slack at SS and hold the worst at SS and FF, from the flow's own
+extraction unless marked as sign-off's. Overflow is the count of global route edges short
+of tracks; with the capacity cuts of the global route stage every run also left 200 to
+400 edges over their reduced capacity. DRC is the router's own check on the final
+database. Cell area leaves out fill, taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - Setup (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - ``grt-openroad-e8``
+     - ``6dc63f95b2e5``
+     - global route of the placement in OpenROAD
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 16,747
+   * - ``cts-stock-e8``
+     - ``6dc63f95b2e5``
+     - clock tree, stock builder
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``cts-subtrees-e8``
+     - ``6dc63f95b2e5``
+     - clock tree, trunk with separate subtrees
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``cts-trunk-e8``
+     - ``6dc63f95b2e5``
+     - clock tree, fixed trunk
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``try1-e8``
+     - ``6dc63f95b2e5``
+     - final
+     - +109.6
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 19,593
+   * - ``try2-e8``
+     - ``6dc63f95b2e5``
+     - final
+     - +81.4
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - not kept
+   * - ``try3-e8``
+     - ``6dc63f95b2e5``
+     - final, sign-off slack and electrical
+     - +76.1 (sign-off +76.7)
+     - 0
+     - +11.9 (sign-off +11.3)
+     - 0
+     - 0
+     - 19,402
+   * - ``e4-run1``
+     - ``01cccafb6027``
+     - final
+     - +60.5
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 16,118
+   * - ``e4-try-gates``
+     - ``01cccafb6027``
+     - final
+     - +44.6
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 16,486
+   * - ``e4-run2``
+     - ``01cccafb6027``
+     - final
+     - +16.9
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 16,511
+   * - ``e4-run3``
+     - ``01cccafb6027``
+     - final, whole sign-off
+     - +36.3
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 16,553
+
+Records of the runs that decided something:
+
+- ``global_route_time.rst``: why OpenROAD's global route of the placement took 12 minutes
+- ``clock_trunk.rst``: the trunk along the north strip and how the builder balances it
+- ``sram_clock_feed.rst``: the SRAM clock branches and their lead on the bank registers
+- ``fill_before_route.rst``: decap fill, placed ahead of detailed routing
+- ``port_register_skew.rst``: clock gates and leaves moved for the port registers
+- ``first_signoff.rst``: the whole sign-off run on ``e4-run3``
