@@ -193,3 +193,9 @@ floorplan-check: $(CHECK_DEF)
 .PHONY: model
 model:
 	$(MAKE) -C model
+
+# PIN ORDER
+# The hand-off pin-order file is written from the final layout.
+.PHONY: pin-order
+pin-order: $(FINAL_DIR)/$(DESIGN_NAME).def flow/pin_order.py
+	python3 flow/pin_order.py $< doc/pin_order.txt

@@ -25,7 +25,7 @@ foreach master $macro_masters {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
 
 # FLOORPLAN
-set die_area {0 0 420 210}
+set die_area {0 0 447.12 223.56}  ;# RTL freeze outline, 2:1 from 50% utilization
 set core_margin 2.16
 set slices 4
 set data_channel 12.0        ;# between the pin edges of a data pair
