@@ -356,6 +356,335 @@ epochs cannot be taken with 64 scan ports, since its 35,011 flops need 78 chains
 The specification's cell figure is an estimate until trial synthesis (section Function),
 and the block stays within the locked ceiling of 100,000 cells.
 
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The block is a 2:1 rectangle with its long edge north, sized at RTL freeze for 50%
+utilization (the specification, section Targets). Until freeze we worked on a trial die
+of 420 by 210 um, from the first estimate of about 10,000 um2 of cells and 31,505 um2 of
+macros. That die is not a whole number of rows and sites, so its core came out at
+415.64 by 205.47 um (85,401 um2).
+
+The freeze outline is derived from the routed layout of ``e4-run3``, which holds
+16,553 um2 of standard cells without fill and taps, 374 um2 of taps and 31,505 um2 of
+macros (16 of 16.72 by 84.0 um, 4 of 16.72 by 42.0 um and 4 of 33.25 by 46.8 um), or
+48,432 um2 in all. At 50% the core must be 96,864 um2. The core margin is 2.16 um on
+every side, so a die of 2H by H has a core of (2H - 4.32) by (H - 4.32), which reaches
+that area at H = 223.32 um. We round H up to a whole number of 0.27 um rows, and 2H is
+then a whole number of 0.054 um sites:
+
+- die 447.12 by 223.56 um;
+- core 442.80 by 219.24 um, or 8,200 sites by 812 rows, 97,079 um2;
+- utilization 48,432 / 97,079 = 49.9%.
+
+``e4-run3`` had filled the trial core to 56.7%. The first layout at the freeze outline,
+``freeze-1``, reached 16,885 um2 of cells, about 330 um2 more than ``e4-run3``, and with
+its taps and macros it fills 50.3% of the core.
+
+Bank slices
+~~~~~~~~~~~
+
+The four banks stand west to east in slices 90.88 um wide, bank 0 in the west. The outer
+slices sit flush with the core edges, so no short rows are left beside them, and the
+slice pitch of 117.31 um leaves 26.43 um between neighbours. ``flow/floorplan.tcl``
+finds each macro by its instance name and places it from the west edge x of its slice
+(2.16, 119.47, 236.77 and 354.08 um):
+
+=========  ================  ===========  =========================
+Macro      Lower left (um)   Orientation  Pin edge faces
+=========  ================  ===========  =========================
+``data0``  x, 58.32          MY           first channel
+``data1``  x + 28.72, 58.32  R0           first channel
+``data2``  x + 45.44, 58.32  MY           second channel
+``data3``  x + 74.16, 58.32  R0           second channel
+``mask``   x, 2.16           MY           first channel, from below
+``tag``    x + 28.72, 2.16   MY           bay east of the tag macro
+=========  ================  ===========  =========================
+
+Every macro has its pins on M4 along its west edge in R0, and MY turns them east. Each
+pair of data macros faces its pins across a 12 um channel, with ``data1`` and ``data2``
+back to back between the two channels, and the bank's merge and return registers are
+placed in these channels. The data row starts at 58.32 um, the first 2.16 um step that
+leaves at least 8 um above the tag macro. That step is common to the 0.27 um rows and the
+0.048 um M4 tracks, so every macro pin lands on a track.
+
+The data row ends at 142.32 um, which leaves a strip 79 um deep along the north edge for
+the bank state, the schedulers and the shared units. No region is set for any unit. The
+timing-driven placer puts most of the logic in that strip and the rest in the channels
+and in the bays east of the tag macros (``doc/images/placed.png``).
+
+Pins
+~~~~
+
+The wide interfaces are on the north edge in the spine's bit order, least significant
+bit first, west to east, and APB, clocks, resets and scan are on the west edge (the
+specification, section Physical requirements). The north pins are spread evenly from
+2 um inside the core corners, 0.233 um apart, alternating between M5 and M7. The west
+pins alternate between M4 and M6 from the top down, 0.346 um apart, and stop above the
+data macros, because those reach the west core edge and block M4. Every pin sits on a
+track of its layer and is 0.1 um deep.
+
+=====  =====================================================  ====  ==================
+Edge   Group                                                  Pins  Span (um)
+=====  =====================================================  ====  ==================
+north  ``wr_``                                                625   x 4.14 to 149.58
+north  ``lk_req_``                                            48    x 149.78 to 160.76
+north  ``lk_rsp_``                                            578   x 160.98 to 295.45
+north  ``dr_``                                                628   x 295.70 to 441.80
+north  ``ack_``                                               5     x 442.00 to 442.96
+west   ``clk``, ``rst_n``, ``pclk``, ``presetn``              4     y 219.42 to 218.38
+west   ``apb_``                                               81    y 218.03 to 190.33
+west   ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  130   y 190.03 to 145.40
+=====  =====================================================  ====  ==================
+
+That is 1,884 pins north and 215 west. ``doc/pin_order.txt`` lists every signal pin with
+its edge, layer and position. ``flow/pin_order.py`` (``make pin-order``) writes it from
+the final DEF and fails if a signal pin lands on the south or east edge.
+
+Power grid
+~~~~~~~~~~
+
+Each stripe below is a VDD and VSS pair at the pitch given:
+
+=========  ==========  ==========  ============================================
+Layer      Width (um)  Pitch (um)  Use
+=========  ==========  ==========  ============================================
+M1, M2     0.018       rows        rails along every row
+M5         0.12        10.8        straps, joined to the rails by via stacks
+M6         0.288       10.8        straps
+M7         0.544       21.6        straps
+M8         1.6         21.6        straps across the block
+M9         1.6         21.6        straps, which are the block's supply pins
+M5 (SRAM)  0.12        5.4         over each macro, down to its M4 supply bars
+=========  ==========  ==========  ============================================
+
+M8 and M9 carry only power, and signals are routed on M2 to M7 with M1 left to the cell
+pins. The stock via arrays between M6 and M7 and between M8 and M9 break the cut spacing
+rules, so ``flow/power.tcl`` sets their cut pitch to 0.078 and 0.114 um. The SRAM grid
+reaches 0.5 um beyond each macro, inside its halo, so that the rails ending beside a
+macro still meet a strap. The kit gives M8 and M9 no resistance, which stops the grid
+analysis, so the script sets one for each.
+
+The static drop limit of 2.5% per rail, at the typical corner with 84 mW of macros
+(4.0 mW for each of the 16 data macros, 2.5 mW for each of the other 8), belongs wholly
+to this flat level. The whole sign-off run measures it, and no figure is recorded yet.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the top of the west edge. ``flow/cts.tcl`` builds a trunk by hand
+along the middle of the north strip (y 181.86 um at freeze), with repeaters no more than
+110 um apart from the west edge to a root midway between the outer slice centres, then
+one buffer for each pair of slices and one for each slice. At freeze the slice centres
+are at 47.6, 164.9, 282.2 and 399.5 um and the trunk has 10 buffers. The trunk is fixed
+and kept from the tree builder, which grows the rest below the four slice nets with
+55 ps slew at SS and a 40 ps skew target, so that slices and gated branches are balanced
+against each other (``runs/clock_trunk.rst``).
+
+The SRAM clock pins leave the net before the build, because the builder would give them
+a tree of their own. Each SRAM then gets a chain of buffers, no more than 60 um apart,
+from whichever of the five tree levels above its nearest leaf gives a lead on the bank's
+registers nearest 60 ps at SS. A branch never passes a clock gate
+(``runs/sram_clock_feed.rst``).
+
+Port registers must arrive within 30 ps of the mean. A clock gate whose port registers
+are late on average takes its clock a level higher, a register far off moves to a nearby
+leaf of the same gate, and a register still early gets a clock buffer of its own
+(``runs/port_register_skew.rst``). Arrivals are taken midway between the early and late
+edge, after extraction:
+
+============================================  =================  =================
+Figure                                        ``e4-run3``        ``freeze-1``
+============================================  =================  =================
+``clk`` mean insertion, SS                    452.5 ps           486.1 ps
+``clk`` mean insertion, FF                    280.1 ps           300.1 ps
+port registers from the mean, SS              -22.8 to +18.2 ps  -51.5 to +62.1 ps
+port registers beyond 30 ps, SS               0                  1,215
+port registers from the mean, FF              -21.1 to +17.1 ps  -28.5 to +49.4 ps
+SRAM lead on its bank's registers, SS         41 to 139 ps       6.7 to 147.9 ps
+SRAM lead on its bank's registers, FF         21 to 93 ps        0.4 to 96.2 ps
+largest slew at a register or SRAM clock pin  52.9 ps            52.0 ps
+============================================  =================  =================
+
+The tree levels near the SRAMs lie 30 to 40 ps apart, so a lead can only be chosen to
+within that step, and the median lead of ``freeze-1`` at SS is 52 ps. At the freeze
+outline the port registers miss the 30 ps bound at both corners. The cause has not been
+found yet, and this stays open until the clock tree stage brings them back within it.
+
+Routing cuts
+~~~~~~~~~~~~
+
+The lookup and drain return buses run the full width, and the host write bus fans out
+from the west third of the north edge to all four banks. ``flow/cut_count.tcl`` counts a
+bus wire, a net that joins a bank to another bank, the shared logic or a port, once
+through its repeaters at each cut midway between two slices. The ``EPOCHS`` 4 placement
+``place-e4-1`` on the trial die gave:
+
+==========  ======  =========  =====  =========  ==============
+Cut         x (um)  Bus wires  Other  Scan only  M4 + M6 tracks
+==========  ======  =========  =====  =========  ==============
+bank 0|1    101.7   1,524      588    91         7,491
+bank 1|2    210.0   2,102      638    61         7,491
+bank 2|3    318.2   1,381      677    57         7,491
+==========  ======  =========  =====  =========  ==============
+
+The busiest cut puts bus wires on 28% of its tracks, or 37% counting every net. Over a
+slice there are fewer tracks, because the macros block M1 to M4 and only M5 and up are
+free over them. On the trial die a horizontal wire across a slice has M4 (0.048 um
+pitch) only in the north strip (1,361 tracks) and in the 9.36 um between the tag macro
+and the data row (195), and M6 (0.064 um pitch) over the whole height (3,210). That is
+4,766 tracks, or 3,735 after the global route holds back 25% of M4 and 20% of M6, which
+is still more than the 2,801 nets of the busiest cut. At the freeze outline a cut has
+7,994 tracks and a slice 5,269, or 4,123 after the hold-back. Vertical wires cross the
+macros on M5 and M7. Global route has left no edge short of tracks in any run that
+reached it (``runs/runs.rst``), ``freeze-1`` included.
+
+RTL freeze
+~~~~~~~~~~
+
+We propose to freeze the RTL at the commit that carries this outline. After freeze an
+RTL change needs a reason from a report, a review or a failing test, and its commit
+message names that reason. The outline of 447.12 by 223.56 um and ``doc/pin_order.txt``
+are fixed with the RTL, and the outline joins the sign-off targets.
+
+Timing
+------
+
+The core clock is 1,000 ps. Setup is timed at SS with 30 ps of uncertainty and hold at
+SS and FF with 8 ps, and cells and wires are derated by 5% each way. The SRAMs have only
+a typical view (218 ps clock to output, 50 ps setup and 50 ps hold), which serves both
+corners with a derate of 10%. Every figure below that involves an SRAM rests on that
+view and is an estimate.
+
+Tight cycles
+~~~~~~~~~~~~
+
+A path from one SRAM to another starts 240 ps after the clock edge (218 ps plus 10%) and
+must arrive 55 ps before the next edge (50 ps setup, budgeted with the same 10%). After
+the 30 ps uncertainty that leaves 675 ps, or about 640 ps of SS delay under the late
+derate. A path between registers loses about 60 ps of clock to output and 32 ps of setup
+at SS (the worst placed path of ``place-e4-1``), which leaves about 830 ps.
+
+===========  ====================================  =====================================  ======
+Cycle        From                                  To                                     Budget
+===========  ====================================  =====================================  ======
+tag compare  tag macro read data                   data and mask address, tag write data  640 ps
+byte merge   data and mask read data               data and mask write data               640 ps
+write hop    write bus register in ``pb_ingress``  merge register of the farthest bank    830 ps
+return hop   return register of the farthest bank  ``lk_rsp_`` or ``dr_`` port register   830 ps
+===========  ====================================  =====================================  ======
+
+The tag compare (four 38-bit compares, the epoch age of each way, the way pick and the
+address multiplexer) is much deeper than the byte multiplexer of the merge. Each hop
+covers up to about 450 um on the trial die, from the west end of the north edge into the
+channels of the east slice or back, and 27 um more at freeze. The return hop also passes
+the AND-OR stage through which each bank joins its return bus.
+
+Clock skew comes off these budgets. The merge launches and captures at one macro, so its
+SRAM lead cancels, but the tag compare captures at macros whose leads differ from the
+tag macro's. At freeze the widest difference is in bank 3 (``tag`` 68.5 ps, ``data3``
+147.9 ps), which takes 79 ps from that path.
+
+Ports
+~~~~~
+
+Port delays count from the mean clock arrival, so a port register's offset from the mean
+adds to or takes from its budget, which is why the offset is held to 30 ps. The limits
+leave inside the block:
+
+===========================================  ==============  =============
+Ports                                        External delay  Inside
+===========================================  ==============  =============
+``wr_`` and ``lk_`` inputs                   500 ps          500 ps
+``wr_ready``, ``lk_req_ready``, ``lk_rsp_``  500 ps          500 ps
+``dr_ready``, ``ack_``                       350 ps          650 ps
+``dr_`` outputs                              400 ps          600 ps
+``apb_`` inputs and outputs                  4 ns            6 ns of 10 ns
+===========================================  ==============  =============
+
+Port registers sit at their pins, except that ``dr_ready`` drives the drain output
+enables and the skid queue pointer, for which it has 650 ps. The lookup address is also
+compared on its way into the port with the ingress queue and the write address at the
+pins, so the lookup inputs carry a 46-bit compare inside their 500 ps.
+
+Measured slack
+~~~~~~~~~~~~~~
+
+Setup is the worst slack at SS and hold the worst at each corner, with propagated clocks
+and extracted wires except at placement.
+
+==============  ===============================  =========  =======================
+Run             Layout                           Setup, SS  Hold
+==============  ===============================  =========  =======================
+``place-e4-1``  placed, trial die, ideal clocks  +85.6 ps
+``e4-run3``     routed, trial die                +36.3 ps   +16.5 ps SS, +9.0 ps FF
+``freeze-1``    routed, freeze outline           +52.9 ps   +28.7 ps SS, +9.6 ps FF
+==============  ===============================  =========  =======================
+
+The worst placed path is the drain picker of bank 0 (``issue_pick_high`` to
+``cand_line``, 20 levels). In ``freeze-1`` the five worst setup paths of ``clk`` all
+run from ``lk_req_addr`` through the write match into ``u_lookup.waiting``. They take
+336 ps inside the block, and the capture clock arrives 59 ps ahead of the reference of
+the input delay. Every bank cycle and both hops therefore have at least +58.7 ps. The
+worst hold paths at FF are scan connections in the member matrix, and setup at FF has
++225.3 ps.
+
+Lookup latency
+~~~~~~~~~~~~~~
+
+The latency is counted in clock edges from the one at which the port accepts the
+address:
+
+=====  ===============================  ====================================
+Edge   Loads                            In the cycle after
+=====  ===============================  ====================================
+0      lookup port register             bank grant
+1      bank request register            tag address to the tag macro
+2      tag macro read                   newest valid hit picked by epoch age
+3      data and mask macros read        data and mask to the return register
+4      bank return register             return hop to the north edge
+5      lookup response register         output delay to the controller
+6      controller samples the response
+=====  ===============================  ====================================
+
+The limit is 7 (the specification, section Targets). The workload run measures 6 for
+every bank on the RTL and on the routed netlist of ``e4-run3``
+(``checks/lookup_latency.py``). The spare edge is kept for a register stage on the
+return hop, which the measured slack has not needed.
+
+Epoch gap
+~~~~~~~~~
+
+======  ==========================================================================
+Edge    Event
+======  ==========================================================================
+H       last line of the tail epoch handed over on ``dr_``
+H + 40  its acknowledgment loads the ``ack_`` port register (the testbench answers
+        40 cycles after the handshake)
+H + 41  retirement loads the tail and ``dr_valid`` registers
+H + 42  first line of the next epoch handed over from the skid queue
+======  ==========================================================================
+
+The gap is 42 cycles against a limit of 45, and the workload run measures 42 on the RTL
+and on the routed netlist of ``e4-run3``. It relies on the next epoch's first line
+waiting in the skid queue and on the path from the acknowledgment register through
+retirement to ``dr_valid`` taking one cycle.
+
+Hold into the SRAMs
+~~~~~~~~~~~~~~~~~~~
+
+An SRAM input needs 50 ps of hold, plus the 8 ps uncertainty. Its registers launch near
+the bank's mean arrival, so with the SRAM clock L ps ahead a path into it must take at
+least 58 - L ps, and at the planned 60 ps no path needs a hold buffer. The lead costs as
+much setup on paths into the SRAMs as it gives to paths out of them. The leads of
+``freeze-1`` spread from 6.7 to 147.9 ps at SS and 0.4 to 96.2 ps at FF, so the SRAMs
+with the shortest leads rely on hold repair. In ``e4-run3`` the SRAM inputs had 202 hold
+misses at FF before repair, against 6,016 between registers, and none after.
+``freeze-1`` meets hold at both corners.
+
 Scan
 ----
 
