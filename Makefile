@@ -199,3 +199,13 @@ model:
 .PHONY: pin-order
 pin-order: $(FINAL_DIR)/$(DESIGN_NAME).def flow/pin_order.py
 	python3 flow/pin_order.py $< doc/pin_order.txt
+
+# SIGN-OFF
+# Rebuilds every result from the RTL, runs the whole sign-off and then the project's own checks on the final
+# layout. The sign-off verdict and the own checks both decide the exit status.
+.PHONY: signoff
+signoff: synth final gds views pin-order
+	signoff run signoff/sheathbill_pb.toml -j $(SIGNOFF_CORES) -D synth_dir=$(SYNTH_DIR) \
+		--out build/signoff/sheathbill_pb; status=$$?; \
+	$(MAKE) signoff-own || status=1; \
+	exit $$status
