@@ -4,8 +4,8 @@ Port register skew
 Runs ``try1-e8`` to ``try3-e8``, netlist ``6dc63f95b2e5`` (``EPOCHS`` 8), and
 ``e4-run1`` to ``e4-run3``, netlist ``01cccafb6027`` (``EPOCHS`` 4). Offsets are the
 clock arrival at each register on a port path, midway between its early and late edge,
-less the mean over all registers, at SS after extraction. We hold them to 30 ps, the
-tighter of sign-off's two bounds on ASAP7.
+less the mean over all registers, at SS after extraction. The plan balances them within
+30 ps. Sign-off holds them to 50 ps, 5% of the period.
 
 After the first full run the spread had grown from the tree's estimate. Grouping the
 port registers by the clock gate above them showed where:
@@ -55,7 +55,20 @@ Fix, in the clock tree stage after the SRAM branches, on estimates at SS:
      - -22.7 to +15.3 ps
      - 0
      - +16.9 ps
+   * - ``e4-run3``
+     - slew guard, clock buffers for early registers
+     - -22.8 to +18.2 ps (sign-off 81.1 ps with the scan ports)
+     - 0
+     - +36.3 ps
+   * - ``e4-run4``
+     - scan ports counted
+     - -18.4 to +33.6 ps
+     - 92
+     - +38.8 ps
 
-``e4-run2`` met the skew bound but its largest clock-pin slew was 74.9 ps at SS, on a
-leaf that had taken a register from 80 um away. The slew guard and the clock buffers for
-early registers came with ``e4-run3``.
+``e4-run2`` met the bound but its largest clock-pin slew was 74.9 ps at SS, on a leaf that
+had taken a register from 80 um away, so ``e4-run3`` adds the slew guard and the clock
+buffers for early registers. It gave -22.8 to +18.2 ps by our count, and sign-off then found
+81.1 ps at the last register of scan chain 15, because it counts the scan ports and we had
+left them out (``first_signoff.rst``). With the scan ports in, ``e4-run4`` gave -18.4 to
++33.6 ps at SS: within sign-off's 50 ps, but 92 registers lie over the plan's 30 ps.

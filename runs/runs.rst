@@ -117,12 +117,21 @@ database. Cell area leaves out fill, taps and macros.
    * - ``e4-run3``
      - ``01cccafb6027``
      - final, whole sign-off
-     - +36.3
+     - +36.3 (sign-off +31.2)
      - 0
-     - +9.0
+     - +9.0 (sign-off -20.9)
      - 0
      - 0
      - 16,553
+   * - ``e4-run4``
+     - ``01cccafb6027``
+     - final
+     - +38.8
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 16,610
 
 Records of the runs that decided something:
 
@@ -131,4 +140,4 @@ Records of the runs that decided something:
 - ``sram_clock_feed.rst``: the SRAM clock branches and their lead on the bank registers
 - ``fill_before_route.rst``: decap fill, placed ahead of detailed routing
 - ``port_register_skew.rst``: clock gates and leaves moved for the port registers
-- ``first_signoff.rst``: the whole sign-off run on ``e4-run3``
+- ``first_signoff.rst``: the whole sign-off run on ``e4-run3`` and the fixes of ``e4-run4``
