@@ -119,3 +119,9 @@ reason = "held stable by pclk while the request is up, loaded by clk on the sync
 scheme = "qualified"
 from = ["u_apb.response_data", "u_apb.response_error"]
 reason = "held stable by clk while the acknowledge is up, loaded by pclk on the synchronized acknowledge"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable register is wider than 16 bits (IDLE_CYCLES), so the upper half of the APB write data is never stored"
