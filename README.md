@@ -14,33 +14,48 @@ cells.
 The picture shows the placed design on the trial die of 420 by 210 um: four bank slices
 west to east, each with its four data macros in two pairs facing a pin channel and its
 tag and mask macros along the south edge, and the port logic in the north strip below
-its pins. It is drawn by `flow/picture.tcl` from run place-e4-1 (see `runs/`).
+its pins. It is drawn by `flow/picture.tcl` from run place-e4-1 (see `runs/`), before
+the outline was widened at RTL freeze.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the constraints and the
-layout flow through detailed placement are in place at full size; the clock tree,
-routing, GDS, views and a whole sign-off run are in progress. Open items are listed in
-`signoff/pending`.
+The design is **not signed off**. The RTL, the testbench with its reference model, the
+constraints of both modes and the layout flow from synthesis to GDS and views run at full
+size, and one whole sign-off has been run. The RTL is proposed frozen at commit 0ed6609,
+with the 2:1 outline of 447.12 x 223.56 um derived from 50% utilization (see the design
+plan, section Floorplan) and the pin-order file `doc/pin_order.txt`. Every miss stands in
+`signoff/pending` with its figure.
+
+The whole sign-off ran on run e4-run3 (EPOCHS 4, trial die of 420 x 210 um), whose layout
+was built by the flow scripts before their last three fixes (committed in 9ebc58b and
+described in `runs/first_signoff.rst`). The frozen outline (run freeze-1, commit 0ed6609)
+has so far been judged by the flow's own timing and the project's own checks only.
 
 | Target (the specification) | Limit | Measured | Run |
 |---|---|---|---|
-| core clock | 1.0 ns at SS, 5% OCV, 30 ps uncertainty | +85.6 ps worst setup slack after placement, ideal clocks | place-e4-1 |
+| setup at SS, 1.0 ns, 5% OCV, 30 ps | slack at least 0 | +31.2 ps (sign-off); +52.9 ps (flow, freeze outline) | e4-run3; freeze-1 |
+| hold at SS and FF, 8 ps | slack at least 0 | **-20.9 ps at SS (sign-off, miss)**; +9.6 ps at FF (flow, freeze outline) | e4-run3; freeze-1 |
+| port registers around the mean arrival | 5% of the period or 30 ps | **81.1 ps at SS (sign-off, miss)**; -51.5 to +62.1 ps (own check, freeze outline) | e4-run3; freeze-1 |
+| clock-pin slew | 60 ps at TT | 39.6 ps | e4-run3 |
 | ingress throughput | at least 990 writes per 1,000 cycles | 996 | bench, workload |
 | drain throughput | at least 480 lines per 1,000 cycles | 500 | bench, workload |
 | epoch gap | at most 45 cycles | 42 | bench, workload |
-| lookup latency, every bank | at most 7 cycles | 6 on the RTL; not yet on the routed netlist | bench, workload |
+| lookup latency, every bank | at most 7 cycles | 6 on the RTL and on the routed netlist | bench; e4-run3 |
+| static IR drop | 2.5% per rail | 2.04% VDD, 2.02% VSS (estimate on abstract SRAM power) | e4-run3 |
+| power | | 179 mW on the workload (estimate, typical SRAM views) | e4-run3 |
+| DRC, LVS, equivalence, gate simulation | clean | pass; DRC has no marker outside the classes stock blocks break | e4-run3 |
+| mutants | 26 of 30, 14 of 20 control | **23 of 30 (miss)**, 17 of 20 | CI |
+| coverage | 90% lines and branches | pass | CI |
 | epochs in flight | 4 to 16, planned 8 | 4, set from the cell count | synthesis sizing |
-| cells | estimate 50,000; ceiling 100,000 | 77,241 synthesized, 91,749 placed | synthesis, place-e4-1 |
-| SLVT share | at most 25% of cells | 1.0% placed | place-e4-1 |
-| scan chains | at most 450 flops each | 64 chains, at most 352 flops (63 on clk, 1 on pclk) | place-e4-1 |
-| outline | 2:1, from 50% utilization at RTL freeze | trial die 420 x 210 um, 53.3% utilization | place-e4-1 |
+| cells | estimate 50,000; ceiling 100,000 | 77,241 synthesized | synthesis |
+| SLVT share | at most 25% of cells | 1.26% | e4-run3 |
+| scan chains | at most 450 flops each | 64 chains of at most 352 flops, all shifted | e4-run3 |
+| outline | 2:1 from 50% utilization at freeze | 447.12 x 223.56 um, 50.3% | freeze-1 |
 | signal layers | M1 to M7, power on M8 and M9 | M2 to M7 signal, M8 and M9 straps | flow settings |
-| hold | SS and FF | not yet run | |
-| static IR drop | within 2.5% per rail | not yet run | |
 
-The bench figures come from `signoff run signoff/sheathbill_pb.toml --only bench` on
-commit 6b7d287 and later; the placement figures from run place-e4-1 on the same commit.
+Figures on the SRAMs rest on their abstract, typical-only views and are estimates. The
+bench figures come from `signoff run signoff/sheathbill_pb.toml --only bench` at commit
+0ed6609 and later.
 
 ## Layout of the repository
 
@@ -71,5 +86,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the sign-off function checks (lock, design, bench, coverage, mutants) beside
 synthesis, the layout through scan stitching with `checks/floorplan_check.tcl`, the
 proof of the stitched netlist against the RTL, and the early sign-off of the stitched
-design. Other targets: `make synth`, `make place`, `make pictures`, `make model` (the
-Murphi models, outside CI).
+design. `make signoff` rebuilds every result from the RTL (synthesis, layout through the
+ECO stage, GDS, views and the pin-order file), runs the whole sign-off and then the
+project's own checks (`make signoff-own`). Other targets: `make synth`, `make place`,
+`make final`, `make gds`, `make views`, `make pictures`, and `make model` for the Murphi
+models, which runs outside CI and needs Debian's rumur.
