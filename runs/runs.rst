@@ -132,6 +132,24 @@ database. Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - 16,610
+   * - ``place-e4-1``
+     - ``01cccafb6027``
+     - detailed placement, trial die, ideal clocks
+     - +85.6
+     - 0
+     - 
+     - 0
+     - 
+     - 13,680
+   * - ``freeze-1``
+     - ``01cccafb6027``
+     - final at the freeze outline of 447.12 x 223.56 um
+     - +52.9
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 16,885
 
 Records of the runs that decided something:
 
@@ -140,4 +158,5 @@ Records of the runs that decided something:
 - ``sram_clock_feed.rst``: the SRAM clock branches and their lead on the bank registers
 - ``fill_before_route.rst``: decap fill, placed ahead of detailed routing
 - ``port_register_skew.rst``: clock gates and leaves moved for the port registers
-- ``first_signoff.rst``: the whole sign-off run on ``e4-run3`` and the fixes of ``e4-run4``
+- ``first_signoff.rst``: the whole sign-off run on ``e4-run3``
+- ``freeze_outline.rst``: the design laid out again at the outline derived at RTL freeze and the fixes of ``e4-run4``
