@@ -27,7 +27,10 @@ buffers restored). Setup gained from the looser rows. The port-register spread, 
 grew past the plan's 30 ps: 1,215 port registers at SS lie more than 30 ps from the mean.
 Its cause has not been found; the wider die stretches the trunk branches by about 27 um,
 and the balancing of port registers was tuned on the trial die. The run was repeated from
-a clean build folder with the same result to the picosecond.
+a clean build folder with the same result to the picosecond. A first pass at this outline,
+made with the scripts before the three fixes, gave +67.0 ps setup at SS and port registers
+of -24.0 to +42.7 ps; those are the figures quoted in the commit that proposed the freeze,
+and they no longer describe what the committed scripts build.
 
 Not run on this layout: a whole sign-off. The timing checks of sign-off (slack, clocks,
 electrical) were started on it at the end of this work.
