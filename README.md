@@ -28,13 +28,15 @@ plan, section Floorplan) and the pin-order file `doc/pin_order.txt`. Every miss 
 
 The whole sign-off ran on run e4-run3 (EPOCHS 4, trial die of 420 x 210 um), whose layout
 was built by the flow scripts before their last three fixes (committed in 9ebc58b and
-described in `runs/first_signoff.rst`). The frozen outline (run freeze-1, commit 0ed6609)
-has so far been judged by the flow's own timing and the project's own checks only.
+described in `runs/first_signoff.rst`). The frozen outline (run freeze-1, commit 0ed6609
+and later) has been judged by sign-off's slack and electrical checks, which pass, by the
+flow's own timing and by the project's own checks; its whole sign-off has not been run.
 
 | Target (the specification) | Limit | Measured | Run |
 |---|---|---|---|
-| setup at SS, 1.0 ns, 5% OCV, 30 ps | slack at least 0 | +31.2 ps (sign-off); +52.9 ps (flow, freeze outline) | e4-run3; freeze-1 |
-| hold at SS and FF, 8 ps | slack at least 0 | **-20.9 ps at SS (sign-off, miss)**; +9.6 ps at FF (flow, freeze outline) | e4-run3; freeze-1 |
+| setup at SS, 1.0 ns, 5% OCV, 30 ps | slack at least 0 | met in both modes at every corner (sign-off slack check); +52.9 ps by the flow's own timing | freeze-1 |
+| hold at SS and FF, 8 ps | slack at least 0 | met in both modes at every corner (sign-off slack check); +9.6 ps at FF by the flow; the trial-die run missed by 20.9 ps | freeze-1; e4-run3 |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | met (sign-off electrical check); the trial-die run had 12 unbuffered inputs | freeze-1; e4-run3 |
 | port registers around the mean arrival | 5% of the period or 30 ps | **81.1 ps at SS (sign-off, miss)**; -51.5 to +62.1 ps (own check, freeze outline) | e4-run3; freeze-1 |
 | clock-pin slew | 60 ps at TT | 39.6 ps | e4-run3 |
 | ingress throughput | at least 990 writes per 1,000 cycles | 996 | bench, workload |
