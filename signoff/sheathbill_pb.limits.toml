@@ -68,3 +68,16 @@ max = 45
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 7
+
+# OUTLINE
+# Set at RTL freeze from 50% utilization: 16,553 um2 of cells, 374 um2 of taps and
+# 31,505 um2 of macros over a 2:1 core, with the long edge north.
+[[goal]]
+figure = "die_area_um2"
+max = 100000
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.99
+max = 2.01
