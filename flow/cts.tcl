@@ -95,7 +95,43 @@ proc split_trunk {net centers} {
 }
 set taps [split_trunk $net $centers]
 
-# Every sink of the port net moves to the branch of the slice that holds it.
+# PORT BRANCH
+# The registers on port paths that no clock gate serves leave the slices for a branch of their own, which starts
+# at the trunk's root and is delayed after the tree is built until it meets the mean arrival of all registers.
+set port_pins [port_register_pins]
+set port_sinks {}
+set is_port [dict create]
+foreach name $port_pins {
+  dict set is_port $name 1
+}
+foreach sink $sinks {
+  if {[dict exists $is_port [get_full_name [sta::db_to_sta_pin $sink]]]} {
+    lappend port_sinks $sink
+  }
+}
+set port_x 0.0
+set port_y 0.0
+foreach sink $port_sinks {
+  lassign [$sink getAvgXY] found x y
+  set port_x [expr {$port_x + $x / $dbu / [llength $port_sinks]}]
+  set port_y [expr {$port_y + $y / $dbu / [llength $port_sinks]}]
+}
+set port_net [trunk_buffer clock_port $port_x $port_y $net]
+foreach sink $port_sinks {
+  $sink disconnect
+  $sink connect $port_net
+}
+lappend taps $port_net
+set slice_sinks {}
+foreach sink $sinks {
+  if {$sink ni $port_sinks} {
+    lappend slice_sinks $sink
+  }
+}
+set sinks $slice_sinks
+puts "Port branch: [llength $port_sinks] ungated port registers from the trunk root, buffer at [format {%.1f %.1f} $port_x $port_y] um"
+
+# Every other sink of the port net moves to the branch of the slice that holds it.
 foreach sink $sinks {
   lassign [$sink getAvgXY] found x y
   set best 0
@@ -113,6 +149,7 @@ foreach sink $sinks {
 detailed_placement
 foreach inst $trunk_cells {
   $inst setPlacementStatus FIRM
+  if {[$inst getName] eq "clock_port"} continue
   set_dont_touch [get_cells [$inst getName]]
   set output [[$inst findITerm Y] getNet]
   if {$output ni $taps} {
@@ -137,6 +174,9 @@ proc tree_path {leaf} {
   set path {}
   set inst $leaf
   while {[$inst getMaster] eq $::buffer_master} {
+    if {[$inst getName] eq "clock_port"} {
+      return {}
+    }
     lappend path $inst
     set upper [[$inst findITerm A] getNet]
     if {[$upper isDoNotTouch]} {
@@ -182,24 +222,28 @@ foreach inst $srams {
   dict set feeds $inst [list [lrange $nearest 0 $sram_feed_levels-1] {}]
 }
 
-# A branch is a chain of buffers from the feeding tree buffer to the SRAM clock pin, with the last buffer beside
-# the pin, so that the edge at the pin stays sharp however far the feed lies.
-proc build_branch {inst source} {
-  lassign [dict get $::feeds $inst] path chain
+# A branch is a chain of buffers from the feeding tree buffer to a clock pin (an SRAM's, or a clock gate's below),
+# with the last buffer beside the pin, so that the edge at the pin stays sharp however far the feed lies. A branch
+# may be given more buffers than its length needs, which delays it by whole buffer stages.
+set branch_nets [dict create]
+proc build_branch {key pin source {least 1}} {
+  lassign [dict get $::feeds $key] path chain
   foreach buffer $chain {
     set net [[$buffer findITerm Y] getNet]
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $net
   }
-  set pin [$inst findITerm clk]
+  if {[$pin getNet] ne "NULL"} {
+    $pin disconnect
+  }
   lassign [$pin getAvgXY] found pin_x pin_y
   lassign [$source getLocation] x y
-  set count [expr {max(1, int(ceil((abs($pin_x - $x) + abs($pin_y - $y)) / $::dbu / $::sram_feed_repeat)))}]
+  set count [expr {max($least, int(ceil((abs($pin_x - $x) + abs($pin_y - $y)) / $::dbu / $::sram_feed_repeat)))}]
   set net [[$source findITerm Y] getNet]
   set chain {}
   # Plain names, since the escaped brackets of the SRAM's own name do not survive the parasitics file. Buffers
   # and nets are named apart, as a netlist allows no cell and net of one name.
-  set name [regsub -all {\W+} [$inst getName] _]_clock
+  set name [regsub -all {\W+} [[$pin getInst] getName] _]_clock
   for {set i 1} {$i <= $count} {incr i} {
     set buffer [odb::dbInst_create $::block $::buffer_master ${name}_buffer_$i]
     $buffer setLocation [expr {round($x + ($pin_x - $x) * $i / $count)}] [expr {round($y + ($pin_y - $y) * $i / $count)}]
@@ -209,9 +253,10 @@ proc build_branch {inst source} {
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     lappend chain $buffer
+    dict set ::branch_nets [$net getName] 1
   }
   $pin connect $net
-  dict set ::feeds $inst [list $path $chain]
+  dict set ::feeds $key [list $path $chain]
 }
 
 # Every feed level is tried for all SRAMs at once, and the lead is measured at the slow corner. Each SRAM then
@@ -227,7 +272,7 @@ set leads [dict create]
 for {set level 0} {$level < $sram_feed_levels} {incr level} {
   dict for {inst feed} $feeds {
     set path [lindex $feed 0]
-    build_branch $inst [lindex $path [expr {min($level, [llength $path] - 1)}]]
+    build_branch $inst [$inst findITerm clk] [lindex $path [expr {min($level, [llength $path] - 1)}]]
   }
   estimate_parasitics -placement
   set banks [dict create]
@@ -251,179 +296,274 @@ dict for {inst feed} $feeds {
       set best $level
     }
   }
-  build_branch $inst [lindex $path [expr {min($best, [llength $path] - 1)}]]
+  build_branch $inst [$inst findITerm clk] [lindex $path [expr {min($best, [llength $path] - 1)}]]
   puts [format "SRAM clock feed: %s level %d, lead %.1f ps" [$inst getName] $best [dict get $leads $inst $best]]
 }
 
-# PORT REGISTERS
-# A port register whose clock arrives far from the mean moves to a nearby leaf of the same clock gate whose
-# arrival lies closer to it. Registers never trade leaves across gates, and a leaf takes only a few new loads in a
-# round, so that its own arrival hardly moves.
-proc clock_domain {driver} {
-  set inst $driver
-  while {[$inst getMaster] eq $::buffer_master} {
-    set upper [[$inst findITerm A] getNet]
-    if {[$upper isDoNotTouch]} {
-      return trunk
+# PORT REGISTER FEEDS
+# Most port registers sit behind clock gates that serve little else: the ingress and lookup queues, the lookup
+# response and the drain port. The tree builder balances a gated branch against the free ones only coarsely, so
+# the feed of each such gate, and of the port branch, is chosen by construction: of its own leaf, nearby leaves,
+# whole buffer stages beside it and branches from the levels above it, the one that brings the mean of its port
+# registers closest to the mean arrival of all registers at the slow corner. A gate whose port registers are fewer
+# than half of its registers keeps its feed.
+proc feed_above {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && ![$net isDoNotTouch]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] || [$inst getName] eq "clock_port"} {
+      return $inst
     }
-    set source [$upper getFirstOutput]
-    if {$source eq "NULL"} {
-      return [$upper getName]
-    }
-    set inst [$source getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
   }
-  return [$inst getName]
+  return ""
 }
 
-proc arrival_at {iterm} {
-  return [lindex [dict values [clock_arrivals clk $::slow [list [sta::db_to_sta_pin $iterm]]]] 0]
+proc feed_pin {feed} {
+  set inst [$::block findInst $feed]
+  return [$inst findITerm [expr {$feed eq "clock_port" ? "A" : "CLK"}]]
 }
 
-set leaf_nets [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  foreach load [$net getITerms] {
-    if {[[$load getMTerm] getName] eq "CLK" && [string match *DF* [[[$load getInst] getMaster] getName]]} {
-      dict set leaf_nets $net [list [clock_domain [$driver getInst]] $driver]
-      break
-    }
-  }
-}
-
-set port_pins [port_register_pins]
-
-# A clock gate whose port registers arrive late on average takes its clock one level higher in the tree, which
-# moves its whole branch a buffer stage earlier.
 estimate_parasitics -placement
 set arrivals [clock_arrivals clk $slow $registers]
-set average [mean [dict values $arrivals]]
-set gates [dict create]
+set feed_sizes [dict create]
+set feed_ports [dict create]
+set leaf_times [dict create]
+set feed_members [dict create]
+set is_port [dict create]
 foreach name $port_pins {
-  if {![dict exists $arrivals $name]} continue
-  set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
-  if {![dict exists $leaf_nets $net]} continue
-  set domain [lindex [dict get $leaf_nets $net] 0]
-  if {$domain ne "trunk"} {
-    dict lappend gates $domain [expr {[dict get $arrivals $name] - $average}]
-  }
+  dict set is_port $name 1
 }
-dict for {name offsets} $gates {
-  if {[mean $offsets] <= $port_balance_target} continue
-  set clock_pin [[$block findInst $name] findITerm CLK]
-  set driver [[$clock_pin getNet] getFirstOutput]
-  if {$driver eq "NULL" || [[$driver getInst] getMaster] ne $buffer_master} continue
-  set upper [[[$driver getInst] findITerm A] getNet]
-  if {[$upper isDoNotTouch]} continue
-  $clock_pin disconnect
-  $clock_pin connect $upper
-  puts [format "Port registers: clock gate %s moved a level up, its port registers were %.1f ps late" $name [mean $offsets]]
-}
-
-# A move that leaves the register's clock edge slower than the tree's aim goes back, and that register stays put.
-set moves {}
-set stuck [dict create]
-proc undo_slow_moves {} {
-  set kept {}
-  set undone 0
-  foreach move $::moves {
-    lassign $move name iterm old_net
-    if {[get_property [get_pins $name] slew_max] > $::clock_slew} {
-      $iterm disconnect
-      $iterm connect $old_net
-      dict set ::stuck $name 1
-      incr undone
-    } else {
-      lappend kept $move
+dict for {name time} $arrivals {
+  set feed [feed_above [sta::sta_to_db_pin [get_pins $name]]]
+  if {$feed ne ""} {
+    dict incr feed_sizes [$feed getName]
+    dict lappend feed_members [$feed getName] $name
+    if {[dict exists $is_port $name]} {
+      dict lappend feed_ports [$feed getName] $name
     }
   }
-  set ::moves $kept
-  return $undone
 }
 
-for {set round 0} {$round < 3} {incr round} {
-  estimate_parasitics -placement
-  if {[undo_slow_moves]} {
-    estimate_parasitics -placement
-  }
-  set arrivals [clock_arrivals clk $slow $registers]
-  set average [mean [dict values $arrivals]]
-  set leaf_arrivals [dict create]
-  dict for {net leaf} $leaf_nets {
-    dict set leaf_arrivals $net [arrival_at [lindex $leaf 1]]
-  }
-  set moved 0
-  set taken [dict create]
-  foreach name $port_pins {
-    if {![dict exists $arrivals $name]} continue
-    set offset [expr {[dict get $arrivals $name] - $average}]
-    if {abs($offset) <= $port_balance_target || [dict exists $stuck $name]} continue
-    set iterm [sta::sta_to_db_pin [get_pins $name]]
-    set net [$iterm getNet]
-    if {![dict exists $leaf_nets $net]} continue
-    set domain [lindex [dict get $leaf_nets $net] 0]
-    set wire [expr {[dict get $arrivals $name] - [dict get $leaf_arrivals $net]}]
-    lassign [$iterm getAvgXY] found x y
-    set best ""
-    set best_offset $offset
-    dict for {other leaf} $leaf_nets {
-      lassign $leaf other_domain driver
-      if {$other_domain ne $domain || $other eq $net} continue
-      if {[dict exists $taken $other] && [dict get $taken $other] >= $port_balance_loads} continue
-      lassign [[$driver getInst] getLocation] other_x other_y
-      if {abs($other_x - $x) + abs($other_y - $y) > $port_balance_reach * $dbu} continue
-      set other_offset [expr {[dict get $leaf_arrivals $other] + $wire - $average}]
-      if {abs($other_offset) < abs($best_offset) - 5.0} {
-        set best $other
-        set best_offset $other_offset
+# Offset of each feed's port registers from the mean of the registers outside every port feed, which the choices
+# leave alone, so that feeds tried side by side do not move each other's aim. Of the slow and the fast corner, the
+# one further from the mean counts.
+proc feed_offsets {} {
+  set offsets [dict create]
+  foreach corner $::corners {
+    set arrivals [clock_arrivals clk $corner $::registers]
+    set average [mean [lmap pin $::fixed_pins {dict get $arrivals $pin}]]
+    dict for {feed pins} $::port_feeds {
+      set offset [expr {[mean [lmap pin $pins {dict get $arrivals $pin}]] - $average}]
+      if {![dict exists $offsets $feed] || abs($offset) > abs([dict get $offsets $feed])} {
+        dict set offsets $feed $offset
       }
     }
-    if {$best eq ""} continue
-    lappend moves [list $name $iterm $net]
-    $iterm disconnect
-    $iterm connect $best
-    dict incr taken $best
-    incr moved
   }
-  puts "Port registers: round $round moved $moved to leaves nearer the mean arrival"
-  if {!$moved} break
+  return $offsets
 }
-estimate_parasitics -placement
-puts "Port registers: [undo_slow_moves] moves undone for a slow clock edge"
 
-# A port register that is still early gets a clock buffer of its own in front of its clock pin, up to three deep.
-# Once delayed, a register is pushed closer to the mean than the others, because routing has made such registers
-# earlier still.
-set early [dict create]
-for {set round 0} {$round < 3} {incr round} {
-  estimate_parasitics -placement
-  set arrivals [clock_arrivals clk $slow $registers]
-  set average [mean [dict values $arrivals]]
-  set delayed 0
-  foreach name $port_pins {
-    if {![dict exists $arrivals $name]} continue
-    set offset [expr {[dict get $arrivals $name] - $average}]
-    set limit [expr {[dict exists $early $name] ? $port_delay_target : $port_balance_target}]
-    if {$offset >= -$limit} continue
-    dict set early $name 1
-    set iterm [sta::sta_to_db_pin [get_pins $name]]
-    set net [$iterm getNet]
-    set label [regsub -all {\W+} [[$iterm getInst] getName] _]_clock_delay_$round
-    set buffer [odb::dbInst_create $block $buffer_master ${label}_buffer]
-    $buffer setLocation {*}[[$iterm getInst] getLocation]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set delay_net [odb::dbNet_create $block $label]
-    $delay_net setSigType CLOCK
-    [$buffer findITerm Y] connect $delay_net
-    $iterm disconnect
-    $iterm connect $delay_net
-    incr delayed
+# Each choice takes down the branch of the one before.
+proc apply_choice {feed choice} {
+  lassign $choice kind value
+  lassign [dict get $::feeds $feed] path chain
+  set pin [feed_pin $feed]
+  switch $kind {
+    leaf - net {
+      foreach buffer $chain {
+        set net [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+      }
+      if {[$pin getNet] ne "NULL"} {
+        $pin disconnect
+      }
+      $pin connect [expr {$kind eq "leaf" ? [dict get $::feed_leaves $feed] : [$::block findNet $value]}]
+      dict set ::feeds $feed [list $path {}]
+    }
+    level { build_branch $feed $pin [lindex $path [lindex $value 0]] [lindex $value 1] }
   }
-  puts "Port registers: round $round put a clock buffer in front of $delayed early registers"
-  if {!$delayed} break
 }
+
+set port_feeds [dict create]
+set feed_leaves [dict create]
+set choices [dict create]
+dict for {feed pins} $feed_ports {
+  if {2 * [llength $pins] < [dict get $feed_sizes $feed]} continue
+  set pin [feed_pin $feed]
+  set leaf [$pin getNet]
+  set driver [$leaf getFirstOutput]
+  if {$feed eq "clock_port"} {
+    set path [list [$driver getInst]]
+  } else {
+    set path [expr {$driver eq "NULL" ? {} : [tree_path [$driver getInst]]}]
+  }
+  if {![llength $path]} {
+    puts "Port feed $feed: no tree buffer above it, feed kept"
+    continue
+  }
+  dict set port_feeds $feed $pins
+  dict set feed_leaves $feed $leaf
+  dict set feeds $feed [list $path {}]
+}
+set moving [dict create]
+dict for {feed pins} $port_feeds {
+  foreach pin [dict get $feed_members $feed] {
+    dict set moving $pin 1
+  }
+}
+set fixed_pins {}
+foreach pin $registers {
+  set name [get_full_name $pin]
+  if {![dict exists $moving $name]} {
+    lappend fixed_pins $name
+  }
+}
+
+# The trunk's root net feeds the port branch, so it is opened for the changes and fixed again after them.
+set root_net [[[$block findInst clock_port] findITerm A] getNet]
+$root_net setDoNotTouch 0
+
+# Arrival on every net of the free tree, at its first load. The SRAM branches are no part of it.
+set tree_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch] || [dict exists $branch_nets [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] getMaster] ne $buffer_master} continue
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+  if {![llength $loads] || [feed_above [lindex $loads 0]] ne ""} continue
+  set time [dict values [clock_arrivals clk $slow [list [sta::db_to_sta_pin [lindex $loads 0]]]]]
+  if {[llength $time]} {
+    dict set tree_nets $net [lindex $time 0]
+  }
+}
+
+set before [feed_offsets]
+dict for {feed offset} $before {
+  set path [lindex [dict get $feeds $feed] 0]
+  set list {{leaf 0}}
+  if {$feed eq "clock_port"} {
+    for {set stages 1} {$stages <= $port_branch_stages} {incr stages} {
+      lappend list [list level [list 0 $stages]]
+    }
+  } elseif {abs($offset) > $gate_tolerance} {
+    # Nets of the tree near the gate, at any level, whose arrival would bring its port registers nearest the
+    # mean; then one to three stages beside the gate.
+    set pin [feed_pin $feed]
+    set now [lindex [dict values [clock_arrivals clk $slow [list [sta::db_to_sta_pin $pin]]]] 0]
+    lassign [$pin getAvgXY] found x y
+    set ranked {}
+    dict for {net time} $tree_nets {
+      if {$net eq [dict get $feed_leaves $feed]} continue
+      lassign [[[$net getFirstOutput] getInst] getLocation] net_x net_y
+      if {abs($net_x - $x) + abs($net_y - $y) > $gate_reach * $dbu} continue
+      lappend ranked [list [expr {abs($offset + $time - $now)}] [$net getName]]
+    }
+    foreach item [lrange [lsort -real -index 0 $ranked] 0 $gate_net_choices-1] {
+      lappend list [list net [lindex $item 1]]
+    }
+    for {set stages 1} {$stages <= $gate_delay_stages} {incr stages} {
+      lappend list [list level [list 0 $stages]]
+    }
+  }
+  dict set choices $feed $list
+}
+
+set rounds [tcl::mathfunc::max 1 {*}[lmap list [dict values $choices] {llength $list}]]
+set tried [dict create]
+for {set round 0} {$round < $rounds} {incr round} {
+  dict for {feed list} $choices {
+    if {$round < [llength $list]} {
+      apply_choice $feed [lindex $list $round]
+    }
+  }
+  estimate_parasitics -placement
+  dict for {feed offset} [feed_offsets] {
+    if {$round < [llength [dict get $choices $feed]]} {
+      dict set tried $feed $round $offset
+    }
+  }
+}
+
+set chosen [dict create]
+set chosen_index [dict create]
+set report [open [file join $reports_dir cts_port_feeds.txt] w]
+puts $report [format "%-40s %6s %6s %9s  %-12s %9s  %s" feed ports regs before choice after tried]
+dict for {feed list} $choices {
+  set best 0
+  dict for {round offset} [dict get $tried $feed] {
+    if {abs($offset) < abs([dict get $tried $feed $best])} {
+      set best $round
+    }
+  }
+  apply_choice $feed [lindex $list $best]
+  dict set chosen $feed [dict get $tried $feed $best]
+  dict set chosen_index $feed $best
+  set line [format "%-40s %6d %6d %9.1f  %-12s %9.1f  %s" $feed [llength [dict get $port_feeds $feed]] \
+    [dict get $feed_sizes $feed] [dict get $before $feed] [join [lindex $list $best]] [dict get $tried $feed $best] \
+    [join [lmap {round offset} [dict get $tried $feed] {format %.1f $offset}] " "]]
+  puts $line
+  puts $report $line
+}
+
+# A stage is about 20 ps at the slow corner. Within that step, a feed with a branch takes the size of the branch's
+# buffers that brings it nearest the mean.
+# A feed left without a branch takes one stage for this step, and keeps it only if a size brings it nearer.
+set sized [dict create]
+set masters [list $clock_buffer {*}$branch_buffers]
+set unbranched [dict create]
+dict for {feed list} $choices {
+  if {[llength [lindex [dict get $feeds $feed] 1]]} {
+    dict set sized $feed 0
+  } elseif {abs([dict get $chosen $feed]) > $gate_tolerance} {
+    dict set unbranched $feed [lindex $list [dict get $chosen_index $feed]]
+    apply_choice $feed {level {0 1}}
+    dict set sized $feed 0
+  }
+}
+set tried_sizes [dict create]
+for {set index 0} {$index < [llength $masters]} {incr index} {
+  set master [$db findMaster [lindex $masters $index]]
+  dict for {feed best} $sized {
+    foreach buffer [lindex [dict get $feeds $feed] 1] {
+      $buffer swapMaster $master
+    }
+  }
+  estimate_parasitics -placement
+  dict for {feed offset} [feed_offsets] {
+    if {[dict exists $sized $feed]} {
+      dict set tried_sizes $feed $index $offset
+    }
+  }
+}
+dict for {feed best} $sized {
+  dict for {index offset} [dict get $tried_sizes $feed] {
+    if {abs($offset) < abs([dict get $tried_sizes $feed $best])} {
+      set best $index
+    }
+  }
+  if {[dict exists $unbranched $feed] && abs([dict get $tried_sizes $feed $best]) >= abs([dict get $chosen $feed])} {
+    apply_choice $feed [dict get $unbranched $feed]
+    puts $report [format "%-40s no branch: %.1f ps" $feed [dict get $chosen $feed]]
+    continue
+  }
+  foreach buffer [lindex [dict get $feeds $feed] 1] {
+    $buffer swapMaster [$db findMaster [lindex $masters $best]]
+  }
+  set line [format "%-40s branch of %s: %.1f ps  %s" $feed [lindex $masters $best] [dict get $tried_sizes $feed $best] \
+    [join [lmap {index offset} [dict get $tried_sizes $feed] {format %.1f $offset}] " "]]
+  puts $line
+  puts $report $line
+}
+close $report
+$root_net setDoNotTouch 1
+estimate_parasitics -placement
+set after [feed_offsets]
+puts "Port feeds: [join [lmap {feed offset} $after {format %.1f $offset}] { }] ps after the choices, measured together"
 
 detailed_placement
 check_placement -verbose

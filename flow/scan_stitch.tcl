@@ -56,9 +56,58 @@ foreach domain [dict keys $domains] {
   }
 }
 
+# CHAIN ENDS
+# The first and the last flop of each chain are port registers: scan_in and scan_out carry port budgets in
+# functional mode, so these flops must be clocked near the mean arrival like every other port register. Each clk
+# chain therefore starts and ends on flops of the ingress queue's data, which are port registers of the write
+# interface, stand under the scan pins in the north-west and sit on the queue's balanced gates: the free one nearest
+# to its scan_in pin, and the free one nearest to its scan_out pin. The pclk chain ends on APB flops as it is.
+proc pin_center {name} {
+  set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc take_nearest {name} {
+  lassign [pin_center $name] px py
+  set best -1
+  set distance 0
+  set index 0
+  foreach flop $::anchors {
+    lassign $flop x y inst
+    set d [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best < 0 || $d < $distance} {
+      set best $index
+      set distance $d
+    }
+    incr index
+  }
+  if {$best < 0} {
+    error "no scan anchor flop is left for $name"
+  }
+  set inst [lindex $::anchors $best 2]
+  set ::anchors [lreplace $::anchors $best $best]
+  return $inst
+}
+set anchors {}
+set others {}
+foreach flop [dict get $domains clk] {
+  if {[string match $scan_anchor_pattern [[lindex $flop 2] getName]]} {
+    lappend anchors $flop
+  } else {
+    lappend others $flop
+  }
+}
+set clk_chains [dict get $expected clk]
+set chain_starts {}
+set chain_ends {}
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+  lappend chain_starts [take_nearest "scan_in\[$chain\]"]
+  lappend chain_ends [take_nearest "scan_out\[$chain\]"]
+}
+dict set domains clk [concat $others $anchors]
+
 # ORDER BY PLACE
-# Flops are taken along a serpentine of horizontal bands and the path is cut into chains of even length. The clk
-# chains come first, then pclk.
+# The other flops are taken along a serpentine of horizontal bands and the path is cut into chains of even
+# length. The clk chains come first, then pclk.
 set band [expr {round($scan_band * $dbu)}]
 set chain_flops {}
 set chain_domains {}
@@ -72,13 +121,21 @@ foreach domain {clk pclk} {
   set path [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
   set count [dict get $expected $domain]
   set total [llength $path]
+  if {$domain eq "clk"} {
+    incr total [expr {2 * $count}]
+  }
   if {$total > $count * $scan_chain_limit} {
     error "$total $domain flops do not fit $count chains of $scan_chain_limit"
   }
+  set total [llength $path]
   for {set chain 0} {$chain < $count} {incr chain} {
     set first [expr {$chain * $total / $count}]
     set last [expr {($chain + 1) * $total / $count - 1}]
-    lappend chain_flops [lrange $path $first $last]
+    set flops [lrange $path $first $last]
+    if {$domain eq "clk"} {
+      set flops [concat [list [lindex $chain_starts $chain]] $flops [list [lindex $chain_ends $chain]]]
+    }
+    lappend chain_flops $flops
     lappend chain_domains $domain
   }
 }

@@ -65,6 +65,7 @@ set place_padding 1          ;# sites on each side of a cell, for the router's p
 set scan_chains 64
 set scan_chains_pclk 1
 set scan_chain_limit 450
+set scan_anchor_pattern {u_ingress.g_entry*.data*} ;# flops that start and end the clk chains
 set scan_band 5.4            ;# height of the serpentine bands that order the flops by place
 set scan_flop_map {
   DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
@@ -108,10 +109,12 @@ set sram_lead 60.0           ;# ps at SS by which an SRAM clock pin leads the me
 set sram_feed_levels 5       ;# tree levels above the nearest leaf that may feed an SRAM
 set sram_feed_repeat 60.0    ;# longest wire between two buffers of an SRAM branch, um
 set port_skew_limit 30.0     ;# ps between a port register and the mean arrival
-set port_balance_target 20.0 ;# ps from the mean beyond which a port register looks for another leaf
-set port_balance_loads 2     ;# new loads that a leaf may take in one round
-set port_balance_reach 80.0  ;# um to the farthest leaf buffer that it may take
-set port_delay_target 10.0   ;# ps before the mean that a port register with its own clock buffer must reach
+set gate_tolerance 5.0       ;# ps from the mean within which a port register gate keeps the feed that the tree gave it
+set gate_reach 80.0          ;# um to the farthest tree net that may feed a port register gate
+set gate_net_choices 4       ;# tree nets tried for each port register gate
+set gate_delay_stages 3      ;# most buffer stages tried beside a port register gate
+set port_branch_stages 16    ;# most buffer stages between the trunk root and the port branch
+set branch_buffers {BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L} ;# sizes tried for a port feed's branch
 set budget_ports {wr_* lk_* dr_* ack_* apb_* scan_in* scan_out*}
 
 # TIMING REPAIR
