@@ -64,6 +64,14 @@ read_sdc $::env(CLOCK_SDC)
 rename set_max_transition {}
 rename sdc_set_max_transition set_max_transition
 
+# The timer passes no rising edge through a clock gate whose SE pin is held at 1, which leaves every gated register
+# out of the shift-mode figures, although sign-off times them. This report therefore lifts the case value on
+# scan_en: no clock arrival depends on it but through the gates, and the functional port registers then join the
+# ones that the report holds to the mean.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 # Loads set by the SDC are timed right only once the parasitics are read after them.
 read_spef $::env(CLOCK_SPEF)
 set_propagated_clock [all_clocks]

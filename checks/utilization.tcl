@@ -2,8 +2,9 @@ set flow_dir [file join [file dirname [file dirname [file normalize [info script
 source [file join $flow_dir settings.tcl]
 
 # TARGET
-# The outline is set at RTL freeze so that the synthesized cells and the macros fill 50% of the core. Rounding
-# the die to whole micrometres moves that figure by less than half a point.
+# The outline was set at RTL freeze so that the routed cells, taps and macros of that layout fill 50% of the core.
+# The final layout is held to the same figure. The synthesized netlist, which has no tree, repair buffers or scan,
+# is only reported.
 set target 50.0
 set tolerance 1.0
 set aspect_target 2.0
@@ -52,7 +53,7 @@ foreach inst [$block getInsts] {
 set used [expr {[dict get $areas logic] + [dict get $areas taps] + [dict get $areas macros]}]
 set final [expr {100.0 * $used / $core_area}]
 
-# RTL FREEZE
+# SYNTHESIZED NETLIST
 # The synthesized netlist is counted by instance, with the areas of the same cell layouts.
 set synthesized 0.0
 set synthesized_cells 0
@@ -82,16 +83,16 @@ puts [format "outline %.2f by %.2f um (%.3f:1), core %.1f um2" [expr {[$die dx] 
 puts [format "final layout: %d cells %.1f um2, %d taps %.1f um2, %d macros %.1f um2, utilization %.1f%%" \
   [dict get $counts logic] [dict get $areas logic] [dict get $counts taps] [dict get $areas taps] \
   [dict get $counts macros] [dict get $areas macros] $final]
-puts [format "synthesized netlist: %d instances %.1f um2 with macros, utilization %.1f%% against the target %.0f%%" \
-  $synthesized_cells $synthesized $frozen $target]
+puts [format "synthesized netlist: %d instances %.1f um2 with macros, %.1f%% of the core" \
+  $synthesized_cells $synthesized $frozen]
 
 if {abs($aspect - $aspect_target) > 0.01 || [$die dx] < [$die dy]} {
   fail [format "the outline is %.3f:1, not %.0f:1 with the long edge north" $aspect $aspect_target]
 }
-if {abs($frozen - $target) > $tolerance} {
-  set wanted [expr {$synthesized / ($target / 100.0)}]
-  fail [format "the core holds the synthesized netlist at %.1f%%, not %.0f%% within %.1f points; that needs a core of %.0f um2" \
-    $frozen $target $tolerance $wanted]
+if {abs($final - $target) > $tolerance} {
+  set wanted [expr {$used / ($target / 100.0)}]
+  fail [format "the final layout fills the core to %.1f%%, not %.0f%% within %.1f points; that needs a core of %.0f um2" \
+    $final $target $tolerance $wanted]
 }
 if {$failures} {
   puts "utilization: $failures failures"
