@@ -69,6 +69,8 @@ $(EQUIV_DIR)/in/ref.v: $(SYNTH_DIR)/rtl.sha256 $(SYNTH_NETLIST)
 	gatesyn ref --top $(SYNTH_TOP) $$(sed 's/^/--lib /' $(SYNTH_DIR)/liberty.txt) -o $@.new \
 		--findings $(@D)/ref.findings $(SYNTH_RTL)
 	! grep "^undriven" $(@D)/ref.findings
+	rm -f $@.boxes
+	if [ -f $@.new.boxes ]; then mv $@.new.boxes $@.boxes; fi
 	mv $@.new $@
 
 $(EQUIV_DIR)/pass: $(EQUIV_DIR)/in/ref.v $(SYNTH_NETLIST) tools/equiv.yaml
