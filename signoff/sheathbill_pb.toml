@@ -89,12 +89,8 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "port resets, sampled by two flops of their own domain on assertion and on release"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode passes the port resets around their synchronizers, and the tester holds them released while the chains shift"
-
+# Shift mode holds both resets released by case analysis and is not searched for crossings, so the resets have no
+# entry of their own there.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.request"]
