@@ -32,6 +32,7 @@ all: place layout-reports pictures final gds views
 include $(sort $(wildcard tools/*.mk))
 include ci.mk
 include checks.mk
+include proofs.mk
 
 floorplan: $(RESULTS_DIR)/power.odb
 global-place: $(RESULTS_DIR)/scan_stitch.odb

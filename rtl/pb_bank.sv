@@ -94,7 +94,10 @@ module pb_bank
   assign aged_write = wr_want & wr_aged;
   assign bank_open = rst_n & ~req_write;
 
-  assign dr_grant = bank_open & dr_req & (dr_aged | (~wr_want & ~lk_want));
+  // The drain asks for a bank that a write or lookup wants only once it has
+  // aged, so a drain request is granted whenever the bank is open. The proof
+  // drain_request (proofs/) shows this for every state of the drain.
+  assign dr_grant = bank_open & dr_req;
   assign wr_grant = bank_open & wr_want & ~aged_drain & (wr_aged | ~lk_want);
   assign lk_grant = bank_open & lk_want & ~aged_drain & ~aged_write;
 

@@ -44,11 +44,12 @@ module pb_bank_state
   // PENDING UPDATES
   // Allocations and drain issues reach the matrix one cycle late, so the late
   // compare result and the drain grant drive a few flops instead of the whole
-  // matrix. Every read below adds the pending update back in, so the timing
-  // seen outside is that of an update at the end of the request cycle. The
-  // pending lines are held decoded as two one-hot halves, with the valid bit
-  // folded into the upper half, to keep decoders and wide fanout off the
-  // picker path. The picker has its own upper halves, qualified by its slot.
+  // matrix. The reads below add the pending updates back in where they are
+  // needed, so the timing seen outside is that of an update at the end of the
+  // request cycle. The pending lines are held decoded as two one-hot halves,
+  // with the valid bit folded into the upper half, to keep decoders and wide
+  // fanout off the picker path. The picker has its own upper half for issues,
+  // qualified by its slot.
   function automatic logic [15:0] decode16(input logic [3:0] index);
     return 16'(1) << index;
   endfunction
@@ -58,7 +59,6 @@ module pb_bank_state
   logic [LINE_W-1:0]   alloc_pending_line;
   logic [15:0]         alloc_high;
   logic [15:0]         alloc_low;
-  logic [15:0]         alloc_pick_high;
   logic [EPOCHS-1:0]   alloc_slot_onehot;
   logic [15:0]         issue_high;
   logic [15:0]         issue_low;
@@ -73,7 +73,6 @@ module pb_bank_state
       alloc_pending_line <= '0;
       alloc_high <= '0;
       alloc_low <= '0;
-      alloc_pick_high <= '0;
       alloc_slot_onehot <= '0;
       issue_high <= '0;
       issue_low <= '0;
@@ -84,7 +83,6 @@ module pb_bank_state
       alloc_pending_line <= alloc_line;
       alloc_high <= decode16(alloc_line[7:4]) & {16{alloc_valid}};
       alloc_low <= decode16(alloc_line[3:0]);
-      alloc_pick_high <= decode16(alloc_line[7:4]) & {16{alloc_valid & (alloc_slot == pick_slot)}};
       alloc_slot_onehot <= EPOCHS'(1) << alloc_slot;
       issue_high <= decode16(issue_line[7:4]) & {16{issue_valid}};
       issue_low <= decode16(issue_line[3:0]);
@@ -95,7 +93,6 @@ module pb_bank_state
 
   logic [LINES-1:0]  alloc_onehot;
   logic [LINES-1:0]  issue_onehot;
-  logic [LINES-1:0]  alloc_pick;
   logic [LINES-1:0]  issue_pick;
   logic [LINES-1:0]  free_onehot;
 
@@ -103,7 +100,6 @@ module pb_bank_state
     for (int l = 0; l < LINES; l++) begin
       alloc_onehot[l] = alloc_high[l/16] & alloc_low[l%16];
       issue_onehot[l] = issue_high[l/16] & issue_low[l%16];
-      alloc_pick[l] = alloc_pick_high[l/16] & alloc_low[l%16];
       issue_pick[l] = issue_pick_high[l/16] & issue_low[l%16];
     end
   end
@@ -161,10 +157,13 @@ module pb_bank_state
 
   // PICKER ROW SELECT
   // The row of the picked slot is selected from the next state and registered,
-  // so the search starts from flops. Updates that become pending in the same
-  // cycle are added back on the registered row. The slot itself therefore
+  // so the search starts from flops. A drain issue that becomes pending in the
+  // same cycle is taken off the registered row. The slot itself therefore
   // takes effect one cycle late. The drain moves to the next slot only once
   // the old row is empty, and the late candidate is then invalid, not wrong.
+  // A pending allocation is not added back. The proof picker_addback
+  // (proofs/) shows that the drain never issues in the cycle that would use
+  // it, because its write still counts as in flight for the slot.
   logic [LINES-1:0]  row_next;
   logic [LINES-1:0]  row_held;
   logic [LINES-1:0]  pick_row;
@@ -184,7 +183,7 @@ module pb_bank_state
     end
   end
 
-  assign pick_row = (row_held & ~issue_pick) | alloc_pick;
+  assign pick_row = row_held & ~issue_pick;
 
   // FIRST SET BIT
   // The 256 bits are searched as 16 groups of 16, so the search is two short

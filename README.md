@@ -46,7 +46,7 @@ flow's own timing and by the project's own checks; its whole sign-off has not be
 | static IR drop | 2.5% per rail | 2.04% VDD, 2.02% VSS (estimate on abstract SRAM power) | e4-run3 |
 | power | | 179 mW on the workload (estimate, typical SRAM views) | e4-run3 |
 | DRC, LVS, equivalence, gate simulation | clean | pass; DRC has no marker outside the classes stock blocks break | e4-run3 |
-| mutants | 26 of 30, 14 of 20 control | **23 of 30 (miss)**, 17 of 20 | CI |
+| mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | CI |
 | coverage | 90% lines and branches | pass | CI |
 | epochs in flight | 4 to 16, planned 8 | 4, set from the cell count | synthesis sizing |
 | cells | estimate 50,000; ceiling 100,000 | 77,241 synthesized | synthesis |
@@ -71,6 +71,7 @@ bench figures come from `signoff run signoff/sheathbill_pb.toml --only bench` at
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `checks/` | the project's own checks: floorplan and scan targets, reset X, SLVT share |
 | `model/` | Murphi models of the epoch protocol and the bank pipeline |
+| `proofs/` | SymbiYosys proofs of logic removed as having no effect at the ports |
 | `doc/` | design plan, interface specification, design review record, integration notes |
 | `runs/` | table and records of the layout and sign-off runs |
 
@@ -91,5 +92,6 @@ proof of the stitched netlist against the RTL, and the early sign-off of the sti
 design. `make signoff` rebuilds every result from the RTL (synthesis, layout through the
 ECO stage, GDS, views and the pin-order file), runs the whole sign-off and then the
 project's own checks (`make signoff-own`). Other targets: `make synth`, `make place`,
-`make final`, `make gds`, `make views`, `make pictures`, and `make model` for the Murphi
-models, which runs outside CI and needs Debian's rumur.
+`make final`, `make gds`, `make views`, `make pictures`, `make model` for the Murphi
+models, which runs outside CI and needs Debian's rumur, and `make proofs` for the proofs
+in `proofs/` (about five minutes, also outside CI).
