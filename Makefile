@@ -42,7 +42,6 @@ cts: $(RESULTS_DIR)/cts_repair.odb
 route: $(RESULTS_DIR)/detail_route.odb
 final: $(FINAL_DIR)/$(DESIGN_NAME).def
 gds: $(FINAL_DIR)/$(DESIGN_NAME).gds
-views: $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
 
 # CI runs the layout through global placement and scan stitching, and checks that placement.
 ci-layout:
@@ -142,14 +141,61 @@ $(FINAL_DIR)/$(DESIGN_NAME).def: $(STAMP_DIR)/final.sha256
 $(FINAL_DIR)/$(DESIGN_NAME).odb $(FINAL_DIR)/$(DESIGN_NAME).v $(foreach corner,$(CORNERS),$(FINAL_DIR)/$(DESIGN_NAME)_$(corner).spef): \
 	$(FINAL_DIR)/$(DESIGN_NAME).def ;
 
-# Each corner's timing view is written in a session of its own. The first also writes the abstract and the SDC.
+# VIEWS
+# The hand-off views are built from the routed database into the views folder. Each timing model, each mode's
+# boundary constraints and the floorplan are written in a session of their own, and the SS session also writes the
+# abstract. The views are then checked against the pin-order file and read back into a small top.
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .v .gds _floorplan.def \
+	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib) $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
+	$(foreach corner,$(CORNERS),_$(corner).spef))
+VIEW_CHECKS := $(VIEWS_DIR)/checks/pin_order.pass $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/checks/readback_$(corner).pass)
+VIEW_INPUTS := flow/views.tcl $(VIEW_SDC) $(FLOW_COMMON) $(STAMP_DIR)/final.sha256
+
+views: gds $(VIEW_FILES) $(VIEW_CHECKS)
+
 .PRECIOUS: $(STAMP_DIR)/views_%.sha256
 $(STAMP_DIR)/views_%.sha256: $(FINAL_DIR)/$(DESIGN_NAME).def FORCE
-	$(call layout_stamp,flow/views.tcl $(VIEW_SDC) $(FLOW_COMMON) $(STAMP_DIR)/final.sha256)
+	$(call layout_stamp,$(VIEW_INPUTS))
+$(STAMP_DIR)/views_floorplan.sha256: $(RESULTS_DIR)/power.odb FORCE
+	$(call layout_stamp,flow/views.tcl $(FLOW_COMMON) $(STAMP_DIR)/power.sha256)
+
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(STAMP_DIR)/views_%.sha256
-	$(call run_stage,views,views_$*,VIEW_CORNER=$* SDC_FILE=$(VIEW_SDC))
-$(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).sdc: $(VIEWS_DIR)/$(DESIGN_NAME)_$(firstword $(CORNERS)).lib ;
-views: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).sdc
+	$(call run_stage,views,views_$*,VIEW_STEP=$* SDC_FILE=$(VIEW_SDC))
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEWS_DIR)/$(DESIGN_NAME)_ss.lib ;
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(STAMP_DIR)/views_%.sha256
+	$(call run_stage,views,views_$*,VIEW_STEP=$* SDC_FILE=constraints/$*.sdc)
+$(VIEWS_DIR)/$(DESIGN_NAME)_floorplan.def: $(STAMP_DIR)/views_floorplan.sha256
+	$(call run_stage,views,views_floorplan,VIEW_STEP=floorplan)
+
+$(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(VIEWS_DIR)/%: $(FINAL_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(FINAL_DIR)/$(DESIGN_NAME)_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# VIEW CHECKS
+$(VIEWS_DIR)/checks/pin_order.pass: doc/pin_order.txt flow/pin_order.tcl checks/pin_order_check.py \
+		$(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v
+	@mkdir -p $(@D)
+	rm -f $@
+	$(PYTHON_EXE) checks/pin_order_check.py --order doc/pin_order.txt --spine flow/pin_order.tcl \
+		--lef $(VIEWS_DIR)/$(DESIGN_NAME).lef --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v
+	touch $@
+
+# The small top places one block by its abstract and times a path into it and one out of it by the corner's model.
+$(VIEWS_DIR)/checks/readback_%.pass: checks/view_readback.tcl $(VIEWS_DIR)/$(DESIGN_NAME).lef \
+		$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib
+	@mkdir -p $(@D)
+	rm -f $@
+	READBACK_CORNER=$* READBACK_DIR=$(VIEWS_DIR)/checks/readback_$* PLATFORM_DIR=$(PLATFORM_DIR) \
+		VIEWS_DIR=$(VIEWS_DIR) openroad -no_splash -threads 4 -exit checks/view_readback.tcl \
+		> $(VIEWS_DIR)/checks/readback_$*.log 2>&1 || { grep -E "^(FAIL|Error|\[ERROR)" $(VIEWS_DIR)/checks/readback_$*.log; \
+		tail -5 $(VIEWS_DIR)/checks/readback_$*.log; exit 1; }
+	grep -E "^(readback|insertion|path)" $(VIEWS_DIR)/checks/readback_$*.log
+	touch $@
 
 # The GDS is the final DEF merged with the kit's cell layouts by KLayout, with the platform's layer map.
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \

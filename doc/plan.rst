@@ -550,6 +550,47 @@ RTL change needs a reason from a report, a review or a failing test, and its com
 message names that reason. The outline of 447.12 by 223.56 um and ``doc/pin_order.txt``
 are fixed with the RTL, and the outline joins the sign-off targets.
 
+Hand-off floorplan
+~~~~~~~~~~~~~~~~~~
+
+This is the floorplan as the chip team places the block. The figures come from the
+floorplan stage, and ``make views`` writes that stage as ``sheathbill_pb_floorplan.def``
+beside the abstract. Coordinates are in um from the lower left corner of the die, with the
+block in R0.
+
+================  ==========================================================================
+Item              Figure
+================  ==========================================================================
+Outline           die 447.12 by 223.56 um, core 2.16 um inside every edge
+Placement grid    origin on a multiple of 8.64 um in x and y, so that the pins stay on the
+                  M4 to M9 tracks (0.192 um steps on M4 to M7) and the rows on 0.27 um
+Macros            24, fixed, lower left corners in the table below
+Keep-outs         a 1.08 um halo round every macro holds no standard cell, and no placement
+                  blockage is set. M1 to M7 are obstructed over the whole outline except a
+                  notch at each pin, and the M8 straps are obstructed
+Supply pins       ``VDD`` and ``VSS`` on M9, 1.6 um straps at a 21.6 um pitch across the
+                  full height
+North edge        1,884 pins on M5 and M7, x 4.14 to 442.96: ``wr_``, ``lk_req_``,
+                  ``lk_rsp_``, ``dr_``, ``ack_``, least significant bit first, west to east
+West edge         215 pins on M4 and M6, y 219.42 down to 145.40: clocks, resets, ``apb_``
+                  and scan
+South, east       no pins
+================  ==========================================================================
+
+=========  ===================  ===========  ======  ========  ========  ========  ========
+Macro      Master               Orientation  y       x bank 0  x bank 1  x bank 2  x bank 3
+=========  ===================  ===========  ======  ========  ========  ========  ========
+``data0``  ``fakeram_256x128``  MY (FN)      58.32   2.160     119.467   236.773   354.080
+``data1``  ``fakeram_256x128``  R0 (N)       58.32   30.880    148.187   265.493   382.800
+``data2``  ``fakeram_256x128``  MY (FN)      58.32   47.600    164.907   282.213   399.520
+``data3``  ``fakeram_256x128``  R0 (N)       58.32   76.320    193.627   310.933   428.240
+``mask``   ``fakeram_256x64``   MY (FN)      2.16    2.160     119.467   236.773   354.080
+``tag``    ``fakeram7_64x256``  MY (FN)      2.16    30.880    148.187   265.493   382.800
+=========  ===================  ===========  ======  ========  ========  ========  ========
+
+The instance of macro ``data0`` in bank 0 is ``g_bank[0].u_bank.u_data0.u_ram``, and
+the others follow the same pattern. The orientation in parentheses is the DEF name.
+
 Timing
 ------
 
