@@ -125,3 +125,71 @@ reason = "held stable by clk while the acknowledge is up, loaded by pclk on the 
 what = "unread_input"
 names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no writable register is wider than 16 bits (IDLE_CYCLES), so the upper half of the APB write data is never stored"
+
+# FAULTS
+# One bad input for each own check on the final layout, planted in the copy's build folder. The clock report is
+# run at one corner of functional mode, where each of its two faults is planted.
+[[fault]]
+name = "data_macro_flipped"
+build = "python3 tests/cases/flip_data_macro.py build/flow/final/sheathbill_pb.def"
+command = "make own-floorplan"
+says = "with no data macro facing back across 12.0 um"
+needs = ["build/flow/final/sheathbill_pb.def"]
+release = true
+
+[[fault]]
+name = "scan_enable_tied_low"
+build = "python3 tests/cases/tie_scan_enable.py build/flow/final/sheathbill_pb.v"
+command = "make scan-shift"
+says = "1 of 64 chains did not shift"
+needs = ["build/flow/final/sheathbill_pb.v"]
+release = true
+
+[[fault]]
+name = "drain_valid_without_reset"
+build = "python3 tests/cases/hold_register.py build/flow/final/sheathbill_pb.v"
+command = "make own-xprop-reset"
+says = "XPROP UNKNOWN dr_valid"
+needs = ["build/flow/final/sheathbill_pb.v"]
+release = true
+
+[[fault]]
+name = "slvt_over_share"
+build = "python3 tests/cases/swap_to_slvt.py build/flow/final/sheathbill_pb.v"
+command = "make own-slvt-share"
+says = "slvt_share: FAIL"
+needs = ["build/flow/final/sheathbill_pb.v"]
+release = true
+
+[[fault]]
+name = "pclk_port_register_late"
+build = "python3 tests/cases/raise_clock_resistance.py build/flow/final/sheathbill_pb_slow.spef --pin 'u_apb.response_rdata[0]/CLK' --ohms 200000"
+command = "make clock-report CLOCK_MODES=func CLOCK_PROCESSES=SS"
+says = "of pclk arrives"
+needs = ["build/flow/final/sheathbill_pb.def", "build/flow/final/sheathbill_pb_slow.spef"]
+release = true
+
+[[fault]]
+name = "clock_pin_slew_over_limit"
+patch = "tests/cases/clock_slew_limit.patch"
+build = "python3 tests/cases/raise_clock_resistance.py build/flow/final/sheathbill_pb_slow.spef --pin 'g_bank[3].u_bank.mrg_tag[20]/CLK' --ohms 1000000"
+command = "make clock-report CLOCK_MODES=func CLOCK_PROCESSES=SS"
+says = "over the SDC's 250.0"
+needs = ["build/flow/final/sheathbill_pb.def", "build/flow/final/sheathbill_pb_slow.spef"]
+release = true
+
+[[fault]]
+name = "die_stretched"
+build = "python3 tests/cases/stretch_die.py build/flow/final/sheathbill_pb.def"
+command = "make utilization"
+says = "not 2:1 with the long edge north"
+needs = ["build/flow/final/sheathbill_pb.def", "build/synth/sheathbill_pb.v"]
+release = true
+
+[[fault]]
+name = "lookup_response_late"
+build = "python3 tests/cases/delay_lookup_response.py build/flow/final/sheathbill_pb.v"
+command = "make lookup-latency"
+says = "answered after 8 edges"
+needs = ["build/flow/final/sheathbill_pb.v"]
+release = true
