@@ -481,6 +481,7 @@ for {set round 0} {$round < $rounds} {incr round} {
       apply_choice $feed [lindex $list $round]
     }
   }
+  detailed_placement
   estimate_parasitics -placement
   dict for {feed offset} [feed_offsets] {
     if {$round < [llength [dict get $choices $feed]]} {
@@ -533,6 +534,7 @@ for {set index 0} {$index < [llength $masters]} {incr index} {
       $buffer swapMaster $master
     }
   }
+  detailed_placement
   estimate_parasitics -placement
   dict for {feed offset} [feed_offsets] {
     if {[dict exists $sized $feed]} {
@@ -561,6 +563,7 @@ dict for {feed best} $sized {
 }
 close $report
 $root_net setDoNotTouch 1
+detailed_placement
 estimate_parasitics -placement
 set after [feed_offsets]
 puts "Port feeds: [join [lmap {feed offset} $after {format %.1f $offset}] { }] ps after the choices, measured together"

@@ -76,7 +76,7 @@ set sync_first_stage {(^|\.)meta(\\?\[\d+\\?\])?(\$|$)}
 # ROUTING
 # M1 is left to the cell pins.
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7
 
 # CORNERS
 # From the clock tree on, setup is timed at SS and hold at SS and FF. The SRAMs have only a typical view, which
