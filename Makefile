@@ -250,9 +250,11 @@ pin-order: $(FINAL_DIR)/$(DESIGN_NAME).def flow/pin_order.py
 # SIGN-OFF
 # Rebuilds every result from the RTL, runs the whole sign-off and then the project's own checks on the final
 # layout. The sign-off verdict and the own checks both decide the exit status.
+# SIGNOFF_FLAGS passes further options, such as --record after a change that moves the main figures.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: synth final gds views pin-order
-	signoff run signoff/sheathbill_pb.toml -j $(SIGNOFF_CORES) -D synth_dir=$(SYNTH_DIR) \
+	signoff run signoff/sheathbill_pb.toml -j $(SIGNOFF_CORES) -D synth_dir=$(SYNTH_DIR) $(SIGNOFF_FLAGS) \
 		--out build/signoff/sheathbill_pb; status=$$?; \
 	$(MAKE) signoff-own || status=1; \
 	exit $$status
