@@ -490,29 +490,37 @@ from whichever of the five tree levels above its nearest leaf gives a lead on th
 registers nearest 60 ps at SS. A branch never passes a clock gate
 (``runs/sram_clock_feed.rst``).
 
-Port registers must arrive within 30 ps of the mean. A clock gate whose port registers
-are late on average takes its clock a level higher, a register far off moves to a nearby
-leaf of the same gate, and a register still early gets a clock buffer of its own
-(``runs/port_register_skew.rst``). Arrivals are taken midway between the early and late
-edge, after extraction:
+Port registers must arrive within 30 ps of the mean. Their clocks are set by
+construction (``runs/port_register_feeds.rst``):
 
-============================================  =================  =================
-Figure                                        ``e4-run3``        ``freeze-1``
-============================================  =================  =================
-``clk`` mean insertion, SS                    452.5 ps           486.1 ps
-``clk`` mean insertion, FF                    280.1 ps           300.1 ps
-port registers from the mean, SS              -22.8 to +18.2 ps  -51.5 to +62.1 ps
-port registers beyond 30 ps, SS               0                  1,215
-port registers from the mean, FF              -21.1 to +17.1 ps  -28.5 to +49.4 ps
-SRAM lead on its bank's registers, SS         41 to 139 ps       6.7 to 147.9 ps
-SRAM lead on its bank's registers, FF         21 to 93 ps        0.4 to 96.2 ps
-largest slew at a register or SRAM clock pin  52.9 ps            52.0 ps
-============================================  =================  =================
+- The 58 port registers that no clock gate serves hang on a port branch from the trunk's
+  root, which takes the number of buffer stages that brings it to the mean.
+- Each clock gate that serves mostly port registers (the ingress and lookup queues, the
+  lookup response and the drain port) takes, of its own leaf, the nearby tree nets and
+  up to three added stages, the feed that brings its port registers nearest the mean of
+  the other registers at SS and FF, and then the buffer size that brings it nearer still.
+- Every clk scan chain starts and ends on an ingress data register near its scan pin, so
+  the scan ports' registers are write port registers too.
+- Clock nets are routed on M6 and M7 only, so that the estimate on which the feeds are
+  chosen holds after routing.
 
-The tree levels near the SRAMs lie 30 to 40 ps apart, so a lead can only be chosen to
-within that step, and the median lead of ``freeze-1`` at SS is 52 ps. At the freeze
-outline the port registers miss the 30 ps bound at both corners. The cause has not been
-found yet, and this stays open until the clock tree stage brings them back within it.
+Arrivals are taken midway between the early and late edge, after extraction:
+
+============================================  =================  =================  =================
+Figure                                        ``e4-run3``        ``freeze-1``       ``int-3``
+============================================  =================  =================  =================
+``clk`` mean insertion, SS                    452.5 ps           486.1 ps           495.9 ps
+``clk`` mean insertion, FF                    280.1 ps           300.1 ps           307.9 ps
+port registers from the mean, SS              -22.8 to +18.2 ps  -51.5 to +62.1 ps  -18.4 to +28.0 ps
+port registers beyond 30 ps, SS               0                  1,215              0
+port registers from the mean, FF              -21.1 to +17.1 ps  -28.5 to +49.4 ps  -12.9 to +26.6 ps
+============================================  =================  =================  =================
+
+``e4-run3`` left the scan ports out of its count, and sign-off found its last register
+of scan chain 15 81.1 ps from the mean. The SRAM lead on the bank registers lay between
+41 and 139 ps at SS on ``e4-run3`` and between 6.7 and 147.9 ps on ``freeze-1``. The tree
+levels near the SRAMs lie 30 to 40 ps apart, so a lead can only be chosen to within that
+step.
 
 Routing cuts
 ~~~~~~~~~~~~
@@ -647,9 +655,17 @@ Ports                                        External delay  Inside
 ===========================================  ==============  =============
 
 Port registers sit at their pins, except that ``dr_ready`` drives the drain output
-enables and the skid queue pointer, for which it has 650 ps. The lookup address is also
-compared on its way into the port with the ingress queue and the write address at the
-pins, so the lookup inputs carry a 46-bit compare inside their 500 ps.
+enables and the skid queue pointer, for which it has 650 ps.
+
+The lookup address is the one exception to the rule that nothing lies between the pins
+and the port registers. It is compared on its way in with the ingress queue and with the
+write address at the pins, and the result loads the lookup entry's ``waiting`` flags in
+the cycle of acceptance. A lookup must wait for every write accepted no later than
+itself (second review, case 1), and a compare behind a port register would have to
+cover the writes accepted while the address sits in that register too, and would add a
+cycle to a lookup latency of 6 against its bound of 7. The lookup inputs therefore carry
+a 46-bit compare inside their 500 ps. It is the worst ``clk`` path at SS in sign-off:
+``lk_req_addr[38]`` to ``u_lookup.waiting[10]`` with +50.0 ps of slack on ``freeze-1``.
 
 Measured slack
 ~~~~~~~~~~~~~~
