@@ -1,203 +1,255 @@
 Sheathbill-PB integration notes
 ===============================
 
-Sheathbill-PB is a hard block that buffers the host's persistent writes for one DDR5
-channel and hands them to the DDR5 controller's write port in epoch order. The expander
-controller places two instances, one per channel, from one set of views. The ports and
-registers are specified in the Sheathbill-PB interface document. These notes give what
-the chip team needs to place, connect, time and test the block.
+Sheathbill-PB is the persist buffer of one DDR5 channel. It coalesces the host's
+persistent writes by epoch in four SRAM banks and hands each epoch to the DDR5
+controller's write port once every line of the epoch before it has been acknowledged.
+The expander controller places two instances, one per channel, from one set of views.
+What is seen at the ports and registers is given in the interface specification
+(Sheathbill-PB interface). These notes add what the chip team needs to place, clock,
+power, time and test the block.
+
+The hand-off views are built from the routed freeze layout, run ``freeze-1``. The best
+routed layout so far is ``try5``, which has no views yet. Each figure below names the run
+it comes from, and figures that rest on the typical-only SRAM views are marked as
+estimates. The block is not signed off, and its open items stand in the sign-off pending
+list.
 
 Placement
 ---------
 
-The block hangs off the fabric spine with its north edge toward the spine. Its south and
-east sides face the DDR5 PHY keep-out and the die edge, and carry no pins. The DDR5
-controller abuts the north edge over the ``dr_`` and ``ack_`` pins, which sit at its east
-end.
+The block is 447.12 by 223.56 um, with its long edge north toward the fabric spine. The
+south and east sides face the DDR5 PHY keep-out and the die edge. They carry no pins,
+and no shape of the block lies outside its outline. Inside, the tag and mask macros stand
+2.16 um from the south edge and the east data macro of bank 3 2.16 um from the east
+edge. The floorplan, the macro positions and the pin spans are in the design plan,
+section Floorplan.
 
-The outline is a 2:1 rectangle with the long edge north. Until RTL freeze the trial die
-is 420 by 210 um, and the final outline is set at freeze and given in the LEF. Both
-instances must be placed as drawn (R0). A mirrored instance would reverse the spine's bit
-order or move the pins off the north edge.
+Both instances are placed in R0, with the origin on a multiple of 8.64 um in x and y. A
+mirrored instance would reverse the spine's bit order or move the wide pins off the north
+edge. With the origin off that grid the pins fall off the chip's tracks, as the run
+record Hand-off views and their read-back shows for an origin at 10 um.
 
-The block routes signals on M1 to M7 and power on M8 and M9. Its abstract obstructs the
-routing layers over the whole block apart from the pins, so chip wires go around it.
+=====  ========================================================  =====  ==========
+Edge   Ports                                                     Pins   Layers
+=====  ========================================================  =====  ==========
+north  ``wr_``, ``lk_req_``, ``lk_rsp_``, ``dr_``, ``ack_``      1,884  M5, M7
+west   clocks, resets, ``apb_``, scan                              215  M4, M6
+=====  ========================================================  =====  ==========
 
-Pins
-----
+The north pins follow the spine's bit order, least significant bit first, west to east.
+The pin-order file of the hand-off gives every signal pin with its edge, layer and
+position, and ``make views`` checks the abstract against it. The abstract obstructs M1 to
+M7 over the whole outline except a notch at each pin, and it obstructs the M8 straps.
+Chip wires therefore go around the block below M9.
 
-All wide interfaces sit on the north edge on M5 and M7, in the spine's bit order, least
-significant bit first, west to east. Within each group the ports follow their
-declaration order. The exact positions are in the pin-order file of the floorplan and in
-the LEF.
+Clocks
+------
 
-=====  ===============  =====  =========================================================
-Edge   Group            Pins   Ports, west to east
-=====  ===============  =====  =========================================================
-north  host write       625    ``wr_valid``, ``wr_ready``, ``wr_addr``, ``wr_data``,
-                               ``wr_be``, ``wr_barrier``
-north  lookup request   48     ``lk_req_valid``, ``lk_req_ready``, ``lk_req_addr``
-north  lookup response  578    ``lk_rsp_valid``, ``lk_rsp_hit``, ``lk_rsp_data``,
-                               ``lk_rsp_mask``
-north  drain            628    ``dr_valid``, ``dr_ready``, ``dr_addr``, ``dr_data``,
-                               ``dr_mask``, ``dr_epoch``
-north  acknowledgment   5      ``ack_valid``, ``ack_epoch``
-west   clocks, resets   4      ``clk``, ``rst_n``, ``pclk``, ``presetn``
-west   APB              81     ``apb_paddr``, ``apb_psel``, ``apb_penable``,
-                               ``apb_pwrite``, ``apb_pwdata``, ``apb_prdata``,
-                               ``apb_pready``, ``apb_pslverr``
-west   scan             130    ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-=====  ===============  =====  =========================================================
+=========  =======  =============================================================
+Clock      Period   Use
+=========  =======  =============================================================
+``clk``    1.0 ns   core and every port but APB, from DDR5-4000 at 1:2
+``pclk``   10 ns    APB front end, asynchronous to ``clk``
+both       10 ns    scan shift
+=========  =======  =============================================================
 
-The north edge carries 1,884 pins, about one every 0.21 um over the trial die. The
-supply pins are on M9 (see Power).
+The block forwards no clock. Its port budgets count from the clock edge at the block's
+registers, not at the clock pin. The integrator must therefore clock the ``clk`` pin
+early by about the block's mean insertion delay, so that the port registers see the edge
+together with the registers of the spine and of the DDR5 controller. A chip tree that
+balances the pin to the insertion delay of the timing model does this. ``pclk`` needs the
+same lead, by its insertion in the last row below.
 
-Clocks and resets
------------------
+Arrivals are in ps. The earliest and latest registers are the clock tree delays of the
+timing models. The mean is taken over the 22,170 ``clk`` registers, midway between early
+and late edge, without macros and clock gates. Only the models leave out the BUFx4 that
+drives the clock pin.
 
-=============  ========  ================================================================
-Port           Rate      Notes
-=============  ========  ================================================================
-``clk``        1.0 GHz   core clock, from DDR5-4000 at 1:2, for every port but APB
-``pclk``       100 MHz   APB clock, asynchronous to ``clk``
-both, shift    100 MHz   scan shift, see Scan
-=============  ========  ================================================================
+==========================================  ==================  ==============  ==========  ==============
+Figure                                      Run                 SS              TT          FF
+==========================================  ==================  ==============  ==========  ==============
+``clk`` registers, earliest to latest       freeze-1, views     317 to 544      240 to 420  196 to 349
+``clk`` mean over the registers             freeze-1            486.1           not timed   300.1
+port registers from that mean               freeze-1            -51.5 to +62.1  not timed   -28.5 to +49.4
+budget reference register, late edge        freeze-1, sign-off  529.0           400.6       329.0
+``clk`` mean over the registers             try5                468.6           not timed   289.6
+port registers from that mean               try5                -12.5 to +29.1  not timed   -19.5 to +17.2
+``pclk`` registers, earliest to latest      freeze-1, views     101 to 108      78 to 82    63 to 67
+==========================================  ==================  ==============  ==========  ==============
 
-The block forwards no clock. Its clock insertion delay is in the Liberty views, and the
-chip's tree must allow for it when it balances the block against the spine and the DDR5
-controller.
+The flow times only SS and FF. The design plan, section Clock tree, holds the port
+registers within 30 ps of the mean, which ``freeze-1`` misses. The run record Port
+register feeds gives the fix that ``try5`` carries.
 
-``rst_n`` and ``presetn`` are active low and may be driven asynchronously. Each is
+If the ``clk`` pin is clocked together with the spine instead, hold into the block fails.
+The read-back of the views, with the clock propagated over a bare wire to the pin, gave a
+hold slack into ``wr_valid`` of -298.8 ps at SS, -230.5 ps at TT and -197.2 ps at FF,
+against +244.8, +189.1 and +152.2 ps with a balanced clock (``freeze-1``, views build,
+estimates). Only ``wr_valid`` was timed this way, and the other inputs with a zero
+minimum delay can be expected to behave alike.
+
+Port budgets
+------------
+
+The boundary SDC of each mode holds these budgets. The minimum delay is 0 on every port.
+Every input, clocks included, is taken as driven by a ``BUFx4_ASAP7_75t_L``. The host
+write and lookup pins cross the spine, and the drain, acknowledgment, APB and scan pins
+meet an abutting block, which sets the output loads.
+
+==========================================  =====  ========  =========  ===========  ======
+Ports                                       Clock  Input ps  Output ps  Inside, ps   Load
+==========================================  =====  ========  =========  ===========  ======
+``wr_``, ``lk_``                            clk    500       500        500          10 fF
+``dr_ready``, ``ack_valid``, ``ack_epoch``  clk    350                  650
+``dr_`` outputs                             clk              400        600          5 fF
+``apb_``                                    pclk   4,000     4,000      6,000        5 fF
+``scan_in``, ``scan_out`` [62:0]            clk    400       400        600          5 fF
+``scan_in``, ``scan_out`` [63]              pclk   4,000     4,000      6,000        5 fF
+==========================================  =====  ========  =========  ===========  ======
+
+The table gives the functional mode. In shift both clocks run at 10 ns, the functional
+ports keep their delays, and every scan port takes 4,000 ps each side. ``scan_en`` and
+``test_mode`` are held constant in each mode and are not timed, so the tester must settle
+them before the first shift edge. ``rst_n`` and ``presetn`` are bounded by a
+``set_max_delay`` of 1,000 ps and have no hold check.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are active low and can be driven asynchronously. Each is
 synchronized by two flops of its own domain on assertion and on release, so the block
 acts on a reset two edges after the pin falls and leaves it two edges after the pin
-rises. Either reset may be asserted alone.
+rises. Either reset can be asserted alone. In ``test_mode`` the synchronizers pass the
+pins through.
 
-=============  ================================================  ========
-Reset          Minimum length                                    At rate
-=============  ================================================  ========
-``rst_n``      4 ``clk`` periods plus 4 ``pclk`` periods         44 ns
-``presetn``    4 ``pclk`` periods plus 4 ``clk`` periods         44 ns
-=============  ================================================  ========
+=============  ==============================================  ============================
+Reset          Minimum length                                  At 1.0 and 10 ns
+=============  ==============================================  ============================
+``rst_n``      4 ``clk`` periods, then 4 ``pclk`` periods      44 ns
+``presetn``    4 ``pclk`` periods, then 4 ``clk`` periods      44 ns
+=============  ==============================================  ============================
 
-A core reset discards every buffered epoch, queued write and pending lookup, and
-restarts the epoch numbers at 0. The controller must treat it as a loss of the buffered
-epochs. The acknowledgment source must be reset together with the core, because an
-acknowledgment from before the reset would name a reused epoch number. The block counts
-such an acknowledgment as an error at best.
+A core reset discards every buffered epoch and restarts the epoch numbers at 0. The
+controller must treat it as a loss of the buffered epochs, and the acknowledgment source
+must be reset together with the core, because an acknowledgment from before the reset
+would name a reused epoch number. The effect of each reset on the ports is given in the
+interface specification, section Resets.
 
-Controller obligations
-----------------------
+APB
+---
 
-The DDR5 controller must:
-
-- acknowledge every line handed over on ``dr_`` exactly once, with ``ack_valid`` high
-  for one cycle and ``ack_epoch`` equal to the line's ``dr_epoch``, any number of
-  cycles later. Extra or wrong acknowledgments are counted in ACK_ERRORS and ignored.
-- merge into each pending read every ``dr_`` line of the same address that it accepted
-  between the lookup's request and its response, with the response's masked bytes
-  taking precedence. A line handed over in that window can be missing from the
-  response.
-- drive ``dr_ready`` from a register, or from logic that does not wait for this cycle's
-  ``dr_valid``, so that it reaches the block's pin within 350 ps of the clock edge.
-  ``dr_valid`` and the drain data can settle as late as 600 ps after the edge. Inside
-  the block ``dr_ready`` drives the output register enables directly in the same cycle.
-
-The block holds ``dr_valid`` and the line steady until ``dr_ready`` takes it, and sends
-on average at most one line every two cycles. The epoch gap is the acknowledgment latency
-plus at most 5 cycles. Lookup responses come back in request order, 6 cycles after the
-request without contention, and have no backpressure.
-
-Port timing
------------
-
-Budgets count from the mean clock arrival at the block's port registers. Every input is
-assumed to be driven by a ``BUFx4`` of the kit. The minimum delay is 0 on every port.
-
-===================================  ========  ========  ========  ==========
-Ports                                Input ps  Output    Inside    Load fF
-                                               ps        ps
-===================================  ========  ========  ========  ==========
-``wr_``, ``lk_req_``, ``lk_rsp_``    500       500       500       10
-``dr_``, ``ack_``                    350       400       650 in,   5
-                                                         600 out
-``apb_`` (``pclk``)                  4,000     4,000     6,000     5
-``scan_in``, ``scan_out``            40% of    40% of    60%       5
-                                     period    period
-===================================  ========  ========  ========  ==========
-
-The host write and lookup ports cross the spine, and the drain and acknowledgment ports
-meet the abutting DDR5 controller. The SDC in the hand-off holds these figures.
-
-Power
------
-
-The block has one ``VDD`` and one ``VSS`` net, with its supply pins on M9. The chip grid
-connects to those pins. The block's static IR drop is held to 2.5% per rail at the
-typical corner, 17.5 mV at 0.7 V, measured from its M9 pins. The drop of the chip grid
-down to those pins adds to it, so the chip budget must leave the block this share.
-
-The macros are taken at 4.0 mW for each data macro and 2.5 mW for each other macro, 84
-mW in all, because the SRAMs have no characterized power. The cell power comes from the
-workload run's activity. The power and the drop are measured by the sign-off run of the
-routed block, which has not run yet, and both are estimates while they rest on these
-figures.
+The APB3 port has a 12-bit word address and 32-bit data on ``pclk``. The register map,
+the reset values and the error responses are in the interface specification, section
+Registers. ``apb_pwdata[31:16]`` is not read, because no writable register is wider than
+16 bits.
 
 Scan
 ----
 
-There are 64 scan chains. Chains 0 to 62 hold the ``clk`` flops and chain 63 the
-``pclk`` flops. Each has at most 450 flops and runs from ``scan_in[i]`` to
-``scan_out[i]``. The chain order can be read from the final netlist.
+The block has 64 chains of muxed-D scan flops. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 62 hold the ``clk`` flops and chain 63 the ``pclk`` flops,
+and no chain mixes clocks or ends on the first stage of a synchronizer. Clock gates open
+with ``scan_en``.
 
-=============  ===========  =============  ===============================================
-Mode           ``scan_en``  ``test_mode``  Notes
-=============  ===========  =============  ===============================================
-functional     0            0              scan ports unused
-shift          1            1              both clocks at 100 MHz, resets held released
-=============  ===========  =============  ===============================================
+=======  =====  ====================  =============================================  ======
+Chains   Clock  Flops each            Starts and ends on                             Run
+=======  =====  ====================  =============================================  ======
+0 to 62  clk    351 or 352 (22,168)   ingress data registers (``u_ingress``)         try5
+63       pclk   68                    APB response data, APB reset synchronizer      try5
+=======  =====  ====================  =============================================  ======
 
-In ``test_mode`` the reset synchronizers pass the reset pins straight through, so the
-tester controls reset. Clock gates open with ``scan_en``.
+The limit is 450 flops a chain. In ``try5`` the ``clk`` chains start and end on ingress
+data registers, which lie under the west scan pins. The views of ``freeze-1`` carry the
+earlier stitch with the same lengths, whose chains start and end inside the banks, so the
+chain order must be read from the netlist that is delivered.
+
+In functional use ``scan_en`` and ``test_mode`` are low. To shift, both are high, both
+clocks run at 100 MHz and the tester holds both resets released.
+
+Power
+-----
+
+The block has one ``VDD`` and one ``VSS`` net. Its supply pins are the M9 straps, 21 of
+each net, 1.6 um wide at a 21.6 um pitch, running north to south over y 2.151 to
+221.409 um. The ``VSS`` straps start at x 7.36 um and each ``VDD`` strap lies 3.2 um east
+of its ``VSS`` strap. The chip grid must connect to every strap.
+
+The static drop in the block is held to 2.5% per rail at the typical corner (17.5 mV at
+0.7 V), measured from the M9 pins with ideal supplies there. The drop of the chip grid
+down to those pins adds to it, so the chip's IR budget must leave this 2.5% share to the
+block.
+
+================================  ===============  =================================
+Figure                            Value            Run
+================================  ===============  =================================
+static drop, ``VDD``              2.36% (16.5 mV)  freeze-1, whole sign-off run
+static drop, ``VSS``              2.19% (15.3 mV)  freeze-1, whole sign-off run
+power loaded on the grid, TT      179.8 mW         freeze-1, whole sign-off run
+of which the 24 SRAM macros       152.7 mW         freeze-1, whole sign-off run
+================================  ===============  =================================
+
+All four figures are estimates. The SRAMs have no characterized power, so each data
+macro is taken at 4.0 mW and each other macro at 2.5 mW, and the analysis adds these to
+the power of the macros' own timing views. The cell power comes from the activity of the
+workload run.
+
+Controller obligations
+----------------------
+
+The DDR5 controller must meet these rules:
+
+- Each line taken on ``dr_`` is acknowledged once, with ``ack_valid`` high for one cycle
+  and ``ack_epoch`` equal to the line's ``dr_epoch``, any number of cycles later.
+- Into each pending read the controller merges every ``dr_`` line of that address that it
+  accepted between the lookup request and its response, with the response's masked bytes
+  taking precedence, because such a line can be missing from the response.
+- ``dr_ready`` comes from a register, or from logic that does not wait for this cycle's
+  ``dr_valid``, because inside the block it drives the drain output enables in the same
+  cycle.
+- The acknowledgment source is reset together with the block's core.
+
+Lookup latency, drain rate and the epoch gap are given in the interface specification,
+sections Lookups and Drain.
 
 Hand-off views
 --------------
 
-.. list-table::
-   :header-rows: 1
+``make views`` writes these views from the routed block, checks the abstract against the
+pin-order file, and reads the abstract and each model back into a small top.
 
-   * - View
-     - Contents
-     - Target
-   * - GDS
-     - routed block with the kit's cells merged
-     - ``make gds``
-   * - LEF
-     - abstract with outline, pins, obstructions and the M9 supply pins
-     - ``make views``
-   * - Liberty
-     - timing model at the SS, TT and FF corners, each written on its own
-     - ``make views``
-   * - netlist
-     - final Verilog netlist with the scan chains stitched
-     - ``make views``
-   * - SPEF
-     - parasitics extracted from the routed block
-     - ``make views``
-   * - SDC
-     - constraints of the functional and shift modes
-     - ``make views``
+==================  ======================================  ===============================
+View                File                                    Contents
+==================  ======================================  ===============================
+GDS                 ``sheathbill_pb.gds``                   routed block, kit cells merged
+LEF abstract        ``sheathbill_pb.lef``                   outline, pins, obstructions,
+                                                            M9 supply pins
+Liberty, SS/TT/FF   ``sheathbill_pb_ss.lib``, ``_tt``,      timing model of each corner,
+                    ``_ff``                                 marked as an estimate
+netlist             ``sheathbill_pb.v``                     final netlist with scan
+SPEF                ``sheathbill_pb_slow.spef``, ``_fast``  parasitics of each extraction
+                                                            corner
+SDC                 ``sheathbill_pb_func.sdc``, ``_shift``  boundary constraints, in ps
+floorplan           ``sheathbill_pb_floorplan.def``         floorplan stage with pins,
+                                                            macros, taps and grid
+==================  ======================================  ===============================
 
-``make views`` builds the routed block where it is out of date and writes the LEF, the
-Liberty views, the netlist, the SPEF and the SDC. The Liberty views are written without
-the input driving cell, which would otherwise be folded into every arc. ``make gds``
-writes the merged GDS. ``make signoff`` rebuilds everything from a clean checkout to GDS
-and runs the sign-off command and the project's own scripts. It ends with SIGNOFF PASS,
-or lists each miss with its figure in signoff/pending.
+The integrator should note the following about the views (``freeze-1``, views build):
 
-Note the following about the views:
-
-- The SRAMs have only a typical timing view, derated by 10%, so every timing figure at
-  their pins is an estimate.
-- The kit has no layout for the SRAMs. The GDS holds them as empty cells of their names
-  (``fakeram_256x128``, ``fakeram_256x64``, ``fakeram7_64x256``), and the real memories
-  must be merged before chip-level DRC and LVS.
+- Every timing model is an estimate, because the 24 SRAMs have only an uncharacterized
+  typical view, which serves every corner with a 10% derate.
+- The arcs carry no derate. The boundary SDC keeps the 5% derate for the top.
+- The models hold 1,254 combinational arcs from ``rst_n`` to ``dr_valid`` and the ``dr_``
+  data outputs, from the reset gating of the handshake outputs and the reset bypass. A
+  top that times them sees false paths, so ``rst_n`` must be constrained as the boundary
+  SDC does.
+- Path exceptions given with ``-through`` or ``-to`` are not carried into the models,
+  which can be too tight there.
+- The models leave out the input drivers, and the boundary SDC states them.
+- The kit has one set of extraction rules, so the two SPEF files are the same and the TT
+  model uses them.
+- The GDS holds the SRAMs as empty cells of their names (``fakeram_256x128``,
+  ``fakeram_256x64``, ``fakeram7_64x256``). The real memories must be merged before
+  chip-level DRC and LVS.
+- Not checked on the views are the models against flat timing of a top with the block's
+  netlist and SPEF, a read-back of the shift SDC and of the GDS, and sign-off.

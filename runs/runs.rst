@@ -4,7 +4,8 @@ Layout runs
 Each run names its netlist by the first 12 digits of its SHA-256. ``6dc63f95b2e5`` is
 the ``EPOCHS`` 8 netlist, placed by the placement stages as they stood before the clock
 tree stages existed. ``01cccafb6027`` is the ``EPOCHS`` 4 netlist, placed again by the
-same stages.
+same stages. Runs named "reset bypass" carry the kept reset bypass, and "dead logic removed"
+also lacks the two pieces of logic that the proofs show to have no effect.
 
 Setup is the worst slack at SS and hold the worst at SS and FF, from the flow's own
 extraction unless marked as sign-off's. Overflow is the count of global route edges short
@@ -150,6 +151,69 @@ database. Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - 16,885
+   * - ``baseline``
+     - ``01cccafb6027``
+     - freeze-1, whole sign-off with --record
+     - +52.9 (sign-off +50.0)
+     - 0
+     - +9.6 (sign-off +8.9)
+     - 0
+     - 0
+     - 16,885
+   * - ``try1``
+     - ``01cccafb6027``
+     - final, port register feeds
+     - +51.8
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 
+   * - ``try5``
+     - reset bypass
+     - final
+     - +43.0
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 
+   * - ``try6``
+     - reset bypass
+     - final, tree skew bound 25 ps
+     - +15.0
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 
+   * - ``int-1``
+     - dead logic removed
+     - final
+     - +43.7
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 
+   * - ``int-2``
+     - dead logic removed
+     - final, feeds on legal placement
+     - +41.4
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 
+   * - ``int-3``
+     - dead logic removed
+     - final, clock nets on M6 and M7
+     - +50.5
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 
 
 Records of the runs that decided something:
 
@@ -159,4 +223,8 @@ Records of the runs that decided something:
 - ``fill_before_route.rst``: decap fill, placed ahead of detailed routing
 - ``port_register_skew.rst``: clock gates and leaves moved for the port registers
 - ``first_signoff.rst``: the whole sign-off run on ``e4-run3``
+- ``baseline_signoff.rst``: the whole sign-off of the freeze layout that the closure starts from
+- ``port_register_feeds.rst``: the port registers' clocks set by construction
+- ``views_readback.rst``: the hand-off views read back into a small top
+- ``own_check_faults.rst``: each own check seen to fail on a planted bad input
 - ``freeze_outline.rst``: the design laid out again at the outline derived at RTL freeze and the fixes of ``e4-run4``
