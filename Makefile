@@ -38,7 +38,7 @@ floorplan: $(RESULTS_DIR)/power.odb
 global-place: $(RESULTS_DIR)/scan_stitch.odb
 place: $(RESULTS_DIR)/detail_place.odb
 layout-reports: $(REPORTS_DIR)/place_area.txt
-pictures: $(PICTURE_DIR)/placed.png $(PICTURE_DIR)/congestion.png
+pictures: $(PICTURE_DIR)/placed.png $(PICTURE_DIR)/congestion.png $(PICTURE_DIR)/routed.png
 cts: $(RESULTS_DIR)/cts_repair.odb
 route: $(RESULTS_DIR)/detail_route.odb
 final: $(FINAL_DIR)/$(DESIGN_NAME).def
@@ -224,6 +224,13 @@ $(PICTURE_DIR)/placed.png: $(RESULTS_DIR)/detail_place.def flow/picture.tcl
 	@mkdir -p $(@D)
 	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
 		> $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+
+# The routed picture shows the metal too, at a small size for the README.
+$(PICTURE_DIR)/routed.png: $(FINAL_DIR)/$(DESIGN_NAME).def flow/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_METAL=1 PICTURE_RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture_routed.log 2>&1 \
+		|| { tail -20 $(LOG_DIR)/picture_routed.log; exit 1; }
 
 $(PICTURE_DIR)/congestion.png: $(REPORTS_DIR)/place_area.txt
 	@mkdir -p $(@D)

@@ -9,11 +9,14 @@ foreach master $macro_masters {
 }
 read_def $::env(PICTURE_DEF)
 
-# Metal is hidden, since before routing it is only the supply grid, which would cover the cells.
+# Metal is hidden in the placement picture, since before routing it is only the supply grid, which would cover
+# the cells. The routed picture keeps the signal layers and hides M8 and M9, the straps.
 set options {}
+set metal [expr {[info exists ::env(PICTURE_METAL)] && $::env(PICTURE_METAL)}]
 foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] in {ROUTING CUT}} {
-    lappend options -display_option [list Layers/[$layer getName] false]
-  }
+  if {[$layer getType] ni {ROUTING CUT}} continue
+  if {$metal && ![regexp {^(M8|M9|V7|V8)$} [$layer getName]]} continue
+  lappend options -display_option [list Layers/[$layer getName] false]
 }
-save_image -resolution 0.25 {*}$options $::env(PICTURE_FILE)
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution {*}$options $::env(PICTURE_FILE)
