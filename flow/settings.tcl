@@ -121,6 +121,7 @@ set budget_ports {wr_* lk_* dr_* ack_* apb_* scan_in* scan_out*}
 set port_buffer BUFx2_ASAP7_75t_L
 set setup_margin 10.0
 set hold_margin 10.0         ;# ps on estimated wires, for what routing and extraction move
+set eco_slew_share 0.85     ;# share of the cells' 320 ps slew limit beyond which a driver is sized up at the ECO
 set eco_hold_margin 5.0      ;# ps on extracted wires, which come within a few ps of sign-off
 
 # GLOBAL ROUTE
