@@ -254,6 +254,12 @@ model:
 pin-order: $(FINAL_DIR)/$(DESIGN_NAME).def flow/pin_order.py
 	python3 flow/pin_order.py $< doc/pin_order.txt
 
+# SIGN-OFF RESULTS
+# The sign-off results document is written from the last whole run's report. RUN and COMMIT name them.
+.PHONY: signoff-results
+signoff-results:
+	python3 doc/signoff_results.py build/signoff/sheathbill_pb/report.json --run $(RUN) --commit $(COMMIT) > doc/signoff.rst
+
 # SIGN-OFF
 # Rebuilds every result from the RTL, runs the whole sign-off and then the project's own checks on the final
 # layout. The sign-off verdict and the own checks both decide the exit status.
