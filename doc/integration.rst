@@ -9,11 +9,10 @@ What is seen at the ports and registers is given in the interface specification
 (Sheathbill-PB interface). These notes add what the chip team needs to place, clock,
 power, time and test the block.
 
-The hand-off views are built from the routed freeze layout, run ``freeze-1``. The best
-routed layout so far is ``try5``, which has no views yet. Each figure below names the run
-it comes from, and figures that rest on the typical-only SRAM views are marked as
-estimates. The block is not signed off, and its open items stand in the sign-off pending
-list.
+The hand-off views, and every figure below, come from run ``release-1``: ``make signoff``
+from a fresh clone and an empty build folder at commit ``748dd10``. Figures that rest on
+the typical-only SRAM views are marked as estimates. The sign-off results of that run
+are given in the sign-off results (Sheathbill-PB sign-off results).
 
 Placement
 ---------
@@ -61,32 +60,31 @@ together with the registers of the spine and of the DDR5 controller. A chip tree
 balances the pin to the insertion delay of the timing model does this. ``pclk`` needs the
 same lead, by its insertion in the last row below.
 
-Arrivals are in ps. The earliest and latest registers are the clock tree delays of the
-timing models. The mean is taken over the 22,170 ``clk`` registers, midway between early
-and late edge, without macros and clock gates. Only the models leave out the BUFx4 that
-drives the clock pin.
+Arrivals are in ps, taken midway between early and late edge by the project's own clock
+report after extraction. The mean is taken over the 22,106 ``clk`` and 71 ``pclk``
+registers, without macros and clock gates, and includes the BUFx4 that the constraints
+put in front of the clock pin. The timing models leave that driver out.
 
-==========================================  ==================  ==============  ==========  ==============
-Figure                                      Run                 SS              TT          FF
-==========================================  ==================  ==============  ==========  ==============
-``clk`` registers, earliest to latest       freeze-1, views     317 to 544      240 to 420  196 to 349
-``clk`` mean over the registers             freeze-1            486.1           not timed   300.1
-port registers from that mean               freeze-1            -51.5 to +62.1  not timed   -28.5 to +49.4
-budget reference register, late edge        freeze-1, sign-off  529.0           400.6       329.0
-``clk`` mean over the registers             try5                468.6           not timed   289.6
-port registers from that mean               try5                -12.5 to +29.1  not timed   -19.5 to +17.2
-``pclk`` registers, earliest to latest      freeze-1, views     101 to 108      78 to 82    63 to 67
-==========================================  ==================  ==============  ==========  ==============
+==========================================  ==============  ==============  ==============
+Figure (``release-1``)                      SS              TT              FF
+==========================================  ==============  ==============  ==============
+``clk`` mean insertion                      495.9           375.9           307.9
+``clk`` registers, earliest to latest       413.1 to 535.2  316.7 to 409.4  260.5 to 340.1
+port registers from that mean               -18.4 to +27.9  -15.1 to +26.8  -12.9 to +26.6
+``pclk`` mean insertion                     127.4           96.1            79.0
+``pclk`` port registers from that mean      -1.3 to +1.8    -1.4 to +1.6    -1.4 to +1.5
+==========================================  ==============  ==============  ==============
 
-The flow times only SS and FF. The design plan, section Clock tree, holds the port
-registers within 30 ps of the mean, which ``freeze-1`` misses. The run record Port
-register feeds gives the fix that ``try5`` carries.
+The 6,332 ``clk`` port registers lie within the design plan's 30 ps of the mean in both
+modes at every corner. Their clocks are set by construction, as the run record Port
+register feeds describes.
 
 If the ``clk`` pin is clocked together with the spine instead, hold into the block fails.
 The read-back of the views, with the clock propagated over a bare wire to the pin, gave a
 hold slack into ``wr_valid`` of -298.8 ps at SS, -230.5 ps at TT and -197.2 ps at FF,
 against +244.8, +189.1 and +152.2 ps with a balanced clock (``freeze-1``, views build,
-estimates). Only ``wr_valid`` was timed this way, and the other inputs with a zero
+estimates). On the views of ``release-1`` the same read-back gave -189.7 ps at FF with
+the bare wire and +149.9 ps with a balanced clock. Only ``wr_valid`` was timed this way, and the other inputs with a zero
 minimum delay can be expected to behave alike.
 
 Port budgets
@@ -152,17 +150,16 @@ The block has 64 chains of muxed-D scan flops. Chain i runs from ``scan_in[i]`` 
 and no chain mixes clocks or ends on the first stage of a synchronizer. Clock gates open
 with ``scan_en``.
 
-=======  =====  ====================  =============================================  ======
-Chains   Clock  Flops each            Starts and ends on                             Run
-=======  =====  ====================  =============================================  ======
-0 to 62  clk    351 or 352 (22,168)   ingress data registers (``u_ingress``)         try5
-63       pclk   68                    APB response data, APB reset synchronizer      try5
-=======  =====  ====================  =============================================  ======
+=======  =====  ====================  =============================================
+Chains   Clock  Flops each            Starts and ends on
+=======  =====  ====================  =============================================
+0 to 62  clk    350 or 351 (22,104)   ingress data registers (``u_ingress``)
+63       pclk   68                    APB registers
+=======  =====  ====================  =============================================
 
-The limit is 450 flops a chain. In ``try5`` the ``clk`` chains start and end on ingress
-data registers, which lie under the west scan pins. The views of ``freeze-1`` carry the
-earlier stitch with the same lengths, whose chains start and end inside the banks, so the
-chain order must be read from the netlist that is delivered.
+The limit is 450 flops a chain (``release-1``). The ``clk`` chains start and end on
+ingress data registers, which lie under the west scan pins and are port registers of
+the write interface. The chain order is in the delivered netlist.
 
 In functional use ``scan_en`` and ``test_mode`` are low. To shift, both are high, both
 clocks run at 100 MHz and the tester holds both resets released.
@@ -234,7 +231,7 @@ floorplan           ``sheathbill_pb_floorplan.def``         floorplan stage with
                                                             macros, taps and grid
 ==================  ======================================  ===============================
 
-The integrator should note the following about the views (``freeze-1``, views build):
+The integrator should note the following about the views (``freeze-1`` and ``release-1``, views build):
 
 - Every timing model is an estimate, because the 24 SRAMs have only an uncharacterized
   typical view, which serves every corner with a 10% derate.
