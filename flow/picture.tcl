@@ -18,5 +18,5 @@ foreach layer [[ord::get_db_tech] getLayers] {
   if {$metal && ![regexp {^(M8|M9|V7|V8)$} [$layer getName]]} continue
   lappend options -display_option [list Layers/[$layer getName] false]
 }
-set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.5}]
 save_image -resolution $resolution {*}$options $::env(PICTURE_FILE)
