@@ -7,80 +7,84 @@ every line of the epoch before it has been acknowledged by the media. A lookup p
 returns the newest buffered bytes of a line so that the controller can merge reads, and
 APB holds configuration, status and counters. The block is one flat level,
 `sheathbill_pb`, in ASAP7 at 1.0 GHz, with 24 SRAM macros placed among the standard
-cells.
+cells, on a 447.12 x 223.56 um die.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-The picture shows the placed design on the trial die of 420 by 210 um: four bank slices
-west to east, each with its four data macros in two pairs facing a pin channel and its
-tag and mask macros along the south edge, and the port logic in the north strip below
-its pins. It is drawn by `flow/picture.tcl` from run place-e4-1 (see `runs/`), before
-the outline was widened at RTL freeze.
+The routed layout of run release-1: four bank slices west to east, each with its four
+data macros in two pairs and its tag and mask macros along the south edge, the port
+logic in the north strip below its pins. The placement picture and the congestion map of
+the same run are `doc/images/placed.png` and `doc/images/congestion.png`, drawn by
+`flow/picture.tcl` and the report stage.
 
-## Status
+## Release 1.0
 
-The design is **not signed off**. The RTL, the testbench with its reference model, the
-constraints of both modes and the layout flow from synthesis to GDS and views run at full
-size, and one whole sign-off has been run. The RTL is proposed frozen at commit 0ed6609,
-with the 2:1 outline of 447.12 x 223.56 um derived from 50% utilization (see the design
-plan, section Floorplan) and the pin-order file `doc/pin_order.txt`. Every miss stands in
-`signoff/pending` with its figure.
+Release 1.0 is marked by its release note (Sheathbill-PB release 1.0, in `doc/`), which
+says what it rests on and what was not run. Run release-1 gave `SIGNOFF FAIL`: the design is **not signed off**. Failed or open: electrical. The sign-off results
+(in `doc/`) give every check.
 
-The whole sign-off ran on run e4-run3 (EPOCHS 4, trial die of 420 x 210 um), whose layout
-was built by the flow scripts before their last three fixes (committed in 9ebc58b and
-described in `runs/first_signoff.rst`). The frozen outline (run freeze-1, commit 0ed6609
-and later) has been judged by sign-off's slack and electrical checks, which pass, by the
-flow's own timing and by the project's own checks; its whole sign-off has not been run.
+Every figure below comes from run release-1: `make signoff SIGNOFF_FLAGS=--record` in a
+fresh clone of commit 748dd10 with an empty build folder, which synthesized, laid out,
+wrote the views and ran the whole sign-off and then the project's own checks
+(`runs/release_signoff.rst`). Figures that rest on the typical-only SRAM views are
+estimates.
 
-| Target (the specification) | Limit | Measured | Run |
-|---|---|---|---|
-| setup at SS, 1.0 ns, 5% OCV, 30 ps | slack at least 0 | met in both modes at every corner (sign-off slack check); +52.9 ps by the flow's own timing | freeze-1 |
-| hold at SS and FF, 8 ps | slack at least 0 | met in both modes at every corner (sign-off slack check); +9.6 ps at FF by the flow; the trial-die run missed by 20.9 ps | freeze-1; e4-run3 |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | met (sign-off electrical check); the trial-die run had 12 unbuffered inputs | freeze-1; e4-run3 |
-| port registers around the mean arrival | 5% of the period or 30 ps | **81.1 ps at SS (sign-off, miss)**; -51.5 to +62.1 ps (own check, freeze outline) | e4-run3; freeze-1 |
-| clock-pin slew | 60 ps at TT | 39.6 ps | e4-run3 |
-| ingress throughput | at least 990 writes per 1,000 cycles | 996 | bench, workload |
-| drain throughput | at least 480 lines per 1,000 cycles | 500 | bench, workload |
-| epoch gap | at most 45 cycles | 42 | bench, workload |
-| lookup latency, every bank | at most 7 cycles | 6 on the RTL and on the routed netlist | bench; e4-run3 |
-| static IR drop | 2.5% per rail | 2.04% VDD, 2.02% VSS (estimate on abstract SRAM power) | e4-run3 |
-| power | | 179 mW on the workload (estimate, typical SRAM views) | e4-run3 |
-| DRC, LVS, equivalence, gate simulation | clean | pass; DRC has no marker outside the classes stock blocks break | e4-run3 |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | CI |
-| coverage | 90% lines and branches | pass | CI |
-| epochs in flight | 4 to 16, planned 8 | 4, set from the cell count | synthesis sizing |
-| cells | estimate 50,000; ceiling 100,000 | 77,241 synthesized | synthesis |
-| SLVT share | at most 25% of cells | 1.26% | e4-run3 |
-| scan chains | at most 450 flops each | 64 chains of at most 352 flops, all shifted | e4-run3 |
-| outline | 2:1 from 50% utilization at freeze | 447.12 x 223.56 um, 50.3% | freeze-1 |
-| signal layers | M1 to M7, power on M8 and M9 | M2 to M7 signal, M8 and M9 straps | flow settings |
+| Target (the specification) | Limit | Measured in release-1 |
+|---|---|---|
+| setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty | slack at least 0 | +48.3 ps at SS (shift +840.9 ps) (sign-off, both modes, every corner) |
+| hold at SS, TT and FF, 8 ps uncertainty | slack at least 0 | +8.9 ps at FF, +15.9 ps at TT, +25.4 ps at SS (sign-off) |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | met (sign-off electrical) |
+| port registers around the mean arrival | 50 ps (sign-off), 30 ps (plan) | 27.5 ps (sign-off, both modes, every corner); -18.4 to +27.9 ps at SS, -12.8 to +26.6 ps at FF (own clock report) |
+| clock-pin slew | 60 ps at TT | 37.3 ps |
+| ingress throughput | at least 990 writes per 1,000 cycles | 996 |
+| drain throughput | at least 480 lines per 1,000 cycles | 500 |
+| epoch gap | at most 45 cycles | 42 |
+| lookup latency, every bank | at most 7 cycles | 6 on the RTL and on the routed netlist |
+| static IR drop | 2.5% per rail | 2.37% VDD, 2.20% VSS (estimate) |
+| power | | 179.8 mW on the workload (estimate) |
+| DRC, LVS, equivalence, RTL proof, gate simulation, crossings | clean | pass; DRC has no marker outside the classes that stock blocks break |
+| mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 control |
+| coverage | 90% lines and branches | pass |
+| epochs in flight | 4 to 16, planned 8 | 4, set from the cell count |
+| cells | estimate 50,000; ceiling 100,000 | 75,650 synthesized, 125,492 placed with scan, tree and repair |
+| SLVT share | at most 25% of cells | 3.6% |
+| scan chains | at most 450 flops each | 64 chains of at most 351 flops, all shifted |
+| outline | 2:1 from 50% utilization at freeze | 447.12 x 223.56 um, 50.0% |
+| signal layers | M1 to M7, power on M8 and M9 | M2 to M7 signal, clock on M6 and M7, M8 and M9 straps |
 
-Figures on the SRAMs rest on their abstract, typical-only views and are estimates. The
-bench figures come from `signoff run signoff/sheathbill_pb.toml --only bench` at commit
-0ed6609 and later.
+## What is closed and what is open
+
+Open: electrical (see the sign-off results). The ECO of commit 2fecf65 sizes up the driver of that net; the whole run on it had not finished when this was written.
+
+The closure from the baseline run on the freeze layout is recorded in `runs/`: the
+baseline sign-off (`runs/baseline_signoff.rst`), the port register feeds
+(`runs/port_register_feeds.rst`), the own checks' planted faults
+(`runs/own_check_faults.rst`), the views' read-back (`runs/views_readback.rst`) and the
+runs table (`runs/runs.rst`).
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `sheathbill_pb.sv` is the top |
-| `tb/` | testbench, reference model, scoreboard and the macro simulation models |
-| `constraints/` | SDC for the functional and scan shift modes |
+| `tb/` | testbench, reference model, scoreboard and the macro and cell simulation models |
+| `constraints/` | SDC for the functional and scan shift modes, and the views' constraints |
 | `flow/` | layout stages as OpenROAD Tcl scripts, one per stage |
 | `tools/` | synthesis script and the make includes of the team's tools (see `tools/README.rst`) |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `checks/` | the project's own checks: floorplan and scan targets, reset X, SLVT share |
+| `checks/` | the project's own checks: floorplan and scan targets, reset X, SLVT share, scan shift, clock report, utilization, routed lookup latency, pin order and view read-back |
+| `tests/cases/` | bad inputs that each own check must fail on, planted by sign-off at a release |
 | `model/` | Murphi models of the epoch protocol and the bank pipeline |
 | `proofs/` | SymbiYosys proofs of logic removed as having no effect at the ports |
-| `doc/` | design plan, interface specification, design review record, integration notes |
-| `runs/` | table and records of the layout and sign-off runs |
+| `doc/` | design plan, interface specification, design review record, integration notes, sign-off results, release note |
+| `runs/` | table and records of the layout and sign-off runs, and `signoff.csv` |
 
 ## Building and testing
 
 The tools needed are the sign-off command `signoff`, the team's synthesis,
-place-and-route, simulation and equivalence tools (listed with their versions in
-`tools/README.rst`), OpenROAD, Verilator, Yosys and KLayout, and the ASAP7 platform of
-OpenROAD-flow-scripts in `$FLOW_HOME`. Build results go to `build/`.
+place-and-route, simulation and equivalence tools (listed with their versions and steps
+in `tools/README.rst`), OpenROAD, Verilator, Yosys, SymbiYosys and KLayout, and the
+ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Build results go to `build/`.
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -91,7 +95,10 @@ synthesis, the layout through scan stitching with `checks/floorplan_check.tcl`, 
 proof of the stitched netlist against the RTL, and the early sign-off of the stitched
 design. `make signoff` rebuilds every result from the RTL (synthesis, layout through the
 ECO stage, GDS, views and the pin-order file), runs the whole sign-off and then the
-project's own checks (`make signoff-own`). Other targets: `make synth`, `make place`,
-`make final`, `make gds`, `make views`, `make pictures`, `make model` for the Murphi
-models, which runs outside CI and needs Debian's rumur, and `make proofs` for the proofs
-in `proofs/` (about five minutes, also outside CI).
+project's own checks (`make signoff-own`); `SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv`. Other targets: `make synth`, `make place`, `make final`, `make gds`,
+`make views` (GDS, abstract, SS/TT/FF timing models, netlist, SPEF, mode constraints and
+floorplan DEF, checked against the pin-order file and read back into a small top),
+`make pictures`, `make proofs` for the proofs in `proofs/` (about five minutes, outside
+CI), and `make model` for the Murphi models, which runs outside CI and needs Debian's
+rumur.
