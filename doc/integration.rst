@@ -180,9 +180,9 @@ block.
 ================================  ===============  =================================
 Figure                            Value            Run
 ================================  ===============  =================================
-static drop, ``VDD``              2.36% (16.5 mV)  freeze-1, whole sign-off run
-static drop, ``VSS``              2.19% (15.3 mV)  freeze-1, whole sign-off run
-power loaded on the grid, TT      179.8 mW         freeze-1, whole sign-off run
+static drop, ``VDD``              2.37% (16.6 mV)  release-1, whole sign-off run
+static drop, ``VSS``              2.20% (15.4 mV)  release-1, whole sign-off run
+power loaded on the grid, TT      179.8 mW         release-1, whole sign-off run
 of which the 24 SRAM macros       152.7 mW         freeze-1, whole sign-off run
 ================================  ===============  =================================
 
