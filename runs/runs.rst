@@ -214,6 +214,15 @@ database. Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - 
+   * - ``release-1``
+     - dead logic removed
+     - make signoff from a fresh clone, whole sign-off
+     - +50.5 (sign-off +48.3)
+     - 0
+     - +9.5 (sign-off +8.9)
+     - 0
+     - 0
+     - 16,632
 
 Records of the runs that decided something:
 
@@ -225,6 +234,7 @@ Records of the runs that decided something:
 - ``first_signoff.rst``: the whole sign-off run on ``e4-run3``
 - ``baseline_signoff.rst``: the whole sign-off of the freeze layout that the closure starts from
 - ``port_register_feeds.rst``: the port registers' clocks set by construction
+- ``release_signoff.rst``: the whole ``make signoff`` from a fresh clone that release 1.0 rests on
 - ``views_readback.rst``: the hand-off views read back into a small top
 - ``own_check_faults.rst``: each own check seen to fail on a planted bad input
 - ``freeze_outline.rst``: the design laid out again at the outline derived at RTL freeze and the fixes of ``e4-run4``
