@@ -24,7 +24,7 @@ CORNERS := slow fast
 VIEW_SDC := constraints/views/func.sdc
 PYTHON_EXE ?= python3
 
-export DESIGN_NAME PLATFORM_DIR RESULTS_DIR REPORTS_DIR NETLIST SDC_FILE FINAL_DIR VIEWS_DIR
+export FLOW_HOME DESIGN_NAME PLATFORM_DIR RESULTS_DIR REPORTS_DIR NETLIST SDC_FILE FINAL_DIR VIEWS_DIR
 
 .PHONY: all floorplan global-place place layout-reports pictures cts route final gds views floorplan-check ci-layout FORCE
 all: place layout-reports pictures final gds views
