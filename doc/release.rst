@@ -2,12 +2,12 @@ Sheathbill-PB release 1.0
 =========================
 
 Release 1.0 of ``sheathbill_pb`` is the commit that adds this note. Its design files,
-constraints, flow and sign-off configuration are those of commit ``748dd10``, on which
-run ``release-1`` was made: ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone
+constraints, flow and sign-off configuration are those of commit ``2fecf65``, on which
+run ``release-2`` was made: ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone
 with an empty build folder, which synthesized the RTL, laid it out to GDS, wrote the
 hand-off views, ran the whole sign-off and then the project's own checks.
 
-Run ``release-1`` gave ``SIGNOFF FAIL``, so release 1.0 is **not signed off**. It goes out from the best routed database with these misses: electrical. The ECO of commit 2fecf65 sizes up the driver of that net; the whole run on it had not finished when this was written.
+Run ``release-2`` gave ``SIGNOFF PASS`` with an empty pending list, and every own check passed. The run with the release bars (signoff run --release, which also plants the eight bad inputs of the own checks) was started beside it on the same build and had not finished when this was written, so its verdict is not recorded.
 
 What it holds
 -------------

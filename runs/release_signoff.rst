@@ -32,3 +32,22 @@ query found no pin over 281 ps, against 350 ps before.
 Setup, hold and the port registers were unchanged by the ECO in the flow's own figures:
 setup +50.6 ps and hold +25.2 ps at SS, +9.5 ps at FF, port registers -18.4 to +28.0 ps
 at SS and -12.8 to +26.6 ps at FF.
+
+Run ``release-2``: the same, on commit ``2fecf65``, which adds the slew step of the ECO
+stage. The ECO sized up the five drivers, and the whole sign-off gave ``SIGNOFF PASS``
+with 28 checks passed and an empty pending list; frozen, antenna, rebuilt, levels, faults
+and record do not apply to such a run. It took 128 minutes on four cores, beside the run
+with the release bars.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       16 of 16 items passed   (port registers 27.5 ps from the mean at most)
+   PASS  slack        36 of 36 items passed   (setup +48.8 ps at SS, hold +8.9 ps at FF)
+   PASS  mutants      2 of 2 items passed     (26 of 30, 18 of 20)
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS sheathbill_pb: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+   faults, record
+
+Its figures are now the record in ``runs/signoff.csv``. The sign-off results document
+gives every check.

@@ -223,6 +223,15 @@ database. Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - 16,632
+   * - ``release-2``
+     - dead logic removed
+     - make signoff from a fresh clone, whole sign-off, SIGNOFF PASS
+     - +50.6 (sign-off +48.8)
+     - 0
+     - +9.5 (sign-off +8.9)
+     - 0
+     - 0
+     - 16,632
 
 Records of the runs that decided something:
 

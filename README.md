@@ -11,7 +11,8 @@ cells, on a 447.12 x 223.56 um die.
 
 ![Routed layout](doc/images/routed.png)
 
-The routed layout of run release-1: four bank slices west to east, each with its four
+The routed layout of run release-1, from which the final run differs by the five
+buffers that its ECO sized up: four bank slices west to east, each with its four
 data macros in two pairs and its tag and mask macros along the south edge, the port
 logic in the north strip below its pins. The placement picture and the congestion map of
 the same run are `doc/images/placed.png` and `doc/images/congestion.png`, drawn by
@@ -20,18 +21,18 @@ the same run are `doc/images/placed.png` and `doc/images/congestion.png`, drawn 
 ## Release 1.0
 
 Release 1.0 is marked by its release note (Sheathbill-PB release 1.0, in `doc/`), which
-says what it rests on and what was not run. Run release-1 gave `SIGNOFF FAIL`: the design is **not signed off**. Failed or open: electrical. The sign-off results
+says what it rests on and what was not run. Run release-2 gave **SIGNOFF PASS** for `sheathbill_pb`, and every own check of `make signoff-own` passed, so the design is signed off at that commit. The sign-off results
 (in `doc/`) give every check.
 
-Every figure below comes from run release-1: `make signoff SIGNOFF_FLAGS=--record` in a
-fresh clone of commit 748dd10 with an empty build folder, which synthesized, laid out,
+Every figure below comes from run release-2: `make signoff SIGNOFF_FLAGS=--record` in a
+fresh clone of commit 2fecf65 with an empty build folder, which synthesized, laid out,
 wrote the views and ran the whole sign-off and then the project's own checks
 (`runs/release_signoff.rst`). Figures that rest on the typical-only SRAM views are
 estimates.
 
-| Target (the specification) | Limit | Measured in release-1 |
+| Target (the specification) | Limit | Measured in release-2 |
 |---|---|---|
-| setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty | slack at least 0 | +48.3 ps at SS (shift +840.9 ps) (sign-off, both modes, every corner) |
+| setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty | slack at least 0 | +48.8 ps at SS (shift +840.9 ps) (sign-off, both modes, every corner) |
 | hold at SS, TT and FF, 8 ps uncertainty | slack at least 0 | +8.9 ps at FF, +15.9 ps at TT, +25.4 ps at SS (sign-off) |
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits | met (sign-off electrical) |
 | port registers around the mean arrival | 50 ps (sign-off), 30 ps (plan) | 27.5 ps (sign-off, both modes, every corner); -18.4 to +27.9 ps at SS, -12.8 to +26.6 ps at FF (own clock report) |
@@ -54,7 +55,9 @@ estimates.
 
 ## What is closed and what is open
 
-Open: electrical (see the sign-off results). The ECO of commit 2fecf65 sizes up the driver of that net; the whole run on it had not finished when this was written.
+Closed: every sign-off check of run release-2 passed, with an empty pending list, and so did the own checks (floorplan and scan targets, reset X, SLVT share, scan shift through all 64 chains, the clock report in both modes at SS, TT and FF, utilization and the routed lookup latency). The run with the release bars (signoff run --release, which also plants the eight bad inputs of the own checks) was started beside it on the same build and had not finished when this was written, so its verdict is not recorded.
+
+Open, not sign-off items: the mutant survivors listed in `tb/README.rst` with their reasons; the drain's guard against issuing while a write of its epoch is in a bank pipeline, which no bench run reaches (the epoch model shows it is needed); and the SRAM views, which are typical-only, so timing through the macros, power, IR drop and the timing models are estimates.
 
 The closure from the baseline run on the freeze layout is recorded in `runs/`: the
 baseline sign-off (`runs/baseline_signoff.rst`), the port register feeds
