@@ -7,7 +7,7 @@ run ``release-2`` was made: ``make signoff SIGNOFF_FLAGS=--record`` in a fresh c
 with an empty build folder, which synthesized the RTL, laid it out to GDS, wrote the
 hand-off views, ran the whole sign-off and then the project's own checks.
 
-Run ``release-2`` gave ``SIGNOFF PASS`` with an empty pending list, and every own check passed. The run with the release bars (signoff run --release, which also plants the eight bad inputs of the own checks) was started beside it on the same build and had not finished when this was written, so its verdict is not recorded.
+Run ``release-2`` gave ``SIGNOFF PASS`` with an empty pending list, and every own check passed. The run with the release bars on the same build (signoff run --release, which also plants the eight bad inputs of the own checks, faults 8 of 8) gave SIGNOFF PASS with 30 checks passed.
 
 What it holds
 -------------

@@ -51,3 +51,10 @@ with the release bars.
 
 Its figures are now the record in ``runs/signoff.csv``. The sign-off results document
 gives every check.
+
+Beside it, ``signoff run signoff/sheathbill_pb.toml --release`` ran on the same build
+folder of commit ``2fecf65``. It applied the release bars, planted the eight bad inputs of
+the own checks (faults 8 of 8 passed: each own check passed on the clean copy and failed
+on its planted input) and compared the figures with ``runs/signoff.csv`` (record 20 of 20).
+Its verdict was ``SIGNOFF PASS sheathbill_pb: 30 passed; not applicable: frozen, antenna,
+rebuilt, levels``. ``make signoff`` then ran the own checks, which all passed, and exited 0.

@@ -55,7 +55,7 @@ estimates.
 
 ## What is closed and what is open
 
-Closed: every sign-off check of run release-2 passed, with an empty pending list, and so did the own checks (floorplan and scan targets, reset X, SLVT share, scan shift through all 64 chains, the clock report in both modes at SS, TT and FF, utilization and the routed lookup latency). The run with the release bars (signoff run --release, which also plants the eight bad inputs of the own checks) was started beside it on the same build and had not finished when this was written, so its verdict is not recorded.
+Closed: every sign-off check of run release-2 passed, with an empty pending list, and so did the own checks (floorplan and scan targets, reset X, SLVT share, scan shift through all 64 chains, the clock report in both modes at SS, TT and FF, utilization and the routed lookup latency). The run with the release bars on the same build (signoff run --release, which also plants the eight bad inputs of the own checks, faults 8 of 8) gave SIGNOFF PASS with 30 checks passed.
 
 Open, not sign-off items: the mutant survivors listed in `tb/README.rst` with their reasons; the drain's guard against issuing while a write of its epoch is in a bank pipeline, which no bench run reaches (the epoch model shows it is needed); and the SRAM views, which are typical-only, so timing through the macros, power, IR drop and the timing models are estimates.
 
