@@ -116,6 +116,46 @@ if {[llength $missing]} {
   fail "timing model lacks [llength $missing] pins of the abstract, [lrange $missing 0 9]"
 }
 
+# RESET ARCS
+# In functional mode each reset is taken only by the first flop of its synchronizer, so an arc from rst_n or presetn
+# to an output is a false path, which a top would time.
+set reset_ports {rst_n presetn}
+set outputs [dict create]
+foreach mterm [$master getMTerms] {
+  if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+    dict set outputs [$mterm getName] 1
+  }
+}
+foreach port $reset_ports {
+  if {![llength [get_lib_pins -quiet ${design}_$corner/$design/$port]]} {
+    fail "timing model has no pin $port"
+  }
+}
+set output_arcs 0
+set reset_arcs [dict create]
+foreach arc_set [concat {*}[get_timing_edges -of_objects $lib_cell]] {
+  if {[$arc_set from] eq "NULL" || [$arc_set to] eq "NULL"} continue
+  set to [[$arc_set to] name]
+  if {![dict exists $outputs $to]} continue
+  incr output_arcs
+  set from [[$arc_set from] name]
+  if {$from in $reset_ports} {
+    dict lappend reset_arcs $from $to
+  }
+}
+if {!$output_arcs} {
+  fail "timing model has no arcs to outputs, so its reset arcs cannot be checked"
+}
+set reset_total 0
+foreach port $reset_ports {
+  if {![dict exists $reset_arcs $port]} continue
+  set ends [dict get $reset_arcs $port]
+  set buses [lsort -unique [lmap pin $ends {regsub {\[\d+\]$} $pin {}}]]
+  incr reset_total [llength $ends]
+  fail "$port has [llength $ends] arcs to [llength [lsort -unique $ends]] outputs ([join $buses {, }])"
+}
+puts "readback: $output_arcs arcs to outputs, $reset_total of them from rst_n or presetn"
+
 # TOP
 # One block and two registers: the first launches into wr_valid and the second captures lk_rsp_valid. Both pins
 # are at the west end of the north edge, so the registers are placed above them.

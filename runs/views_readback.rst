@@ -125,10 +125,11 @@ Open
   SS, -197.2 ps at FF), because the model's hold margin at ``wr_valid`` carries the
   block's insertion. The top's tree must lead the block's clock pin by about that
   insertion, as the ideal-clock figures assume.
-- The models hold 1,254 combinational arcs from ``rst_n`` to ``dr_valid`` and the
-  ``dr_`` data outputs. They come from the reset gating of the handshake outputs and from
-  the reset bypass that the timer follows. The boundary SDC bounds ``rst_n`` by
-  ``set_max_delay``, but a top that times these arcs sees false paths.
+- The models of this run hold 1,254 combinational arcs from ``rst_n`` to ``dr_valid``
+  and the ``dr_`` data outputs. They come from the reset bypass as synthesis had built it
+  then, an AO222 whose consensus term no case value on ``test_mode`` cuts. The release
+  models hold none, and the read-back now fails on any (record Reset arcs in the timing
+  models).
 - Path exceptions given with ``-through`` or ``-to`` are not carried into the models,
   so they may be too tight.
 - Every model rests on the SRAMs' typical view and is an estimate.
