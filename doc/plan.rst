@@ -356,6 +356,84 @@ epochs cannot be taken with 64 scan ports, since its 35,011 flops need 78 chains
 The specification's cell figure is an estimate until trial synthesis (section Function),
 and the block stays within the locked ceiling of 100,000 cells.
 
+Placed cells
+~~~~~~~~~~~~
+
+The synthesis of release 1.0 gives 75,650 cells of 10,499.8 um2, counted with the areas
+of the cell layouts. The final layout of run ``release-2``, which signs off that
+release, holds 125,492 cells of 16,632.3 um2 beside its taps, fill and macros. Scan, the clock tree and repair account for the
+difference. ``flow/cell_kinds.tcl`` (``make cell-kinds``) sorts every placed cell of a
+final layout by where it came from. A cell of the synthesized netlist is known by its
+name and master, a clock tree cell by the clock net that it drives, and a repair cell by
+the name that its repair gives it. The script writes ``cell_kinds.txt`` among the layout
+reports, and it fails unless every cell falls in exactly one kind and the kinds add up
+to the cell count and area of the final layout. Its report on ``release-2``:
+
+===============================  ========  ==========  ===========
+Kind                             Cells     Area (um2)  Added (um2)
+===============================  ========  ==========  ===========
+synthesized, kept at its master  41,545    3,248.9     0
+synthesized, resized             10,169    870.3       +233.6
+scan flop swaps                  22,172    8,100.9     +1,635.4
+clock tree                       930       217.0       +217.0
+hold buffers                     34,457    2,855.3     +2,855.3
+setup and electrical repair      13,818    1,168.0     +1,168.0
+port buffers                     2,077     157.5       +157.5
+ECO slew resizes                 5         0.5         +0.5
+others (tie cells)               319       14.0        +14.0
+synthesized, removed             -1,764                -148.7
+placed cells                     125,492   16,632.3    +6,132.5
+taps                             13,776    401.7
+fill and decap                   243,584   44,793.3
+===============================  ========  ==========  ===========
+
+The added area is counted against the synthesized netlist. For a synthesized cell it is
+the change of master, and for a cell that the layout added it is the whole cell.
+
+- Hold buffers are the largest share, 47% of the added area. Counted by where their
+  chain ends, 20,791 drive the scan input of the next flop of a chain, 10,380 a register
+  data pin, 599 an SRAM input and 2,687 logic or a port buffer. The functional analysis
+  times the scan connections too, and the worst hold paths of ``release-2`` at SS and FF
+  end on SI pins. The repair of the clock tree stage added about 21,000 of them, the
+  repair after global route about 9,800 and the ECO 3,647.
+- Every flop but the synchronizers' first stages, 22,172 of 22,177, became its scan
+  twin. The swap itself costs 1,616.3 um2 and later sizing of the scan flops 19.1 um2.
+- Setup and electrical repair added 11,110 buffers in the timing-driven global placement
+  and the repairs, 1,118 buffers against slew at far loads, and 1,590 cells of the logic
+  cones that the setup repair rebuilt. Placement and repair also resized 10,169
+  synthesized cells, most of them gates of the fractional sizes taken to x1 or moved to
+  the other threshold flavour, and removed 1,764, most of them buffers and gates of the
+  rebuilt cones and the 64 buffers on the scan outputs.
+- The clock tree holds 865 buffers of the tree builder, 11 of the trunk and the port
+  branch root, 10 stages of the port branch and 44 buffers in the SRAM branches, all
+  BUFx12. No port register gate took a branch of its own in this run, and four leaf
+  buffers of slice 1 drive nothing.
+- The repair stage placed 770 input and 1,305 output buffers, and 2 inputs were
+  buffered again ahead of the clock tree repair.
+- The ECO sized up five repair buffers by one step for their slew.
+- The electrical repair gave 319 tag macro pins that are held at zero a tie cell each.
+
+The clock report of ``release-2`` (``checks/clock_report.tcl``, functional mode) gives
+these figures of the tree at SS:
+
+=====================================  ========  =========================================
+Figure                                 SS        Where
+=====================================  ========  =========================================
+``clk`` mean insertion                 495.9 ps  413.1 to 535.2 ps over 22,106 registers
+worst slew at a tree buffer input      129.3 ps  ``clkbuf_leaf_9__025518_/A``
+worst slew at a clock gate input       94.6 ps   ``u_ingress.g_entry[6].u_gate.u_icg/CLK``
+worst slew at a register clock pin     50.2 ps   ``u_ingress.bus_data[20]$_DFF_P_/CLK``
+worst slew at an SRAM clock pin        30.3 ps   ``g_bank[1].u_bank.u_data0.u_ram/clk``
+=====================================  ========  =========================================
+
+The tree builder is given 55 ps of slew at SS (see Clock tree below). The register clock
+pins stay within it, but the inputs of leaf buffers and clock gates do not. The worst
+input is on the net from the first buffer below the merge register gate of bank 0 to its
+19 leaf buffers. At TT the same report gives 111.4 ps at a buffer input and 38.7 ps at a
+register clock pin, where sign-off holds register pins to 60 ps. These figures and the
+table above are the starting point for later area and power work. Release 1.0 keeps the
+tree and the repair settings as they are.
+
 Floorplan
 ---------
 
@@ -470,7 +548,20 @@ analysis, so the script sets one for each.
 
 The static drop limit of 2.5% per rail, at the typical corner with 84 mW of macros
 (4.0 mW for each of the 16 data macros, 2.5 mW for each of the other 8), belongs wholly
-to this flat level. The whole sign-off run measures it, and no figure is recorded yet.
+to this flat level. The whole sign-off run measures it from the M9 supply pins with
+ideal supplies there, on the power of the workload run at TT:
+
+==============  ======================  ==================  ===============  ========
+Run             Layout                  Drop, VDD           Drop, VSS        Power
+==============  ======================  ==================  ===============  ========
+``e4-run3``     routed, trial die       2.04% (worse rail)  not recorded     179.1 mW
+``release-1``   routed, freeze outline  2.37% (16.6 mV)     2.20% (15.4 mV)  179.8 mW
+``release-2``   routed, freeze outline  2.37% (16.6 mV)     2.20% (15.4 mV)  179.8 mW
+==============  ======================  ==================  ===============  ========
+
+In ``release-2``, the run that signs off release 1.0, both rails drop most at the mask
+macro of bank 1, near (127.8, 23.3) um, and the 24 macros take 152.7 mW of the power.
+Every figure here is an estimate, since the SRAMs have no characterized power.
 
 Clock tree
 ~~~~~~~~~~
@@ -664,22 +755,28 @@ the cycle of acceptance. A lookup must wait for every write accepted no later th
 itself (second review, case 1), and a compare behind a port register would have to
 cover the writes accepted while the address sits in that register too, and would add a
 cycle to a lookup latency of 6 against its bound of 7. The lookup inputs therefore carry
-a 46-bit compare inside their 500 ps. It is the worst ``clk`` path at SS in sign-off:
-``lk_req_addr[38]`` to ``u_lookup.waiting[10]`` with +50.0 ps of slack on ``freeze-1``.
+a 46-bit compare inside their 500 ps. It holds the worst ``clk`` path at SS in
+sign-off, ``lk_req_addr[38]`` to ``u_lookup.waiting[10]`` with +50.0 ps of slack on
+``freeze-1``, and ``wr_addr[36]`` to ``u_lookup.waiting[6]``, from the write address side
+of the same compare, with +48.8 ps on ``release-2``.
 
 Measured slack
 ~~~~~~~~~~~~~~
 
 Setup is the worst slack at SS and hold the worst at each corner, with propagated clocks
-and extracted wires except at placement.
+and extracted wires except at placement. The rows up to ``freeze-1`` come from the
+flow's own timer. The ``release-2`` row comes from the whole sign-off run that signs off
+release 1.0, which times both modes at SS, TT and FF on parasitics that it extracts.
 
-==============  ===============================  =========  =======================
-Run             Layout                           Setup, SS  Hold
-==============  ===============================  =========  =======================
+==============  ===============================  ================  ===========================
+Run             Layout                           Setup, SS         Hold
+==============  ===============================  ================  ===========================
 ``place-e4-1``  placed, trial die, ideal clocks  +85.6 ps
-``e4-run3``     routed, trial die                +36.3 ps   +16.5 ps SS, +9.0 ps FF
-``freeze-1``    routed, freeze outline           +52.9 ps   +28.7 ps SS, +9.6 ps FF
-==============  ===============================  =========  =======================
+``e4-run3``     routed, trial die                +36.3 ps          +16.5 ps SS, +9.0 ps FF
+``freeze-1``    routed, freeze outline           +52.9 ps          +28.7 ps SS, +9.6 ps FF
+``release-2``   routed, freeze outline,          +48.8 ps func,    +25.4 ps SS, +15.9 ps TT,
+                sign-off                         +840.9 ps shift   +8.9 ps FF, in both modes
+==============  ===============================  ================  ===========================
 
 The worst placed path is the drain picker of bank 0 (``issue_pick_high`` to
 ``cand_line``, 20 levels). In ``freeze-1`` the five worst setup paths of ``clk`` all
@@ -688,6 +785,13 @@ run from ``lk_req_addr`` through the write match into ``u_lookup.waiting``. They
 the input delay. Every bank cycle and both hops therefore have at least +58.7 ps. The
 worst hold paths at FF are scan connections in the member matrix, and setup at FF has
 +225.3 ps.
+
+In ``release-2`` the worst setup path at SS is ``wr_addr[36]`` to
+``u_lookup.waiting[6]``, and setup has +152.7 ps at TT and +209.0 ps at FF. The worst
+hold paths are scan connections in the bank state, ``alloc_slot_onehot[0]`` to the SI
+pin of ``line_valid[39]`` in bank 3 at SS and TT, and ``row_held[31]`` to the SI pin of
+``row_held[30]`` in bank 0 at FF. The flow's timer gave +50.6 ps of setup and
++25.2 ps and +9.5 ps of hold at SS and FF on the same layout.
 
 Lookup latency
 ~~~~~~~~~~~~~~
@@ -707,10 +811,12 @@ Edge   Loads                            In the cycle after
 6      controller samples the response
 =====  ===============================  ====================================
 
-The limit is 7 (the specification, section Targets). The workload run measures 6 for
-every bank on the RTL and on the routed netlist of ``e4-run3``
-(``checks/lookup_latency.py``). The spare edge is kept for a register stage on the
-return hop, which the measured slack has not needed.
+The limit is 7 (the specification, section Targets). The workload run measured 6 for
+every bank on the routed netlist of ``e4-run3``. On ``release-2``, the run that signs
+off release 1.0, it measures 6 on the RTL and on the routed netlist
+(``checks/lookup_latency.py``), the largest over 56 uncontended lookups, with some in
+every bank. The spare edge is kept for a register stage on the return hop, which the
+measured slack has not needed.
 
 Epoch gap
 ~~~~~~~~~
@@ -725,10 +831,11 @@ H + 41  retirement loads the tail and ``dr_valid`` registers
 H + 42  first line of the next epoch handed over from the skid queue
 ======  ==========================================================================
 
-The gap is 42 cycles against a limit of 45, and the workload run measures 42 on the RTL
-and on the routed netlist of ``e4-run3``. It relies on the next epoch's first line
-waiting in the skid queue and on the path from the acknowledgment register through
-retirement to ``dr_valid`` taking one cycle.
+The gap is 42 cycles against a limit of 45. The workload run measured 42 on the routed
+netlist of ``e4-run3``, and on ``release-2`` it measures 42 on the RTL and on the routed
+netlist, in the same run on that netlist that measures the lookup latency. It relies on
+the next epoch's first line waiting in the skid queue and on the path from the
+acknowledgment register through retirement to ``dr_valid`` taking one cycle.
 
 Hold into the SRAMs
 ~~~~~~~~~~~~~~~~~~~
