@@ -24,6 +24,13 @@ CORNERS := slow fast
 VIEW_SDC := constraints/views/func.sdc
 PYTHON_EXE ?= python3
 
+# ECO
+# Release 1.1 is built from the release 1.0 database by a functional ECO, in a build folder of its own.
+ECO_DIR ?= build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+
 export FLOW_HOME DESIGN_NAME PLATFORM_DIR RESULTS_DIR REPORTS_DIR NETLIST SDC_FILE FINAL_DIR VIEWS_DIR
 
 .PHONY: all floorplan global-place place layout-reports pictures cts route final gds views floorplan-check ci-layout FORCE
@@ -33,6 +40,7 @@ include $(sort $(wildcard tools/*.mk))
 include ci.mk
 include checks.mk
 include proofs.mk
+include eco.mk
 
 floorplan: $(RESULTS_DIR)/power.odb
 global-place: $(RESULTS_DIR)/scan_stitch.odb
@@ -242,6 +250,24 @@ floorplan-check: $(CHECK_DEF)
 	CHECK_DEF=$(CHECK_DEF) openroad -no_splash -exit checks/floorplan_check.tcl > $(LOG_DIR)/floorplan_check.log 2>&1; \
 		status=$$?; grep -v "^\[INFO" $(LOG_DIR)/floorplan_check.log | tail -30; test $$status -eq 0
 
+# CELL KINDS
+# The placed cells of the final layout by where they came from, against the synthesized netlist. The final layout
+# is read as it stands, without its own rule, so that no stage of the flow is rebuilt.
+.PHONY: cell-kinds
+cell-kinds:
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	CELL_KINDS_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def CELL_KINDS_SYNTH=$(NETLIST) \
+		CELL_KINDS_SLEWS=$(REPORTS_DIR)/eco_slews.txt CELL_KINDS_SUMMARY=$(REPORTS_DIR)/final_summary.txt \
+		CELL_KINDS_REPORT=$(REPORTS_DIR)/cell_kinds.txt openroad -no_splash -threads 1 -exit flow/cell_kinds.tcl \
+		> $(LOG_DIR)/cell_kinds.log 2>&1; status=$$?; grep -v -E "^\[(INFO|WARNING)" $(LOG_DIR)/cell_kinds.log; \
+		test $$status -eq 0
+
+# MUTANT PROOFS
+# The mutant check once more with a larger patience for its no-effect proofs (record Mutant proofs with patience).
+.PHONY: mutants-proof
+mutants-proof:
+	signoff run signoff/sheathbill_pb-proof.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants_proof
+
 # PROTOCOL MODELS
 # The Murphi models run outside CI; each runs with its fixes and once with each fix taken out, which must fail.
 .PHONY: model
@@ -262,12 +288,25 @@ signoff-results:
 
 # SIGN-OFF
 # Rebuilds every result from the RTL, runs the whole sign-off and then the project's own checks on the final
-# layout. The sign-off verdict and the own checks both decide the exit status.
+# layout. The sign-off verdict and the own checks both decide the exit status. make signoff signs off release 1.1,
+# which is the release 1.0 database with the ECO; make signoff-release-1.0 signs off release 1.0 alone.
 # SIGNOFF_FLAGS passes further options, such as --record after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
-signoff: synth final gds views pin-order
+.PHONY: signoff signoff-release-1.0 signoff-eco signoff-own-eco
+signoff: signoff-eco
+
+signoff-release-1.0: synth final gds views pin-order
 	signoff run signoff/sheathbill_pb.toml -j $(SIGNOFF_CORES) -D synth_dir=$(SYNTH_DIR) $(SIGNOFF_FLAGS) \
 		--out build/signoff/sheathbill_pb; status=$$?; \
 	$(MAKE) signoff-own || status=1; \
 	exit $$status
+
+signoff-eco: synth final gds views pin-order eco-final
+	signoff run signoff/sheathbill_pb-eco.toml -j $(SIGNOFF_CORES) -D eco_dir=$(ECO_DIR) $(SIGNOFF_FLAGS) \
+		--out build/signoff/sheathbill_pb-eco; status=$$?; \
+	$(MAKE) signoff-own-eco || status=1; \
+	exit $$status
+
+# The own checks read the ECO's layout, netlist, chain report and synthesis in place of the release's.
+signoff-own-eco:
+	$(MAKE) signoff-own FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) OWN_DIR=$(ECO_DIR)/own_checks
