@@ -217,11 +217,11 @@ handshake to the next epoch's first is at most the acknowledgment latency plus 5
 (45 cycles at a 40-cycle acknowledgment latency) when the controller holds ``dr_ready``
 high.
 
-An acknowledgment is an error, counted in ACK_ERRORS and otherwise ignored, when its
-epoch is not the tail's or when every line of the tail that was handed over has already
-been acknowledged. Acknowledgments are ignored while the core is in reset. The
-acknowledgment source must be reset together with the core, because a core reset
-restarts the epoch numbers.
+An acknowledgment is an error when its epoch is not the tail's or when every line of the
+tail that was handed over has already been acknowledged. It is then counted in
+ACK_ERRORS, sets the ACK_ERROR flag of CONTROL (release 1.1) and is otherwise ignored.
+Acknowledgments are ignored while the core is in reset. The acknowledgment source must be
+reset together with the core, because a core reset restarts the epoch numbers.
 
 Throughput
 ~~~~~~~~~~
@@ -288,6 +288,10 @@ Requests that meet
      - counted against the old tail only if it names it; otherwise it is an error
    * - acknowledgment and handshake of the same epoch in one cycle
      - both are counted; the acknowledgment must be for a line handed over earlier
+   * - rejected acknowledgment at the edge at which a write clears ACK_ERRORS
+     - the rejection is counted after the clear, so ACK_ERRORS reads 1
+   * - rejected acknowledgment at the edge at which a CONTROL write clears ACK_ERROR
+     - the flag stays set (release 1.1)
 
 Registers
 ---------
@@ -295,7 +299,8 @@ Registers
 Registers are 32 bits wide, in the core domain, at word addresses. An access to an
 unmapped address, or a write to a read-only register other than the counters, ends with
 ``apb_pslverr`` high and changes nothing. An access takes several ``pclk`` cycles,
-because it crosses into the core clock domain and back.
+because it crosses into the core clock domain and back. It acts in the core at a single
+``clk`` edge.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +319,8 @@ because it crosses into the core clock domain and back.
      - CONTROL
      - RW
      - 0
-     - bit 0 FLUSH: write 1 to request a flush; reads 1 until the flush has been taken
+     - bit 0 FLUSH: write 1 to request a flush; reads 1 until the flush has been taken.
+       Bit 1 ACK_ERROR (release 1.1): set by a rejected acknowledgment; write 1 to clear
    * - 0x008
      - IDLE_CYCLES
      - RW
@@ -372,9 +378,28 @@ because it crosses into the core clock domain and back.
      - 0
      - writes parked on a full set
 
-Counters are 32 bits and wrap. A write of any value to a counter clears it. STATUS reads
-0x0000_8100 after reset: the buffer is empty, head and tail are 0, and the open epoch
-counts as one epoch in flight.
+Counters are 32 bits and wrap. A write of any value to a counter clears it. An event at
+the edge at which that write acts is counted after the clear, so the counter then reads 1.
+STATUS reads 0x0000_8100 after reset: the buffer is empty, head and tail are 0, and the
+open epoch counts as one epoch in flight.
+
+Acknowledgment-error flag
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds ACK_ERROR in bit 1 of CONTROL. Firmware that reads ACK_ERRORS and then
+clears it loses every rejection counted between the two accesses. The flag tells reliably
+whether an acknowledgment was rejected since the firmware last cleared it.
+
+- The flag is set at the ``clk`` edge at which an acknowledgment is rejected, which is
+  exactly the event that ACK_ERRORS counts.
+- A CONTROL write with bit 1 high clears it. Reads, CONTROL writes with bit 1 low and
+  writes to other registers leave it as it is.
+- A CONTROL write with both bits high clears the flag and requests a flush.
+- When a rejection falls on the edge at which a clearing write acts, the flag stays set.
+- A core reset clears it. An APB reset alone leaves it, like the other registers.
+
+CONTROL reads 0 after reset in both releases. Release 1.0 reads 0 in bit 1 and ignores
+a write to it.
 
 Resets
 ------
