@@ -281,10 +281,12 @@ pin-order: $(FINAL_DIR)/$(DESIGN_NAME).def flow/pin_order.py
 	python3 flow/pin_order.py $< doc/pin_order.txt
 
 # SIGN-OFF RESULTS
-# The sign-off results document is written from the last whole run's report. RUN and COMMIT name them.
+# The sign-off results document is written from the last whole run's report, release 1.1's by default. RUN and
+# COMMIT name them.
+SIGNOFF_REPORT ?= build/signoff/sheathbill_pb-eco/report.json
 .PHONY: signoff-results
 signoff-results:
-	python3 doc/signoff_results.py build/signoff/sheathbill_pb/report.json --run $(RUN) --commit $(COMMIT) > doc/signoff.rst
+	python3 doc/signoff_results.py $(SIGNOFF_REPORT) --run $(RUN) --commit $(COMMIT) > doc/signoff.rst
 
 # SIGN-OFF
 # Rebuilds every result from the RTL, runs the whole sign-off and then the project's own checks on the final

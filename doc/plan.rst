@@ -228,6 +228,12 @@ held stable while the request is up. While the core is in reset an access ends a
 with ``apb_pslverr``, and a core reset seen during an access also sets it. The response
 register has no reset, so a reset value can never pass for read data.
 
+Release 1.1 adds the ACK_ERROR flag in bit 1 of CONTROL, one register in ``pb_regs`` set
+by the epoch unit's rejection event, the one that ACK_ERRORS counts, and cleared by a
+CONTROL write with bit 1 high. It was added by a functional ECO on the routed release 1.0
+database (run record ECO: acknowledgment-error flag), which adds seven cells near the APB
+registers in the north-west and moves no start cell.
+
 Clocks and resets
 -----------------
 
@@ -766,7 +772,8 @@ Measured slack
 Setup is the worst slack at SS and hold the worst at each corner, with propagated clocks
 and extracted wires except at placement. The rows up to ``freeze-1`` come from the
 flow's own timer. The ``release-2`` row comes from the whole sign-off run that signs off
-release 1.0, which times both modes at SS, TT and FF on parasitics that it extracts.
+release 1.0, and the ``release-3`` row from the one that signs off release 1.1, which
+time both modes at SS, TT and FF on parasitics that they extract.
 
 ==============  ===============================  ================  ===========================
 Run             Layout                           Setup, SS         Hold
@@ -776,6 +783,8 @@ Run             Layout                           Setup, SS         Hold
 ``freeze-1``    routed, freeze outline           +52.9 ps          +28.7 ps SS, +9.6 ps FF
 ``release-2``   routed, freeze outline,          +48.8 ps func,    +25.4 ps SS, +15.9 ps TT,
                 sign-off                         +840.9 ps shift   +8.9 ps FF, in both modes
+``release-3``   release 1.1 ECO, sign-off        +48.8 ps func,    +25.4 ps SS, +15.9 ps TT,
+                                                 +841.4 ps shift   +8.9 ps FF, in both modes
 ==============  ===============================  ================  ===========================
 
 The worst placed path is the drain picker of bank 0 (``issue_pick_high`` to

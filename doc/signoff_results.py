@@ -30,6 +30,11 @@ FIGURES = [
     ("bench_drain_per_kcycle", "drain lines per 1,000 cycles", ""),
     ("bench_epoch_gap_cycles", "epoch gap", "cycles"),
     ("bench_lookup_latency_cycles", "lookup latency", "cycles"),
+    ("cells_added", "cells added since the frozen start", ""),
+    ("cells_removed", "cells removed since the frozen start", ""),
+    ("cells_resized", "cells resized since the frozen start", ""),
+    ("cells_moved", "start cells moved", ""),
+    ("nets_rerouted", "nets routed again", ""),
 ]
 
 

@@ -232,8 +232,22 @@ database. Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - 16,632
+   * - ``release-3``
+     - ``a36f848``, release 1.1 ECO
+     - make signoff from a fresh clone: release 1.0 rebuilt, ECO, whole sign-off of the
+       ECO database, SIGNOFF PASS
+     - +50.7 (sign-off +48.8)
+     - 0
+     - +9.5 (sign-off +8.9)
+     - 0
+     - 0
+     - 16,633
 
 Records of the runs that decided something:
+
+- ``eco_ack_error.rst``: the release 1.1 ECO, its cells, places, chain and frozen figures
+- ``mutants_proof.rst``: the mutant check with patience 15, which decided no survivor
+- ``views_reset_arcs.rst``: no reset arc in the timing models, and the reset bound
 
 - ``global_route_time.rst``: why OpenROAD's global route of the placement took 12 minutes
 - ``clock_trunk.rst``: the trunk along the north strip and how the builder balances it
