@@ -9,10 +9,23 @@ What is seen at the ports and registers is given in the interface specification
 (Sheathbill-PB interface). These notes add what the chip team needs to place, clock,
 power, time and test the block.
 
-The hand-off views, and every figure below, come from run ``release-1``: ``make signoff``
-from a fresh clone and an empty build folder at commit ``748dd10``. Figures that rest on
-the typical-only SRAM views are marked as estimates. The sign-off results of that run
-are given in the sign-off results (Sheathbill-PB sign-off results).
+Release 1.1 is release 1.0 with one functional change: ACK_ERROR, a sticky
+acknowledgment-error flag in bit 1 of CONTROL (interface specification, section
+Registers). The change was made as an ECO on the routed database of release 1.0, and the
+run record on the acknowledgment-error flag gives the details. It adds 7 cells in free
+space, removes 2 and reroutes 77 nets, and it moves or resizes no cell of release 1.0.
+No port, pin, pin order, outline or placement of release 1.0 changes, so an integrator's
+floorplan and pin-order file of release 1.0 stay as they are. The abstract, the
+floorplan DEF and both boundary SDC files are identical to those of release 1.0 (run
+``release-2``), and the timing models, netlist, SPEF and GDS differ.
+
+The hand-off views of release 1.1, and every figure below, come from run ``release-3``:
+``make signoff`` from a fresh clone of commit ``a36f848`` with an empty build folder. It
+rebuilt the routed database of release 1.0, applied the ECO, wrote the views from the
+ECO database and signed that database off with ``SIGNOFF PASS``, and every own check
+passed. Figures that rest on the typical-only SRAM views are marked as estimates. The
+sign-off results of that run are given in the sign-off results (Sheathbill-PB sign-off
+results).
 
 Placement
 ---------
@@ -61,15 +74,15 @@ balances the pin to the insertion delay of the timing model does this. ``pclk`` 
 same lead, by its insertion in the last row below.
 
 Arrivals are in ps, taken midway between early and late edge by the project's own clock
-report after extraction. The mean is taken over the 22,106 ``clk`` and 71 ``pclk``
+report after extraction. The mean is taken over the 22,107 ``clk`` and 71 ``pclk``
 registers, without macros and clock gates, and includes the BUFx4 that the constraints
 put in front of the clock pin. The timing models leave that driver out.
 
 ==========================================  ==============  ==============  ==============
-Figure (``release-1``)                      SS              TT              FF
+Figure (``release-3``)                      SS              TT              FF
 ==========================================  ==============  ==============  ==============
-``clk`` mean insertion                      495.9           375.9           307.9
-``clk`` registers, earliest to latest       413.1 to 535.2  316.7 to 409.4  260.5 to 340.1
+``clk`` mean insertion                      496.2           376.1           308.1
+``clk`` registers, earliest to latest       413.4 to 535.5  316.9 to 409.6  260.6 to 340.2
 port registers from that mean               -18.4 to +27.9  -15.1 to +26.8  -12.9 to +26.6
 ``pclk`` mean insertion                     127.4           96.1            79.0
 ``pclk`` port registers from that mean      -1.3 to +1.8    -1.4 to +1.6    -1.4 to +1.5
@@ -80,12 +93,11 @@ modes at every corner. Their clocks are set by construction, as the run record P
 register feeds describes.
 
 If the ``clk`` pin is clocked together with the spine instead, hold into the block fails.
-The read-back of the views, with the clock propagated over a bare wire to the pin, gave a
-hold slack into ``wr_valid`` of -298.8 ps at SS, -230.5 ps at TT and -197.2 ps at FF,
-against +244.8, +189.1 and +152.2 ps with a balanced clock (``freeze-1``, views build,
-estimates). On the views of ``release-1`` the same read-back gave -189.7 ps at FF with
-the bare wire and +149.9 ps with a balanced clock. Only ``wr_valid`` was timed this way, and the other inputs with a zero
-minimum delay can be expected to behave alike.
+The read-back of the ``release-3`` views, with the clock propagated over a bare wire to
+the pin, gave a hold slack into ``wr_valid`` of -287.2 ps at SS, -224.7 ps at TT and
+-189.9 ps at FF, against +243.5, +183.0 and +150.0 ps with a balanced clock (estimates).
+Only ``wr_valid`` was timed this way, and the other inputs with a zero minimum delay can
+be expected to behave alike.
 
 Port budgets
 ------------
@@ -142,6 +154,9 @@ the reset values and the error responses are in the interface specification, sec
 Registers. ``apb_pwdata[31:16]`` is not read, because no writable register is wider than
 16 bits.
 
+Release 1.1 adds ACK_ERROR in bit 1 of CONTROL, and the rest of the register map is that
+of release 1.0, in which bit 1 reads 0 and ignores a write.
+
 Scan
 ----
 
@@ -153,13 +168,15 @@ with ``scan_en``.
 =======  =====  ====================  =============================================
 Chains   Clock  Flops each            Starts and ends on
 =======  =====  ====================  =============================================
-0 to 62  clk    350 or 351 (22,104)   ingress data registers (``u_ingress``)
+0 to 62  clk    350 or 351 (22,105)   ingress data registers (``u_ingress``)
 63       pclk   68                    APB registers
 =======  =====  ====================  =============================================
 
-The limit is 450 flops a chain (``release-1``). The ``clk`` chains start and end on
-ingress data registers, which lie under the west scan pins and are port registers of
-the write interface. The chain order is in the delivered netlist.
+The limit is 450 flops a chain. In ``release-3`` the ECO put the flag register on chain
+49, between two counter registers of ``u_regs``, which took that chain from 350 to 351
+flops. The ``clk`` chains start and end on ingress data registers, which lie under the
+west scan pins and are port registers of the write interface. The chain order is in the
+delivered netlist.
 
 In functional use ``scan_en`` and ``test_mode`` are low. To shift, both are high, both
 clocks run at 100 MHz and the tester holds both resets released.
@@ -177,14 +194,14 @@ The static drop in the block is held to 2.5% per rail at the typical corner (17.
 down to those pins adds to it, so the chip's IR budget must leave this 2.5% share to the
 block.
 
-================================  ===============  =================================
-Figure                            Value            Run
-================================  ===============  =================================
-static drop, ``VDD``              2.37% (16.6 mV)  release-1, whole sign-off run
-static drop, ``VSS``              2.20% (15.4 mV)  release-1, whole sign-off run
-power loaded on the grid, TT      179.8 mW         release-1, whole sign-off run
-of which the 24 SRAM macros       152.7 mW         freeze-1, whole sign-off run
-================================  ===============  =================================
+================================  ===============
+Figure (``release-3``)            Value
+================================  ===============
+static drop, ``VDD``              2.37% (16.6 mV)
+static drop, ``VSS``              2.20% (15.4 mV)
+power loaded on the grid, TT      179.8 mW
+of which the 24 SRAM macros       152.7 mW
+================================  ===============
 
 All four figures are estimates. The SRAMs have no characterized power, so each data
 macro is taken at 4.0 mW and each other macro at 2.5 mW, and the analysis adds these to
@@ -231,15 +248,15 @@ floorplan           ``sheathbill_pb_floorplan.def``         floorplan stage with
                                                             macros, taps and grid
 ==================  ======================================  ===============================
 
-The integrator should note the following about the views (``freeze-1`` and ``release-1``, views build):
+The integrator should note the following about the views of ``release-3``:
 
 - Every timing model is an estimate, because the 24 SRAMs have only an uncharacterized
   typical view, which serves every corner with a 10% derate.
 - The arcs carry no derate. The boundary SDC keeps the 5% derate for the top.
-- The models hold 1,254 combinational arcs from ``rst_n`` to ``dr_valid`` and the ``dr_``
-  data outputs, from the reset gating of the handshake outputs and the reset bypass. A
-  top that times them sees false paths, so ``rst_n`` must be constrained as the boundary
-  SDC does.
+- Each model has 2,610 arcs that end at an output, and none of them starts at ``rst_n``
+  or ``presetn``. The models are written with ``test_mode`` held at 0, which disables the
+  reset bypass of both synchronizers, and the read-back fails on any arc from a reset to
+  an output.
 - Path exceptions given with ``-through`` or ``-to`` are not carried into the models,
   which can be too tight there.
 - The models leave out the input drivers, and the boundary SDC states them.
