@@ -12,7 +12,10 @@ sign-off of the ECO configuration ``sheathbill_pb-eco`` and then the project's o
 on the ECO database.
 
 Run ``release-3`` gave ``SIGNOFF PASS`` with 29 checks passed and an empty pending list,
-and every own check passed. Release 1.0 stays signed off by run ``release-2`` (release
+and every own check passed. The run with the release bars on the same build
+(``signoff run signoff/sheathbill_pb-eco.toml --release``, which also plants the eight bad
+inputs of the own checks in copies of the ECO database) gave ``SIGNOFF PASS`` with 31
+checks passed, faults 8 of 8 and record 20 of 20. Release 1.0 stays signed off by run ``release-2`` (release
 note Sheathbill-PB release 1.0).
 
 The ECO
@@ -51,9 +54,6 @@ What it holds
 Not run
 -------
 
-- The release bars (``signoff run --release``) on the ECO configuration, whose eight
-  planted faults of the own checks point at the ECO database, unless the sign-off results
-  say otherwise.
 - The chip-level checks of the views: the timing models against flat timing of a top with
   the block's netlist and SPEF, a read-back of the shift constraints and of the GDS.
 - Any characterization of the SRAMs.

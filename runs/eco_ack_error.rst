@@ -114,7 +114,9 @@ cell area                                 16,632.3 um2     16,632.9 um2
 The new paths are far from critical, so the worst paths of release 1.0 stay the worst.
 Sign-off passed every check of the ECO configuration (29 passed; antenna, rebuilt and
 levels not applicable, faults planted only at a release, record written), and the own
-checks passed on the ECO database. The release 1.1 views read back with 2,610 arcs to
+checks passed on the ECO database. The run with the release bars on the same build passed
+31 checks, with the eight planted faults of the own checks caught on copies of the ECO
+database and the record within its bounds. The release 1.1 views read back with 2,610 arcs to
 outputs at each corner and none from ``rst_n`` or ``presetn``.
 
 Checks of the ECO and what they leave open

@@ -32,7 +32,9 @@ Run release-3, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 
 with an empty build folder, rebuilt the release 1.0 database, applied the ECO, and gave
 **SIGNOFF PASS** for the ECO configuration `sheathbill_pb-eco` (29 checks passed, the
 frozen check and its goals included), and every own check passed, so release 1.1 is signed
-off at that commit. The sign-off results (in `doc/`) give every check. Every figure below
+off at that commit. The run with the release bars on the same build (`signoff run
+signoff/sheathbill_pb-eco.toml --release`, faults 8 of 8 on the ECO database, record 20
+of 20) gave SIGNOFF PASS with 31 checks passed. The sign-off results (in `doc/`) give every check. Every figure below
 comes from run release-3; figures that rest on the typical-only SRAM views are estimates.
 
 | Target (the specification) | Limit | Measured in release-3 |
