@@ -25,7 +25,7 @@ VIEW_SDC := constraints/views/func.sdc
 PYTHON_EXE ?= python3
 
 # ECO
-# Release 1.1 is built from the release 1.0 database by a functional ECO, in a build folder of its own.
+# A functional change to a released layout is built from its routed database by an ECO, in a build folder of its own.
 ECO_DIR ?= build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
@@ -281,34 +281,20 @@ pin-order: $(FINAL_DIR)/$(DESIGN_NAME).def flow/pin_order.py
 	python3 flow/pin_order.py $< doc/pin_order.txt
 
 # SIGN-OFF RESULTS
-# The sign-off results document is written from the last whole run's report, release 1.1's by default. RUN and
-# COMMIT name them.
-SIGNOFF_REPORT ?= build/signoff/sheathbill_pb-eco/report.json
+# The sign-off results document is written from the last whole run's report. RUN and COMMIT name them.
+SIGNOFF_REPORT ?= build/signoff/sheathbill_pb/report.json
 .PHONY: signoff-results
 signoff-results:
 	python3 doc/signoff_results.py $(SIGNOFF_REPORT) --run $(RUN) --commit $(COMMIT) > doc/signoff.rst
 
 # SIGN-OFF
 # Rebuilds every result from the RTL, runs the whole sign-off and then the project's own checks on the final
-# layout. The sign-off verdict and the own checks both decide the exit status. make signoff signs off release 1.1,
-# which is the release 1.0 database with the ECO; make signoff-release-1.0 signs off release 1.0 alone.
-# SIGNOFF_FLAGS passes further options, such as --record after a change that moves the main figures.
+# layout. The sign-off verdict and the own checks both decide the exit status. SIGNOFF_FLAGS passes further
+# options, such as --record after a change that moves the main figures, or --release for the release bars.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-release-1.0 signoff-eco signoff-own-eco
-signoff: signoff-eco
-
-signoff-release-1.0: synth final gds views pin-order
+.PHONY: signoff
+signoff: synth final gds views pin-order
 	signoff run signoff/sheathbill_pb.toml -j $(SIGNOFF_CORES) -D synth_dir=$(SYNTH_DIR) $(SIGNOFF_FLAGS) \
 		--out build/signoff/sheathbill_pb; status=$$?; \
 	$(MAKE) signoff-own || status=1; \
 	exit $$status
-
-signoff-eco: synth final gds views pin-order eco-final
-	signoff run signoff/sheathbill_pb-eco.toml -j $(SIGNOFF_CORES) -D eco_dir=$(ECO_DIR) $(SIGNOFF_FLAGS) \
-		--out build/signoff/sheathbill_pb-eco; status=$$?; \
-	$(MAKE) signoff-own-eco || status=1; \
-	exit $$status
-
-# The own checks read the ECO's layout, netlist, chain report and synthesis in place of the release's.
-signoff-own-eco:
-	$(MAKE) signoff-own FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) OWN_DIR=$(ECO_DIR)/own_checks

@@ -4,17 +4,12 @@
 SIGNOFF_CONFIG := signoff/sheathbill_pb.toml
 SIGNOFF_CORES ?= 4
 
-.PHONY: ci ci-function ci-function-eco ci-implementation
-ci: ci-function ci-function-eco ci-implementation
+.PHONY: ci ci-function ci-implementation
+ci: ci-function ci-implementation
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 		--out build/signoff/ci_function
-
-# The function checks of release 1.1 run on the patched copy of the RTL and testbench.
-ci-function-eco: eco-src
-	signoff run signoff/sheathbill_pb-eco.toml -D eco_dir=$(ECO_DIR) --only lock,design,bench,coverage,mutants \
-		-j $(SIGNOFF_CORES) --out build/signoff/ci_function_eco
 
 # Synthesis, the layout through global placement and scan stitching with its floorplan check, the proof of the
 # stitched netlist against the RTL, and the early sign-off of the stitched design.

@@ -1,8 +1,10 @@
 # FUNCTIONAL ECO
-# Release 1.1 is the release 1.0 database with the acknowledgment-error flag added by an ECO. The release 1.0
-# sources, constraints and flow stay as they are, so that the base stages rebuild that database exactly. The RTL and
-# testbench change is a patch, applied to a copy of the sources, which synthesis and the bench read from there.
-ECO_NAME := ack_error
+# A change to a released layout is made on its routed database. The release's sources, constraints and flow stay as
+# they are, so that the base stages rebuild that database exactly. The RTL and testbench change is a patch,
+# eco/NAME.patch, applied to a copy of the sources, which synthesis and the bench read from there, and the change has
+# a sign-off configuration of its own with a [frozen] table. No change is open at this release, so ECO_NAME is empty
+# and the ECO targets stop until it is given.
+ECO_NAME ?=
 ECO_PATCH := eco/$(ECO_NAME).patch
 ECO_SOURCES := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.rst tb/models/*.sv constraints/*.sdc))
 
@@ -10,6 +12,7 @@ ECO_SOURCES := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.rst tb/models
 eco-src: $(ECO_SRC)/design.json
 
 $(ECO_DIR)/src.sha256: FORCE
+	@test -n "$(ECO_NAME)" -a -f "$(ECO_PATCH)" || { echo "no ECO change: give ECO_NAME of a patch in eco/"; exit 1; }
 	@mkdir -p $(@D)
 	@sha256sum $(ECO_SOURCES) $(ECO_PATCH) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -23,7 +26,7 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/src.sha256
 	sed -i -E 's#"(rtl|tb)/#"$(ECO_SRC)/\1/#' $@
 
 # ECO STAGE
-# The cells that the patched netlist needs beyond the release 1.0 database are found by simulation signatures, and
+# The cells that the patched netlist needs beyond the released database are found by simulation signatures, and
 # the stage adds them to a copy of that database, places, clocks, stitches and routes them.
 ECO_RESULTS := $(ECO_FLOW_DIR)/results
 ECO_REPORTS := $(ECO_FLOW_DIR)/reports
@@ -44,7 +47,7 @@ $(ECO_CELLS): $(ECO_SYNTH_NETLIST) $(FINAL_DIR)/$(DESIGN_NAME).def flow/eco_cone
 $(ECO_STAMPS)/eco.sha256: $(ECO_CELLS) $(FINAL_DIR)/$(DESIGN_NAME).def FORCE
 	$(call layout_stamp,flow/eco_change.tcl $(FLOW_COMMON) $(ECO_CELLS) $(STAMP_DIR)/final.sha256)
 
-# The stage starts from a copy of the release 1.0 database. The floorplan's database comes along for the views.
+# The stage starts from a copy of the released database. The floorplan's database comes along for the views.
 $(ECO_RESULTS)/eco.odb: LOG_DIR := $(ECO_FLOW_DIR)/logs
 $(ECO_RESULTS)/eco.odb: $(ECO_STAMPS)/eco.sha256
 	cp $(FINAL_DIR)/$(DESIGN_NAME).odb $(ECO_RESULTS)/release.odb

@@ -87,6 +87,20 @@ module pb_regs
     end
   end
 
+  // ACKNOWLEDGMENT ERROR FLAG
+  logic ack_error;
+
+  // A rejection in the cycle of a clearing write keeps the flag set, so that no rejection goes unseen.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_error <= 1'b0;
+    end else if (ev_ack_error) begin
+      ack_error <= 1'b1;
+    end else if (write_accepted && hit_control && acc_wdata[1]) begin
+      ack_error <= 1'b0;
+    end
+  end
+
   // EVENT COUNTERS
   logic [COUNTERS-1:0]       events;
   logic [COUNTERS-1:0][31:0] counters;
@@ -120,7 +134,7 @@ module pb_regs
         acc_rdata = ID_VALUE;
       end
       if (hit_control) begin
-        acc_rdata = {31'd0, flush_pending};
+        acc_rdata = {30'd0, ack_error, flush_pending};
       end
       if (hit_idle_cycles) begin
         acc_rdata = {16'd0, idle_cycles};

@@ -80,6 +80,8 @@ package pb_reference;
     longint   count_drained;
     longint   count_acks;
     longint   count_ack_errors;
+    bit       ack_error;            // CONTROL.ACK_ERROR
+    longint   last_rejection;
     int       dropped_lookups;
     int       checked_lookups;
 
@@ -546,8 +548,16 @@ package pb_reference;
         count_acks++;
       end else begin
         count_ack_errors++;
+        ack_error = 1;
+        last_rejection = cycle;
       end
       return accepted;
+    endfunction
+
+    // A write of CONTROL with bit 1 high clears the flag at an edge inside its APB access, which
+    // the ports do not show. A rejection at that edge or later keeps the flag set.
+    function void ack_error_cleared(longint effect);
+      ack_error = last_rejection >= effect;
     endfunction
 
     // RESET
@@ -567,6 +577,8 @@ package pb_reference;
       count_drained = 0;
       count_acks = 0;
       count_ack_errors = 0;
+      ack_error = 0;
+      last_rejection = -1;
       recent_address.delete();
       recent_index.delete();
     endfunction

@@ -553,7 +553,7 @@ module sheathbill_pb_tb;
     apb_read(REG_CLOSED, closed);
     if (!closed_cleared && (closed[3:0] != status[3:0] || closed < model.barriers))
       model.fail($sformatf("EPOCHS_CLOSED %0d against head %0d and %0d barriers", closed, status[3:0], model.barriers));
-    apb_expect(REG_CONTROL, 32'h0, 32'h1);
+    apb_expect(REG_CONTROL, {30'd0, model.ack_error, 1'b0}, 32'h3);
   endtask
 
   task automatic check_reset_registers();
@@ -1365,6 +1365,201 @@ module sheathbill_pb_tb;
       model.fail("a flush of an empty epoch drained something");
     check_quiet_status();
     check_counters();
+
+    ack_error_flag();
+  endtask
+
+  // ACKNOWLEDGMENT-ERROR FLAG
+  localparam int SWEEP_EDGES = 24;
+
+  task automatic write_control(logic [31:0] value);
+    logic [31:0] data;
+    logic        error;
+    bit          done;
+    longint      start = board.cycle;
+    if (value[0])
+      model.flush_requested();
+    apb_access(1, REG_CONTROL, value, data, error, done);
+    if (!done || error !== 1'b0) begin
+      model.fail($sformatf("APB write of %h to CONTROL ended with apb_pslverr=%b", value, error));
+      if (value[0])
+        model.flush_abandoned();
+      return;
+    end
+    if (value[0])
+      model.flush_delivered();
+    if (value[1])
+      model.ack_error_cleared(start);
+  endtask
+
+  task automatic expect_ack_error(bit expected, string when);
+    logic [31:0] value;
+    if (model.ack_error != expected)
+      model.fail($sformatf("the model holds ACK_ERROR at %b %s, the test expects %b", model.ack_error, when, expected));
+    apb_read(REG_CONTROL, value);
+    if (value[1] !== expected)
+      model.fail($sformatf("CONTROL.ACK_ERROR reads %b %s, expected %b", value[1], when, expected));
+  endtask
+
+  task automatic reject_ack(epoch_t epoch, string kind);
+    longint errors = model.count_ack_errors;
+    inject_ack(epoch);
+    wait_cycles(4);
+    if (model.count_ack_errors != errors + 1)
+      model.fail($sformatf("acknowledgment of epoch %0d (%s) was not rejected", epoch, kind));
+  endtask
+
+  task automatic flag_after_rejection(epoch_t epoch, string kind);
+    reject_ack(epoch, kind);
+    expect_ack_error(1, {"after a rejection: ", kind});
+    expect_ack_error(1, {"on a second read after a rejection: ", kind});
+    write_control(32'h2);
+    expect_ack_error(0, {"after the clearing write that followed a rejection: ", kind});
+  endtask
+
+  // Starts an APB write right after a pclk edge and rejects an acknowledgment that reaches the
+  // port about offset clk edges later. With both clocks free-running at their fixed periods the
+  // write reaches the core at the same number of edges after its start every time.
+  task automatic timed_write(logic [11:0] address, logic [31:0] value, int offset, output longint start, output longint rejected);
+    logic [31:0] data;
+    logic        error;
+    bit          done;
+    longint      errors = model.count_ack_errors;
+    repeat (4)
+      @(apb_sampled);
+    start = board.cycle;
+    fork
+      apb_access(1, address, value, data, error, done, 0);
+      begin
+        repeat (offset)
+          @(negedge clk);
+        inject_ack(model.tail_epoch[3:0]);
+      end
+    join
+    wait_cycles(4);
+    rejected = model.last_rejection;
+    if (!done || error !== 1'b0)
+      model.fail($sformatf("APB write of %h to %h ended with apb_pslverr=%b", value, address, error));
+    if (model.count_ack_errors != errors + 1)
+      model.fail("the acknowledgment sent during a timed write was not rejected");
+  endtask
+
+  task automatic ack_error_flag();
+    longint      tag = fresh_tag() * 16;
+    logic [31:0] value;
+    logic [31:0] closed;
+    longint      start;
+    longint      rejected;
+    longint      effect = -1;
+    longint      distance[SWEEP_EDGES];
+    bit          survived[SWEEP_EDGES];
+    int          drained;
+
+    apb_write(REG_IDLE, 0);
+    ready_mode = READY_HIGH;
+    set_ack_latency(40, 40);
+
+    // Accepted acknowledgments leave the flag clear
+    expect_ack_error(1, "after the rejection of the counter checks");
+    write_control(32'h2);
+    for (int i = 0; i < 8; i++)
+      put_write(line_address(i % 4, 48 + i, tag), '1, i % 4 == 3);
+    drain_all();
+    expect_ack_error(0, "after lines were drained and acknowledged");
+
+    // Each kind of rejection, with the tail's lines outstanding, all acknowledged, or none handed over.
+    // The handed-over line is acknowledged late, so that the wrong epoch arrives while it is outstanding.
+    ready_mode = READY_LOW;
+    for (int i = 0; i < 6; i++)
+      put_write(line_address(i % 4, 56 + i, tag + 1), '1, i == 5);
+    wait_writes();
+    wait_offered();
+    flag_after_rejection(dr_epoch, "the tail's epoch before any of its lines was handed over");
+    set_ack_latency(300, 300);
+    ready_mode = READY_PULSE;
+    ready_pulse_edge = board.cycle + 2;
+    wait_cycles(4);
+    if (model.outstanding != 1)
+      model.fail("no line of the tail was handed over for the flag test");
+    flag_after_rejection(model.tail_epoch[3:0] + 4'd1, "another epoch while a line of the tail waits for its acknowledgment");
+    while (ack_queue.size() > 0)
+      wait_cycles(1);
+    wait_cycles(4);
+    if (model.outstanding != 0)
+      model.fail("the line handed over for the flag test was not acknowledged");
+    flag_after_rejection(model.tail_epoch[3:0], "the tail's epoch with its handed-over line acknowledged and more lines buffered");
+    set_ack_latency(40, 40);
+    ready_mode = READY_HIGH;
+    wait_drained();
+    wait_cycles(8);
+    flag_after_rejection(model.tail_epoch[3:0], "the tail's epoch with every line acknowledged and nothing buffered");
+    flag_after_rejection(model.tail_epoch[3:0] + 4'd7, "another epoch with nothing buffered");
+
+    // Writes that leave the flag set: bit 1 low, other registers, and errors
+    reject_ack(model.tail_epoch[3:0], "idle");
+    write_control(32'h0);
+    expect_ack_error(1, "after a CONTROL write of 0");
+    apb_write(REG_IDLE, 32'h0000_0002);
+    apb_write(REG_IDLE, 0);
+    apb_write(REG_PARKS, 32'hFFFF_FFFF);
+    apb_expect_error(1, REG_ID);
+    apb_expect_error(1, 12'h014);
+    expect_ack_error(1, "after writes of bit 1 to other registers");
+
+    // A flush with bit 1 low keeps the flag, and with bit 1 high clears it
+    for (int both = 0; both < 2; both++) begin
+      apb_read(REG_CLOSED, closed);
+      drained = board.drain_cycle.size();
+      put_write(line_address(both, 60, tag + 2), '1);
+      wait_writes();
+      wait_cycles(20);
+      write_control(both ? 32'h3 : 32'h1);
+      wait_drained();
+      wait_cycles(8);
+      if (board.drain_cycle.size() != drained + 1)
+        model.fail($sformatf("a CONTROL write of %0d did not flush the open epoch", both ? 3 : 1));
+      apb_expect(REG_CLOSED, closed + 1);
+      expect_ack_error(!both, $sformatf("after a CONTROL write of %0d with the flag set", both ? 3 : 1));
+    end
+
+    // A rejection at every edge of a write that clears ACK_ERRORS finds the edge at which the write
+    // takes effect in the core. A rejection there is counted after the clear.
+    for (int k = 0; k < SWEEP_EDGES; k++) begin
+      timed_write(counter_address(5), 32'h0, k, start, rejected);
+      apb_read(counter_address(5), value);
+      if (value > 1)
+        model.fail($sformatf("ACK_ERRORS reads %0d after a clear with one rejection during it", value));
+      counter_base[5] = model.count_ack_errors - value;
+      distance[k] = rejected - start;
+      survived[k] = value[0];
+      if (k > 0 && survived[k-1] && !survived[k])
+        model.fail($sformatf("ACK_ERRORS kept a rejection %0d edges after the start of its clearing write, but lost one %0d edges after it",
+                             distance[k-1], distance[k]));
+      if (survived[k] && effect < 0)
+        effect = distance[k];
+    end
+    if (survived[0] || !survived[SWEEP_EDGES-1])
+      bench_fail("the sweep of rejections did not cross the edge of the clearing write");
+    $display("a clearing write takes effect %0d edges after the pclk edge that starts it", effect);
+
+    // The same sweep over a write that clears ACK_ERROR: a rejection at that edge keeps the flag
+    for (int k = 0; k < SWEEP_EDGES; k++) begin
+      timed_write(REG_CONTROL, 32'h2, k, start, rejected);
+      model.ack_error_cleared(start + effect);
+      expect_ack_error(survived[k], $sformatf("after a clearing write with a rejection %0d edges from its start, which ACK_ERRORS %s",
+                                              rejected - start, survived[k] ? "kept" : "lost"));
+    end
+
+    // An APB reset alone keeps the flag, a core reset clears it
+    reject_ack(model.tail_epoch[3:0], "idle");
+    apb_reset(minimum_reset_ns());
+    wait_apb_released();
+    expect_ack_error(1, "after an APB reset alone");
+    core_reset(minimum_reset_ns());
+    wait_core_ready();
+    wait_cycles(40);
+    expect_ack_error(0, "after a core reset");
+    check_reset_registers();
   endtask
 
   // TEST: CORE RESET

@@ -20,6 +20,9 @@ and the report stage.
 
 ## Release 1.1
 
+The head of the repository folds the release 1.1 change into `rtl/` and `tb/` as the start
+of release 1.2, whose layout is not signed off yet; the figures below are release 1.1's.
+
 Release 1.1 is release 1.0 with one change, made as a functional ECO on the routed release
 1.0 database: ACK_ERROR in bit 1 of CONTROL, a sticky flag that every rejected
 acknowledgment sets and that firmware clears by writing 1 (interface specification,
@@ -67,10 +70,18 @@ Release 1.0 (commit 9849281, design files of commit 2fecf65) stays signed off by
 release-2, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of 2fecf65 with an
 empty build folder: **SIGNOFF PASS** for `sheathbill_pb` with 28 checks passed, every own
 check passed, and the run with the release bars (30 checks, faults 8 of 8) passed too
-(`runs/release_signoff.rst`, release note Sheathbill-PB release 1.0 in `doc/`). Its
-sources, constraints, flow and configuration are unchanged in release 1.1, so `make`
-rebuilds its database exactly (run release-3 rebuilt a DEF identical to release-2's), and
-`make signoff-release-1.0` signs it off alone.
+(`runs/release_signoff.rst`, release note Sheathbill-PB release 1.0 in `doc/`).
+
+## Rebuilding a release
+
+Each release is rebuilt from its own commit, in a fresh clone with an empty build folder.
+The head of the repository has the release 1.1 change folded into the RTL and testbench,
+so it builds neither release.
+
+| Release | Commit | Command |
+|---|---|---|
+| 1.0 | 2fecf65 (design files), 9849281 (notes) | `make signoff` at 2fecf65, or `make signoff-release-1.0` at 88aa55b |
+| 1.1 | a36f848 (design files), 88aa55b (notes) | `make signoff` at a36f848 or 88aa55b |
 
 ## What is closed and what is open
 
@@ -101,7 +112,6 @@ runs table (`runs/runs.rst`).
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `sheathbill_pb.sv` is the top |
 | `tb/` | testbench, reference model, scoreboard and the macro and cell simulation models |
-| `eco/` | the RTL and testbench change of release 1.1, as a patch that make applies to a copy |
 | `constraints/` | SDC for the functional and scan shift modes, and the views' constraints |
 | `flow/` | layout stages as OpenROAD Tcl scripts, one per stage, and the functional ECO stage |
 | `tools/` | synthesis script and the make includes of the team's tools (see `tools/README.rst`) |
@@ -124,17 +134,15 @@ The test command, which CI runs through `.ci/run`, is:
 
     make -j3 ci
 
-It runs the sign-off function checks (lock, design, bench, coverage, mutants) of release
-1.0 and, on the patched copy of the sources, of release 1.1, beside synthesis, the layout
-through scan stitching with `checks/floorplan_check.tcl`, the proof of the stitched
-netlist against the RTL, and the early sign-off of the stitched design. `make signoff`
-rebuilds every result from the RTL (synthesis, layout through the release's ECO stage,
-GDS, views and the pin-order file), applies the release 1.1 ECO (`make eco-final`:
-patched sources, their synthesis, the ECO stage, its final stage, GDS, views and picture
-in `build/eco/`), runs the whole sign-off of the ECO configuration and then the
-project's own checks on the ECO database (`make signoff-own-eco`);
-`make signoff-release-1.0` does the same for release 1.0 alone, and
-`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Other targets: `make synth`,
+It runs the sign-off function checks (lock, design, bench, coverage, mutants) beside
+synthesis, the layout through scan stitching with `checks/floorplan_check.tcl`, the proof
+of the stitched netlist against the RTL, and the early sign-off of the stitched design.
+`make signoff` rebuilds every result from the RTL (synthesis, layout through the closing
+ECO stage, GDS, views and the pin-order file), runs the whole sign-off and then the
+project's own checks on the final layout; `SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv` and `SIGNOFF_FLAGS=--release` applies the release bars. The functional
+ECO stage (`eco.mk`) is kept for the next change to a released layout and runs only when
+`ECO_NAME` names a patch in `eco/`. Other targets: `make synth`,
 `make place`, `make final`, `make gds`, `make views` (GDS, abstract, SS/TT/FF timing
 models, netlist, SPEF, mode constraints and floorplan DEF, checked against the pin-order
 file and read back into a small top), `make cell-kinds` (placed cells by kind),
