@@ -2,6 +2,11 @@
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# CLOCK SLEW
+# Every pin of both trees, buffer and gate inputs included, is held to 75 ps. Sign-off allows 60 ps at register clock
+# pins at TT, and an edge at SS is about a quarter slower than at TT.
+set_max_transition -clock_path 75 [all_clocks]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
