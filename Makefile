@@ -33,7 +33,7 @@ ECO_FLOW_DIR := $(ECO_DIR)/flow
 
 export FLOW_HOME DESIGN_NAME PLATFORM_DIR RESULTS_DIR REPORTS_DIR NETLIST SDC_FILE FINAL_DIR VIEWS_DIR
 
-.PHONY: all floorplan global-place place layout-reports pictures cts route final gds views floorplan-check ci-layout FORCE
+.PHONY: all floorplan global-place place layout-reports pictures cts scan-order route final gds views floorplan-check ci-layout FORCE
 all: place layout-reports pictures final gds views
 
 include $(sort $(wildcard tools/*.mk))
@@ -48,6 +48,7 @@ place: $(RESULTS_DIR)/detail_place.odb
 layout-reports: $(REPORTS_DIR)/place_area.txt
 pictures: $(PICTURE_DIR)/placed.png $(PICTURE_DIR)/congestion.png $(PICTURE_DIR)/routed.png
 cts: $(RESULTS_DIR)/cts_repair.odb
+scan-order: $(RESULTS_DIR)/scan_order.odb
 route: $(RESULTS_DIR)/detail_route.odb
 final: $(FINAL_DIR)/$(DESIGN_NAME).def
 gds: $(FINAL_DIR)/$(DESIGN_NAME).gds
@@ -115,8 +116,14 @@ $(STAMP_DIR)/cts.sha256: $(RESULTS_DIR)/detail_place.odb FORCE
 $(RESULTS_DIR)/cts.odb: $(STAMP_DIR)/cts.sha256
 	$(call run_stage,cts)
 
-$(STAMP_DIR)/cts_repair.sha256: $(RESULTS_DIR)/cts.odb FORCE
-	$(call layout_stamp,flow/cts_repair.tcl $(FLOW_COMMON) $(STAMP_DIR)/cts.sha256)
+# The scan chains are ordered again along the clock tree once it is built.
+$(STAMP_DIR)/scan_order.sha256: $(RESULTS_DIR)/cts.odb FORCE
+	$(call layout_stamp,flow/scan_order.tcl $(FLOW_COMMON) $(STAMP_DIR)/cts.sha256)
+$(RESULTS_DIR)/scan_order.odb: $(STAMP_DIR)/scan_order.sha256
+	$(call run_stage,scan_order)
+
+$(STAMP_DIR)/cts_repair.sha256: $(RESULTS_DIR)/scan_order.odb FORCE
+	$(call layout_stamp,flow/cts_repair.tcl $(FLOW_COMMON) $(STAMP_DIR)/scan_order.sha256)
 $(RESULTS_DIR)/cts_repair.odb: $(STAMP_DIR)/cts_repair.sha256
 	$(call run_stage,cts_repair)
 
