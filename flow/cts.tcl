@@ -47,10 +47,13 @@ foreach inst $srams {
 set trunk_y [expr {($macro_top + [$core yMax]) / 2.0 / $dbu}]
 
 # TRUNK
+# The trunk's wires are the longest of the tree, so its buffers are the kit's strongest.
 set buffer_master [$db findMaster $clock_buffer]
+set trunk_master [$db findMaster $trunk_buffer]
+set tree_masters [list $buffer_master $trunk_master]
 set trunk_cells {}
 proc trunk_buffer {name x y input} {
-  set inst [odb::dbInst_create $::block $::buffer_master $name]
+  set inst [odb::dbInst_create $::block $::trunk_master $name]
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
@@ -160,7 +163,38 @@ set_dont_touch [get_nets [$clock_net getName]]
 puts "Clock trunk: [llength $trunk_cells] buffers at y $trunk_y um, slices at [join [lmap x $centers {format %.1f $x}] {, }] um"
 
 # TREE
+# The builder holds every pin of the tree to the clock-path slew limit. It is given a tighter limit than the
+# constraints' for the build, because routed clock nets come out slower than their estimate, and the constraints'
+# own limit returns when they are read again.
+set_max_transition -clock_path $clock_path_aim [all_clocks]
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_slew $clock_slew -max_skew $clock_skew
+
+# CLOCK GATE SIZES
+# A gate whose own output edge is over the aim takes the next size up, so that the nets below it start sharp.
+set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+estimate_parasitics -placement
+set resized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(ICGx\d)_(ASAP7_75t_\w+)$} $master -> size flavor]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set index [lsearch -exact $gate_sizes $size]
+  while {$index < [llength $gate_sizes] - 1} {
+    set worst 0.0
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal]} {
+        set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $load] slew_max])}]
+      }
+    }
+    if {$worst <= $clock_path_aim} break
+    incr index
+    $inst swapMaster [$db findMaster [lindex $gate_sizes $index]_$flavor]
+    estimate_parasitics -placement
+    incr resized
+  }
+}
+puts "Clock gates: $resized size steps up for the slew at their loads"
 
 # SRAM BRANCHES
 # Each SRAM gets a branch of its own, fed from one of the tree buffers between the trunk and the leaf nearest to
@@ -173,7 +207,7 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_slew $
 proc tree_path {leaf} {
   set path {}
   set inst $leaf
-  while {[$inst getMaster] eq $::buffer_master} {
+  while {[$inst getMaster] in $::tree_masters} {
     if {[$inst getName] eq "clock_port"} {
       return {}
     }
@@ -193,7 +227,7 @@ set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [[$driver getInst] getMaster] ne $buffer_master} continue
+  if {$driver eq "NULL" || [[$driver getInst] getMaster] ni $tree_masters} continue
   foreach load [$net getITerms] {
     if {[[$load getMTerm] getName] eq "CLK" && [string match *DF* [[[$load getInst] getMaster] getName]]} {
       set path [tree_path [$driver getInst]]
@@ -433,7 +467,7 @@ set tree_nets [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch] || [dict exists $branch_nets [$net getName]]} continue
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [[$driver getInst] getMaster] ne $buffer_master} continue
+  if {$driver eq "NULL" || [[$driver getInst] getMaster] ni $tree_masters} continue
   set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
   if {![llength $loads] || [feed_above [lindex $loads 0]] ne ""} continue
   set time [dict values [clock_arrivals clk $slow [list [sta::db_to_sta_pin [lindex $loads 0]]]]]
@@ -567,6 +601,27 @@ detailed_placement
 estimate_parasitics -placement
 set after [feed_offsets]
 puts "Port feeds: [join [lmap {feed offset} $after {format %.1f $offset}] { }] ps after the choices, measured together"
+
+# UNUSED TREE BUFFERS
+# The feed choices can leave a leaf buffer of the builder without loads. Such buffers are taken out, from the
+# leaves up.
+set unused 0
+set pending 1
+while {$pending} {
+  set pending 0
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ni $tree_masters || [$inst isDoNotTouch]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr unused
+    set pending 1
+  }
+}
+puts "Clock tree: $unused buffers without loads removed"
 
 detailed_placement
 check_placement -verbose

@@ -1,7 +1,7 @@
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
 set ::clock_tree_built 1
-open_stage cts $corners
+open_stage scan_order $corners
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 read_constraints
@@ -12,10 +12,10 @@ keep_port_buffers
 # ELECTRICAL REPAIR
 repair_design
 
-# SETUP AND HOLD
-# Setup is repaired first, at the slow corner, and hold after it at both corners with a margin for routing.
+# SETUP
+# Hold waits for the global routes, whose wires the router keeps. Placement estimates of the short hold paths are
+# further off than the margin that would cover them.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 
 # LEGAL PLACEMENT
 detailed_placement

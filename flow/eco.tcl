@@ -62,7 +62,7 @@ puts "ECO: $sized drivers sized up for their slew"
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Cells that the repair left alone are locked, so that legalization moves only the new and the resized ones.

@@ -101,6 +101,8 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 
 # CLOCK TREE
 set clock_buffer BUFx12_ASAP7_75t_L
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_path_aim 60        ;# ps at SS on estimated wires at every tree pin; routing added up to 14% to it on run r12-1
 set clock_wire_layer M5
 set clock_slew 55            ;# ps at SS on register clock pins, under the 60 ps that sign-off allows at TT
 set clock_skew 40            ;# ps, so that routing leaves the port registers within the port skew limit
@@ -119,10 +121,11 @@ set budget_ports {wr_* lk_* dr_* ack_* apb_* scan_in* scan_out*}
 
 # TIMING REPAIR
 set port_buffer BUFx2_ASAP7_75t_L
-set setup_margin 10.0
-set hold_margin 10.0         ;# ps on estimated wires, for what routing and extraction move
+set setup_margin 0.0         ;# ps; detailed routing gave 20 to 45 ps back on release 1.1
+set route_hold_margin 5.0    ;# ps on global routes, which extraction later moves by up to about 8 ps
 set eco_slew_share 0.85     ;# share of the cells' 320 ps slew limit beyond which a driver is sized up at the ECO
-set eco_hold_margin 5.0      ;# ps on extracted wires, which come within a few ps of sign-off
+set eco_setup_margin 5.0     ;# ps on extracted wires
+set eco_hold_margin 3.0      ;# ps on extracted wires, which come within a few ps of sign-off
 
 # GLOBAL ROUTE
 set layer_adjustments {M2 0.50 M3 0.30 M4 0.25 M5 0.25 M6 0.20 M7 0.20}
