@@ -105,10 +105,11 @@ proc matches {inst name master} {
   if {$from eq "" && [drives_clock $inst]} {
     lappend found clock
   }
-  if {[regexp {^hold\d+$} $name]} {
+  set eco [dict exists $::eco_sized $name]
+  if {!$eco && [regexp {^hold\d+$} $name]} {
     lappend found hold
   }
-  if {[regexp {^(input|output|port_buffer)\d+$} $name]} {
+  if {!$eco && [regexp {^(input|output|port_buffer)\d+$} $name]} {
     lappend found port
   }
   if {$from eq "" && [string match TIE* $to]} {
