@@ -62,6 +62,18 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
+# AREA AND POWER
+# Release 1.2 recovers area and power at the function, outline, pins and timing targets of release 1.1, whose
+# layout held 16,632.9 um2 of standard cells and drew 179.8 mW on the workload (an estimate, since the SRAMs have no
+# characterized power).
+[[goal]]
+figure = "cell_area_um2"
+max = 15000
+
+[[goal]]
+figure = "power_mw"
+max = 177.5
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
@@ -167,10 +179,9 @@ release = true
 
 [[fault]]
 name = "clock_pin_slew_over_limit"
-patch = "tests/cases/clock_slew_limit.patch"
 build = "python3 tests/cases/raise_clock_resistance.py build/flow/final/sheathbill_pb_slow.spef --pin 'g_bank[3].u_bank.mrg_tag[20]/CLK' --ohms 1000000"
 command = "make clock-report CLOCK_MODES=func CLOCK_PROCESSES=SS"
-says = "over the SDC's 250.0"
+says = "over the SDC's 75.0"
 needs = ["build/flow/final/sheathbill_pb.def", "build/flow/final/sheathbill_pb_slow.spef"]
 release = true
 
