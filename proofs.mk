@@ -4,9 +4,9 @@
 # The .sby files read the broken copies from build/proofs/broken.
 PROOF_DIR := build/proofs
 
-.PHONY: proofs proof-drain-request proof-picker-addback
+.PHONY: proofs proof-drain-request proof-picker-addback proof-member-gate
 
-proofs: proof-drain-request proof-picker-addback
+proofs: proof-drain-request proof-picker-addback proof-member-gate
 
 # The bad copy lets the drain ask for a bank that a write or lookup wants.
 proof-drain-request:
@@ -27,3 +27,12 @@ proof-picker-addback:
 	cd proofs && sby -f picker_addback.sby -d ../$(PROOF_DIR)/picker_addback_design design
 	cd proofs && ! sby -f picker_addback.sby -d ../$(PROOF_DIR)/picker_addback_broken broken
 	test -f $(PROOF_DIR)/picker_addback_broken/FAIL
+
+# The bad copy leaves the allocation out of the membership gates' enable.
+proof-member-gate:
+	@mkdir -p $(PROOF_DIR)/broken
+	sed 's/| (alloc_high\[r\] & alloc_slot_onehot\[s\]);/;/' rtl/pb_bank_state.sv > $(PROOF_DIR)/broken/pb_bank_state.sv
+	! cmp -s rtl/pb_bank_state.sv $(PROOF_DIR)/broken/pb_bank_state.sv
+	cd proofs && sby -f member_gate.sby -d ../$(PROOF_DIR)/member_gate_design design
+	cd proofs && ! sby -f member_gate.sby -d ../$(PROOF_DIR)/member_gate_broken broken
+	test -f $(PROOF_DIR)/member_gate_broken/FAIL

@@ -189,6 +189,7 @@ module pb_bank
   ) u_state (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .read_set     (req_set),
     .read_valid   (set_valid),
     .probe_set    (probe_set),

@@ -7,6 +7,7 @@ module pb_bank_state
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // SET READ FOR THE NEXT COMPARE
   input  logic [SET_W-1:0]    read_set,
@@ -125,10 +126,45 @@ module pb_bank_state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_valid <= '0;
-      member <= '0;
     end else begin
       line_valid <= line_valid_next;
-      member <= member_next;
+    end
+  end
+
+  // MEMBERSHIP CLOCK GATES
+  // A row of 16 lines of one epoch slot changes only in reset and in a cycle
+  // that allocates or issues one of its lines, so each row takes its clock
+  // only then. The gate enables come straight from the pending-update flops.
+  localparam int ROWS = LINES / 16;
+
+  logic [EPOCHS-1:0][ROWS-1:0] member_enable;
+  logic [EPOCHS-1:0][ROWS-1:0] member_clk;
+
+  for (genvar s = 0; s < EPOCHS; s++) begin : g_member_slot
+    for (genvar r = 0; r < ROWS; r++) begin : g_member_row
+      assign member_enable[s][r] = ~rst_n
+                                 | (issue_high[r] & issue_slot_onehot[s])
+                                 | (alloc_high[r] & alloc_slot_onehot[s]);
+
+      // A shut gate must leave its row as it is.
+      always_comb begin
+        assert (member_enable[s][r] || member_next[s][r*16 +: 16] == member[s][r*16 +: 16]);
+      end
+
+      pb_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (member_enable[s][r]),
+        .test_enable (scan_en),
+        .gated_clk   (member_clk[s][r])
+      );
+
+      always_ff @(posedge member_clk[s][r]) begin
+        if (!rst_n) begin
+          member[s][r*16 +: 16] <= '0;
+        end else begin
+          member[s][r*16 +: 16] <= member_next[s][r*16 +: 16];
+        end
+      end
     end
   end
 
