@@ -4,7 +4,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # CLOCK SLEW
 # Every pin of both trees, buffer and gate inputs included, is held to 75 ps. Sign-off allows 60 ps at register clock
-# pins at TT, and an edge at SS is about a quarter slower than at TT.
+# pins at TT, and an edge at a register clock pin is about a quarter slower at SS than at TT.
 set_max_transition -clock_path 75 [all_clocks]
 
 # DERATES

@@ -63,7 +63,9 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
+set_dont_use $dont_use_cells
 
 # Cells that the repair left alone are locked, so that legalization moves only the new and the resized ones.
 set locked {}

@@ -23,7 +23,9 @@ report_corner_timing global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $route_hold_margin
+set_dont_use $dont_use_cells
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

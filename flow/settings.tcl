@@ -122,7 +122,10 @@ set budget_ports {wr_* lk_* dr_* ack_* apb_* scan_in* scan_out*}
 # TIMING REPAIR
 set port_buffer BUFx2_ASAP7_75t_L
 set setup_margin 0.0         ;# ps; detailed routing gave 20 to 45 ps back on release 1.1
-set route_hold_margin 5.0    ;# ps on global routes, which extraction later moves by up to about 8 ps
+# The kit's delay cells are fractional sizes, which the other stages leave out. Hold repair alone may use them,
+# since one of them stands for two or three plain buffers on a path that only needs delay.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set route_hold_margin 5.0    ;# ps on global routes; the worst path lost up to 8 ps to extraction, which the ECO closes
 set eco_slew_share 0.85     ;# share of the cells' 320 ps slew limit beyond which a driver is sized up at the ECO
 set eco_setup_margin 5.0     ;# ps on extracted wires
 set eco_hold_margin 3.0      ;# ps on extracted wires, which come within a few ps of sign-off
