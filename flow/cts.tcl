@@ -545,6 +545,33 @@ dict for {feed list} $choices {
   puts $report $line
 }
 
+# Feeds that land on nets of one branch move each other's arrivals, which the rounds above do not see. Each feed
+# in turn therefore tries its choices once more with every other feed in place, and keeps the best.
+foreach feed [dict keys $choices] {
+  set list [dict get $choices $feed]
+  if {[llength $list] < 2} continue
+  set offsets {}
+  foreach choice $list {
+    apply_choice $feed $choice
+    estimate_parasitics -placement
+    lappend offsets [dict get [feed_offsets] $feed]
+  }
+  set best 0
+  for {set index 1} {$index < [llength $offsets]} {incr index} {
+    if {abs([lindex $offsets $index]) < abs([lindex $offsets $best])} {
+      set best $index
+    }
+  }
+  apply_choice $feed [lindex $list $best]
+  dict set chosen $feed [lindex $offsets $best]
+  dict set chosen_index $feed $best
+  set line [format "%-40s again: %-12s %9.1f  %s" $feed [join [lindex $list $best]] [lindex $offsets $best] \
+    [join [lmap offset $offsets {format %.1f $offset}] " "]]
+  puts $line
+  puts $report $line
+}
+detailed_placement
+
 # A stage is about 20 ps at the slow corner. Within that step, a feed with a branch takes the size of the branch's
 # buffers that brings it nearest the mean.
 # A feed left without a branch takes one stage for this step, and keeps it only if a size brings it nearer.
@@ -597,6 +624,37 @@ dict for {feed best} $sized {
 }
 close $report
 $root_net setDoNotTouch 1
+detailed_placement
+
+# SLEW AFTER THE FEEDS
+# The feeds add clock gates and branches to nets of the built tree. A tree buffer whose loads then see more than the
+# aim takes the next size up.
+set driver_sizes [list $clock_buffer $trunk_buffer BUFx24_ASAP7_75t_L]
+lappend tree_masters [$db findMaster BUFx24_ASAP7_75t_L]
+estimate_parasitics -placement
+set resized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  set index [lsearch -exact $driver_sizes [[$inst getMaster] getName]]
+  if {$index < 0 || [$inst isDoNotTouch]} continue
+  while {$index < [llength $driver_sizes] - 1} {
+    set worst 0.0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $load] slew_max])}]
+      }
+    }
+    if {$worst <= $clock_path_aim} break
+    incr index
+    $inst swapMaster [$db findMaster [lindex $driver_sizes $index]]
+    estimate_parasitics -placement
+    incr resized
+  }
+}
+puts "Clock tree: $resized size steps up for the slew after the feeds"
 detailed_placement
 estimate_parasitics -placement
 set after [feed_offsets]
