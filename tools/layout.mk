@@ -18,3 +18,12 @@ define run_stage
 		|| { grep -E "^(Error|\[ERROR)" $(LOG_DIR)/$(or $(2),$(1)).log | head -20; tail -5 $(LOG_DIR)/$(or $(2),$(1)).log; exit 1; }; \
 	echo "$(or $(2),$(1)): $$(( $$(date +%s) - start )) s" | tee -a $(LOG_DIR)/times.txt
 endef
+
+# HOLD AT A STAGE
+# Hold slack at the scan flops' SI and D pins of one stage's database, on its estimates (make stage-hold
+# HOLD_STAGE=scan_order HOLD_CORNER=fast).
+.PHONY: stage-hold
+stage-hold:
+	HOLD_STAGE=$(HOLD_STAGE) HOLD_CORNER=$(HOLD_CORNER) laypnr -threads 4 -no_splash -exit flow/stage_hold.tcl \
+		> $(LOG_DIR)/stage_hold_$(HOLD_STAGE)_$(HOLD_CORNER).log 2>&1; status=$$?; \
+		grep "^hold" $(LOG_DIR)/stage_hold_$(HOLD_STAGE)_$(HOLD_CORNER).log; test $$status -eq 0
