@@ -2,8 +2,9 @@ set flow_dir [file join [file dirname [file dirname [file normalize [info script
 source [file join $flow_dir settings.tcl]
 
 # TARGET
-# The outline was set at RTL freeze so that the routed cells, taps and macros of that layout fill 50% of the core.
-# The final layout is held to the same figure. The synthesized netlist, which has no tree, repair buffers or scan,
+# The outline was set at RTL freeze so that the routed cells, taps and macros of that layout fill 50% of the core,
+# and it stays as it was frozen. A later release may fill less of it, as release 1.2 does after recovering area,
+# but never more than the freeze figure allows. The synthesized netlist, which has no tree, repair buffers or scan,
 # is only reported.
 set target 50.0
 set tolerance 1.0
@@ -89,10 +90,19 @@ puts [format "synthesized netlist: %d instances %.1f um2 with macros, %.1f%% of 
 if {abs($aspect - $aspect_target) > 0.01 || [$die dx] < [$die dy]} {
   fail [format "the outline is %.3f:1, not %.0f:1 with the long edge north" $aspect $aspect_target]
 }
-if {abs($final - $target) > $tolerance} {
+lassign $die_area frozen_x0 frozen_y0 frozen_x1 frozen_y1
+if {abs([$die xMin] / $dbu - $frozen_x0) > 0.001 || abs([$die yMin] / $dbu - $frozen_y0) > 0.001 ||
+    abs([$die xMax] / $dbu - $frozen_x1) > 0.001 || abs([$die yMax] / $dbu - $frozen_y1) > 0.001} {
+  fail [format "the die is %.3f by %.3f um, not the frozen outline %s" [expr {[$die dx] / $dbu}] \
+    [expr {[$die dy] / $dbu}] $die_area]
+}
+if {$final > $target + $tolerance} {
   set wanted [expr {$used / ($target / 100.0)}]
-  fail [format "the final layout fills the core to %.1f%%, not %.0f%% within %.1f points; that needs a core of %.0f um2" \
+  fail [format "the final layout fills the core to %.1f%%, over %.0f%% by more than %.1f points; that needs a core of %.0f um2" \
     $final $target $tolerance $wanted]
+} elseif {$final < $target - $tolerance} {
+  puts [format "note: the final layout fills %.1f%% of the frozen core, %.1f points under the freeze figure" \
+    $final [expr {$target - $final}]]
 }
 if {$failures} {
   puts "utilization: $failures failures"
