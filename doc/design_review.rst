@@ -3,7 +3,10 @@ Sheathbill-PB design review
 
 The plan was reviewed before design work, from the specification and the plan alone.
 Rows 1 to 13 are the findings of that review. A second reading of the plan found cases
-S1 to S5, whose fixes are now in the design plan and the interface document. Every fault
+S1 to S5, whose fixes are now in the design plan and the interface document. The changes
+of release 1.2 (the gated membership rows, the scan order along the clock tree, the tree
+built to the clock-path slew limit, and hold repair on global routes with the kit's
+delay cells) were reviewed the same way, and rows R1 to R4 are its findings. Every fault
 is stated with the concrete case that shows it. The runs named below are runs of the
 top-level testbench, by their ``+test`` value, together with the port checks that the
 testbench makes in every run.
@@ -180,3 +183,43 @@ testbench makes in every run.
        ``pclk`` periods (44 ns).
      - reset_core; reset_apb (both resets at their minimum lengths); port checks that the
        handshake outputs change only at ``clk`` edges
+   * - R1
+     - The proof that the picker's add-back has no effect cuts out every register behind
+       a clock gate, but its list of gated clocks did not name the new membership row
+       clocks. Those 256 registers then stayed in the model with an undriven clock, which
+       the solver treats as free-running, so the proof's own note was wrong, and no proof
+       checked that a row's enable covers every change of the row.
+     - moderate
+     - Each row gate has an assertion that a shut gate leaves its row as it is, and a
+       proof of the bank state module proves it; that proof fails on a copy whose enable
+       lacks the allocation term. A row clocked in every step is then exactly the gated
+       row, so the picker proof keeps the rows as they are and its note says why.
+       Cutting them out as well left that proof undecided after 10 minutes.
+     - make proofs (member gate and picker add-back)
+   * - R2
+     - An ICGx1 gate driving its 16 row flops and their wire (about 8 to 10 fF) gives a
+       96 to 119 ps edge at SS, over the 75 ps clock-path limit at all 4,096 membership
+       clock pins.
+     - minor
+     - The tree builder puts a buffer below each row gate, since it is held to the
+       clock-path limit at every tree pin, and gates whose loads still see more than the
+       aim step up a size.
+     - own clock report and sign-off's electrical check on the final layout (worst tree
+       pin 67.6 ps at SS on run r12-5)
+   * - R3
+     - Ordering the chains along the tree and cutting the walk into even pieces sends
+       every chain back to its end register in the north-west: scan links grow from
+       77.5 mm to 96.7 mm on run r12-3, with end links up to 442 um.
+     - minor
+     - None in this release. The longer links carry no setup risk in shift mode at
+       10 MHz and need no hold buffers. Pieces that start and end near the scan pins
+       would take the wire back.
+     - record of the release 1.2 layout runs
+   * - R4
+     - The hold margin on global routes (5 ps) is less than the shift that extraction
+       brings to the worst paths (up to 8 ps): the detailed route left hold at -0.9 ps at
+       FF on run r12-2 before the ECO.
+     - minor
+     - The ECO stage closes hold on extracted wires with 3 ps, as a planned step of every
+       run, and the settings say so.
+     - the ECO stage's slack report and sign-off's hold at FF

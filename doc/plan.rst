@@ -53,6 +53,15 @@ The line address splits into bank ``addr[1:0]``, set ``addr[7:2]`` and tag
 and SRAM contents at power-up are never trusted without ``line_valid``. ``member[e]``
 marks lines written in epoch slot e and not yet issued to the drain.
 
+From release 1.2 each row of 16 bits of ``member[e]`` is clocked through a clock gate of
+its own (``pb_clock_gate``, 64 a bank). A row changes only when one of its lines is
+allocated or issued, so its gate opens in reset and in the cycle in which the pending
+allocation or issue names that row and slot. The enable comes from the pending-update
+flops, and the next-state logic is that of release 1.1. An assertion beside each gate
+states that a shut gate leaves its row as it is, and ``make proofs`` proves it. The
+4,096 membership flops drew 5.2 mW of the workload's power when they were clocked every
+cycle.
+
 Epoch numbers on the ports are 4-bit counts that wrap at 16. Inside, an epoch lives in
 slot number mod ``EPOCHS``. The head is the open epoch and the tail the oldest one not
 retired. At most ``EPOCHS`` epochs, head included, are in flight.
@@ -419,6 +428,33 @@ the change of master, and for a cell that the layout added it is the whole cell.
 - The ECO sized up five repair buffers by one step for their slew.
 - The electrical repair gave 319 tag macro pins that are held at zero a tie cell each.
 
+Release 1.2 recovers area and power at the same function and targets. Its final layout
+of run ``r12-5`` holds 100,331 cells of 14,576.2 um2 against 16,632.3 um2 above:
+
+===============================  ========  ==========  ===========
+Kind                             Cells     Area (um2)  Added (um2)
+===============================  ========  ==========  ===========
+synthesized, kept at its master  42,319    3,395.9     0
+synthesized, resized             9,975     840.6       +245.6
+scan flop swaps                  22,173    8,110.1     +1,644.3
+clock tree                       1,335     312.2       +312.2
+hold buffers                     8,723     605.7       +605.7
+setup and electrical repair      13,407    1,142.2     +1,142.2
+port buffers                     2,073     154.8       +154.8
+ECO slew resizes                 7         0.9         +0.9
+others (tie cells)               319       14.0        +14.0
+synthesized, removed             -1,815                -147.2
+placed cells                     100,331   14,576.2    +3,972.3
+===============================  ========  ==========  ===========
+
+The synthesized netlist has 76,282 cells of 10,604.0 um2, the 256 membership row gates
+included. Hold buffers fell from 34,457 to 8,723. By where their chain ends, 282 drive
+scan inputs (20,791 in release 1.0), 6,991 register data pins, 1,084 SRAM inputs and 366
+logic or port buffers. Most of the data-pin buffers sit on input port paths, whose
+capture clock shares no path with the port's reference, so the derate falls on its whole
+insertion. The causes and the runs that led here are in the records of the hold buffers
+on the release 1.1 layout and of the release 1.2 layout runs.
+
 The clock report of ``release-2`` (``checks/clock_report.tcl``, functional mode) gives
 these figures of the tree at SS:
 
@@ -432,13 +468,18 @@ worst slew at a register clock pin     50.2 ps   ``u_ingress.bus_data[20]$_DFF_P
 worst slew at an SRAM clock pin        30.3 ps   ``g_bank[1].u_bank.u_data0.u_ram/clk``
 =====================================  ========  =========================================
 
-The tree builder is given 55 ps of slew at SS (see Clock tree below). The register clock
-pins stay within it, but the inputs of leaf buffers and clock gates do not. The worst
+The tree builder is given 55 ps of slew at SS (see Clock tree below). In release 1.0 the
+register clock pins stay within it, but the inputs of leaf buffers and clock gates do
+not. The worst
 input is on the net from the first buffer below the merge register gate of bank 0 to its
 19 leaf buffers. At TT the same report gives 111.4 ps at a buffer input and 38.7 ps at a
 register clock pin, where sign-off holds register pins to 60 ps. These figures and the
 table above are the starting point for later area and power work. Release 1.0 keeps the
-tree and the repair settings as they are.
+tree and the repair settings as they are. On ``r12-5`` of release 1.2 the same report
+gives a ``clk`` mean insertion of 465.3 ps (394.8 to 505.3 ps) at SS and these worst
+slews: 65.3 ps at a tree buffer input, 67.6 ps at a clock gate input
+(``u_ingress.g_entry[0].u_gate.u_icg/CLK``), 50.5 ps at a register clock pin and 29.5 ps
+at an SRAM clock pin.
 
 Floorplan
 ---------
@@ -587,6 +628,30 @@ from whichever of the five tree levels above its nearest leaf gives a lead on th
 registers nearest 60 ps at SS. A branch never passes a clock gate
 (``runs/sram_clock_feed.rst``).
 
+Release 1.2 holds every pin of both trees to a clock-path slew limit, which the
+constraints of both modes set with ``set_max_transition -clock_path``. Sign-off allows
+60 ps at register clock pins at TT, and a register clock pin's edge is about a quarter
+slower at SS (1.30 on the release 1.1 tree, 1.34 on ``r12-3``), so the limit is 75 ps
+at every pin and corner. Pins where the wire dominates scale by about 1.13, so 75 ps at
+SS is about 66 ps at TT there, which sign-off does not hold to 60 ps. The tree is built
+to it at SS:
+
+- The tree builder holds every pin of the tree, not only the register pins, to the
+  clock-path limit that the constraints give. For the build the flow gives it 60 ps,
+  since routing added up to 14% to the estimate on run ``r12-1``, and the constraints'
+  75 ps returns when they are read again.
+- The trunk is built of BUFx16f, the kit's strongest buffer, because its wires are the
+  longest of the tree.
+- Clock gates whose loads see more than the aim step up a size, and after the port
+  register feeds every tree buffer whose loads see more than the aim takes the next size
+  (BUFx12, BUFx16f, BUFx24).
+- Tree buffers that the feed choices leave without loads are removed.
+
+The own clock report reads the slew at every pin of both trees at SS, TT and FF in both
+modes and fails on any pin over the constraints' limit. On ``r12-5`` the worst pin is
+67.6 ps at SS, and the ``clk`` mean insertion at SS is 465.3 ps against 496.2 ps in
+release 1.1.
+
 Port registers must arrive within 30 ps of the mean. Their clocks are set by
 construction (``runs/port_register_feeds.rst``):
 
@@ -600,6 +665,8 @@ construction (``runs/port_register_feeds.rst``):
   the scan ports' registers are write port registers too.
 - Clock nets are routed on M6 and M7 only, so that the estimate on which the feeds are
   chosen holds after routing.
+- From release 1.2 each feed then tries its choices once more with every other feed in
+  place, because feeds that land on nets of one branch move each other's arrival.
 
 Arrivals are taken midway between the early and late edge, after extraction:
 
@@ -858,6 +925,22 @@ with the shortest leads rely on hold repair. In ``e4-run3`` the SRAM inputs had 
 misses at FF before repair, against 6,016 between registers, and none after.
 ``freeze-1`` meets hold at both corners.
 
+
+Hold repair
+~~~~~~~~~~~
+
+Release 1.0 repaired hold at the tree stage and after global routing with 10 ps of
+margin on estimated wires, and at the ECO with 5 ps on extracted wires. On the release
+1.1 layout 27% of the scan-link buffers were there for the margins alone. Release 1.2
+repairs hold only from global routing on, whose wires the router keeps: 5 ps on global
+routes, and 3 ps on extracted wires at the ECO, whose timing comes within a few ps of
+sign-off's. Extraction moves the worst hold paths by up to 8 ps from their global-route
+estimate, so the ECO's hold repair is a planned step of every run. Setup repair aims at
+0 ps before routing, since detailed routing gave 20 to 45 ps back on release 1.1, and at
+5 ps at the ECO. The kit's HB delay cells (LVT), which the other stages leave out with
+the fractional sizes, may be used by hold repair, where one stands for two or three
+buffers on a path that needs only delay.
+
 Scan
 ----
 
@@ -865,7 +948,15 @@ Scan replaces every flop but the synchronizers' first stages with a muxed-D scan
 There are 64 chains: chains 0 to 62 hold the ``clk`` flops and chain 63 the ``pclk``
 flops. No chain mixes clocks or ends on a synchronizer's first stage. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``, stitched by location after the first global
-placement. Clock gates take their test enable from ``scan_en``, and in ``test_mode``
+placement. From release 1.2 the chains are ordered again once the clock tree is built
+(``flow/scan_order.tcl``): each keeps its first and last flop, and the flops between are
+taken in a walk down each clock tree, leaf net by leaf net, and cut into pieces of even
+length. A link between two flops of one leaf shares its whole clock path, so the 5%
+derate and the skew leave the scan flop its own margin and the link needs no hold
+buffer. On run ``r12-1`` the links on one leaf net rose from 9,370 to 21,233 of 22,109
+and the scan inputs that missed hold at FF before repair fell from 4,078 to 70. The
+pieces return to their end registers in the north-west, which lengthened the scan wire
+by about a quarter on ``r12-3``. Clock gates take their test enable from ``scan_en``, and in ``test_mode``
 the reset synchronizers pass the port resets.
 
 =======  ===========  =================  ===========

@@ -111,6 +111,11 @@ adds a 250 ps limit for this fault only. With the limit alone the clean layout g
 same 11 failures as without it and no slew line, so the failure comes from the damaged
 parasitics.
 
+From release 1.2 the constraints of both modes hold every clock-tree pin to 75 ps, so the
+slew fault plants the damaged parasitics alone and the clock report must fail on the
+constraints' own limit (``over the SDC's 75.0``). The release run with the release bars
+plants it that way.
+
 Notes
 -----
 

@@ -242,9 +242,57 @@ database. Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - 16,633
+   * - ``r12-1``
+     - release 1.1 folded into the RTL
+     - final stage, own checks: clock report failed (75.1 ps, one port register at 30.0 ps)
+     - +25.2
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 14,811
+   * - ``r12-2``
+     - release 1.1 folded into the RTL
+     - final stage, own clock report passed
+     - +27.2
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 14,836
+   * - ``r12-3``
+     - release 1.1 folded into the RTL
+     - final stage
+     - +32.1
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 14,964
+   * - ``r12-4``
+     - gated membership rows
+     - final stage, sign-off slack, electrical and power passed; own clock report failed (77.2 ps, port registers at +31.5 ps)
+     - +5.7
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 14,671
+   * - ``r12-5``
+     - gated membership rows
+     - final stage, own clock report passed
+     - +30.5
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 14,576
 
 Records of the runs that decided something:
 
+- ``hold_cause_release_1_1.rst``: why nearly every scan link of release 1.1 carried a hold buffer
+- ``release_1_2_layout.rst``: runs ``r12-1`` to ``r12-5``, the scan order, tree slew, hold repair and gated rows
+- ``eco_guards.rst``: the ECO stage's own guards seen to fail on bad inputs
 - ``eco_ack_error.rst``: the release 1.1 ECO, its cells, places, chain and frozen figures
 - ``mutants_proof.rst``: the mutant check with patience 15, which decided no survivor
 - ``views_reset_arcs.rst``: no reset arc in the timing models, and the reset bound
