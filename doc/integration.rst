@@ -9,23 +9,19 @@ What is seen at the ports and registers is given in the interface specification
 (Sheathbill-PB interface). These notes add what the chip team needs to place, clock,
 power, time and test the block.
 
-Release 1.1 is release 1.0 with one functional change: ACK_ERROR, a sticky
-acknowledgment-error flag in bit 1 of CONTROL (interface specification, section
-Registers). The change was made as an ECO on the routed database of release 1.0, and the
-run record on the acknowledgment-error flag gives the details. It adds 7 cells in free
-space, removes 2 and reroutes 77 nets, and it moves or resizes no cell of release 1.0.
-No port, pin, pin order, outline or placement of release 1.0 changes, so an integrator's
-floorplan and pin-order file of release 1.0 stay as they are. The abstract, the
-floorplan DEF and both boundary SDC files are identical to those of release 1.0 (run
-``release-2``), and the timing models, netlist, SPEF and GDS differ.
+Release 1.2 has the function of release 1.1, with ACK_ERROR in bit 1 of CONTROL
+(interface specification, section Registers), folded into the RTL and laid out anew. It
+recovers area and power inside the same outline, pins and pin order, so an integrator's
+floorplan and pin-order file of release 1.0 and 1.1 stay as they are. The membership
+matrix of each bank is now clocked by row through clock gates, the scan chains follow the
+clock tree, and every clock-tree pin is held to 75 ps. The timing models, netlist, SPEF
+and GDS are new, and the chain order within the chains differs from release 1.1.
 
-The hand-off views of release 1.1, and every figure below, come from run ``release-3``:
-``make signoff`` from a fresh clone of commit ``a36f848`` with an empty build folder. It
-rebuilt the routed database of release 1.0, applied the ECO, wrote the views from the
-ECO database and signed that database off with ``SIGNOFF PASS``, and every own check
-passed. Figures that rest on the typical-only SRAM views are marked as estimates. The
-sign-off results of that run are given in the sign-off results (Sheathbill-PB sign-off
-results).
+The hand-off views of release 1.2, and every figure below, come from run ``release-4``,
+whose layout is that of run ``r12-5`` (the same DEF). Figures that rest on the
+typical-only SRAM views are marked as estimates. The sign-off results of that run are
+given in the sign-off results (Sheathbill-PB sign-off results). The figures of release
+1.1 (run ``release-3``) are kept beside them where they changed.
 
 Placement
 ---------
@@ -79,23 +75,29 @@ registers, without macros and clock gates, and includes the BUFx4 that the const
 put in front of the clock pin. The timing models leave that driver out.
 
 ==========================================  ==============  ==============  ==============
-Figure (``release-3``)                      SS              TT              FF
+Figure (``release-4``)                      SS              TT              FF
 ==========================================  ==============  ==============  ==============
-``clk`` mean insertion                      496.2           376.1           308.1
-``clk`` registers, earliest to latest       413.4 to 535.5  316.9 to 409.6  260.6 to 340.2
-port registers from that mean               -18.4 to +27.9  -15.1 to +26.8  -12.9 to +26.6
-``pclk`` mean insertion                     127.4           96.1            79.0
-``pclk`` port registers from that mean      -1.3 to +1.8    -1.4 to +1.6    -1.4 to +1.5
+``clk`` mean insertion                      465.3           356.5           294.8
+``clk`` registers, earliest to latest       394.8 to 505.3  301.4 to 386.4  248.3 to 318.5
+port registers from that mean               -20.4 to +26.7  -14.8 to +21.2  -11.1 to +17.3
+``pclk`` mean insertion                     181.4           137.8           112.6
+``pclk`` port registers from that mean      -2.4 to +1.8    -1.9 to +1.4    -1.7 to +1.2
 ==========================================  ==============  ==============  ==============
+
+In release 1.1 (``release-3``) the ``clk`` mean insertion was 496.2, 376.1 and 308.1 ps
+and the ``pclk`` one 127.4, 96.1 and 79.0 ps at SS, TT and FF. The ``pclk`` tree of
+release 1.2 has five buffer stages to every register against two, because the tree
+builder now holds every tree pin to the slew limit, so it is later by about 54 ps at SS.
+Every clock-tree pin is within 75 ps at every corner (67.6 ps at worst, at SS).
 
 The 6,332 ``clk`` port registers lie within the design plan's 30 ps of the mean in both
 modes at every corner. Their clocks are set by construction, as the run record Port
 register feeds describes.
 
 If the ``clk`` pin is clocked together with the spine instead, hold into the block fails.
-The read-back of the ``release-3`` views, with the clock propagated over a bare wire to
-the pin, gave a hold slack into ``wr_valid`` of -287.2 ps at SS, -224.7 ps at TT and
--189.9 ps at FF, against +243.5, +183.0 and +150.0 ps with a balanced clock (estimates).
+The read-back of the ``release-4`` views, with the clock propagated over a bare wire to
+the pin, gave a hold slack into ``wr_valid`` of -309.1 ps at SS, -235.0 ps at TT and
+-195.2 ps at FF, against +191.2, +149.0 and +122.6 ps with a balanced clock (estimates).
 Only ``wr_valid`` was timed this way, and the other inputs with a zero minimum delay can
 be expected to behave alike.
 
@@ -154,8 +156,8 @@ the reset values and the error responses are in the interface specification, sec
 Registers. ``apb_pwdata[31:16]`` is not read, because no writable register is wider than
 16 bits.
 
-Release 1.1 adds ACK_ERROR in bit 1 of CONTROL, and the rest of the register map is that
-of release 1.0, in which bit 1 reads 0 and ignores a write.
+Release 1.1 added ACK_ERROR in bit 1 of CONTROL, and release 1.2 keeps it. The rest of
+the register map is that of release 1.0, in which bit 1 reads 0 and ignores a write.
 
 Scan
 ----
@@ -163,7 +165,7 @@ Scan
 The block has 64 chains of muxed-D scan flops. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 62 hold the ``clk`` flops and chain 63 the ``pclk`` flops,
 and no chain mixes clocks or ends on the first stage of a synchronizer. Clock gates open
-with ``scan_en``.
+with ``scan_en``, the 256 membership row gates of release 1.2 included.
 
 =======  =====  ====================  =============================================
 Chains   Clock  Flops each            Starts and ends on
@@ -172,10 +174,11 @@ Chains   Clock  Flops each            Starts and ends on
 63       pclk   68                    APB registers
 =======  =====  ====================  =============================================
 
-The limit is 450 flops a chain. In ``release-3`` the ECO put the flag register on chain
-49, between two counter registers of ``u_regs``, which took that chain from 350 to 351
-flops. The ``clk`` chains start and end on ingress data registers, which lie under the
-west scan pins and are port registers of the write interface. The chain order is in the
+The limit is 450 flops a chain. The ``clk`` chains start and end on ingress data
+registers, which lie under the west scan pins and are port registers of the write
+interface. From release 1.2 the flops between them follow the clock tree, leaf by leaf,
+so the order within a chain differs from release 1.1. Of the 64 chains, 55 invert from
+scan input to scan output, since the scan flops have QN only. The chain order is in the
 delivered netlist.
 
 In functional use ``scan_en`` and ``test_mode`` are low. To shift, both are high, both
@@ -248,7 +251,7 @@ floorplan           ``sheathbill_pb_floorplan.def``         floorplan stage with
                                                             macros, taps and grid
 ==================  ======================================  ===============================
 
-The integrator should note the following about the views of ``release-3``:
+The integrator should note the following about the views of ``release-4``:
 
 - Every timing model is an estimate, because the 24 SRAMs have only an uncharacterized
   typical view, which serves every corner with a 10% derate.
