@@ -19,11 +19,12 @@ proof-drain-request:
 	test -f $(PROOF_DIR)/drain_request_broken/FAIL
 
 # The bad copy keeps writes in flight for three cycles after the grant instead of four. The bank state is read
-# with its membership rows on the free clock, which the member gate proof allows, so that proof runs first.
+# with its membership rows on the free clock and without the gate assertions, which the member gate proof allows
+# and proves, so that proof runs first.
 proof-picker-addback: proof-member-gate
 	@mkdir -p $(PROOF_DIR)/broken $(PROOF_DIR)/free
-	sed 's/always_ff @(posedge member_clk\[s\]\[r\])/always_ff @(posedge clk)/' rtl/pb_bank_state.sv \
-		> $(PROOF_DIR)/free/pb_bank_state.sv
+	sed -e 's/always_ff @(posedge member_clk\[s\]\[r\])/always_ff @(posedge clk)/' \
+		-e '/assert (member_enable/d' rtl/pb_bank_state.sv > $(PROOF_DIR)/free/pb_bank_state.sv
 	! cmp -s rtl/pb_bank_state.sv $(PROOF_DIR)/free/pb_bank_state.sv
 	sed 's/assign write_inflight = flight\[0\] | flight\[1\] | flight\[2\] | flight\[3\];/assign write_inflight = flight[0] | flight[1] | flight[2];/' \
 		rtl/pb_ingress.sv > $(PROOF_DIR)/broken/pb_ingress.sv
