@@ -604,6 +604,7 @@ Run             Layout                  Drop, VDD           Drop, VSS        Pow
 ``e4-run3``     routed, trial die       2.04% (worse rail)  not recorded     179.1 mW
 ``release-1``   routed, freeze outline  2.37% (16.6 mV)     2.20% (15.4 mV)  179.8 mW
 ``release-2``   routed, freeze outline  2.37% (16.6 mV)     2.20% (15.4 mV)  179.8 mW
+``release-4``   release 1.2             2.31% (16.2 mV)     2.16% (15.1 mV)  172.3 mW
 ==============  ======================  ==================  ===============  ========
 
 In ``release-2``, the run that signs off release 1.0, both rails drop most at the mask
@@ -839,8 +840,11 @@ Measured slack
 Setup is the worst slack at SS and hold the worst at each corner, with propagated clocks
 and extracted wires except at placement. The rows up to ``freeze-1`` come from the
 flow's own timer. The ``release-2`` row comes from the whole sign-off run that signs off
-release 1.0, and the ``release-3`` row from the one that signs off release 1.1, which
-time both modes at SS, TT and FF on parasitics that they extract.
+release 1.0, the ``release-3`` row from the one that signs off release 1.1, and the
+``release-4`` row from the one that signs off release 1.2, which time both modes at SS,
+TT and FF on parasitics that they extract. Release 1.2 spends setup slack on its smaller
+repair margins: the closing ECO keeps 5 ps on extracted wires, and sign-off reads
++29.7 ps.
 
 ==============  ===============================  ================  ===========================
 Run             Layout                           Setup, SS         Hold
@@ -852,6 +856,8 @@ Run             Layout                           Setup, SS         Hold
                 sign-off                         +840.9 ps shift   +8.9 ps FF, in both modes
 ``release-3``   release 1.1 ECO, sign-off        +48.8 ps func,    +25.4 ps SS, +15.9 ps TT,
                                                  +841.4 ps shift   +8.9 ps FF, in both modes
+``release-4``   release 1.2, sign-off            +29.7 ps func,    +16.3 ps SS, +14.4 ps TT,
+                                                 +842.7 ps shift   +8.3 ps FF, in both modes
 ==============  ===============================  ================  ===========================
 
 The worst placed path is the drain picker of bank 0 (``issue_pick_high`` to

@@ -99,6 +99,9 @@ def main():
         note = ESTIMATES.get(name, "")
         if status == "N/A":
             note = "; ".join(check.get("notes", []))
+            # The lock is kept outside the repository, which names no place for it.
+            if name == "lock":
+                note = "no locked copy stood beside the clone, so nothing was compared"
         if status not in ("PASS", "N/A"):
             failing = [item for item in items if item.get("status") not in ("pass", None)]
             note = "; ".join(f"{item['name']}: {item.get('text', '')}" for item in failing[:2]) or note
