@@ -197,14 +197,14 @@ The static drop in the block is held to 2.5% per rail at the typical corner (17.
 down to those pins adds to it, so the chip's IR budget must leave this 2.5% share to the
 block.
 
-================================  ===============
-Figure (``release-3``)            Value
-================================  ===============
-static drop, ``VDD``              2.37% (16.6 mV)
-static drop, ``VSS``              2.20% (15.4 mV)
-power loaded on the grid, TT      179.8 mW
-of which the 24 SRAM macros       152.7 mW
-================================  ===============
+================================  ===============  ===============
+Figure                            ``release-4``    ``release-3``
+================================  ===============  ===============
+static drop, ``VDD``              2.31% (16.2 mV)  2.37% (16.6 mV)
+static drop, ``VSS``              2.16% (15.1 mV)  2.20% (15.4 mV)
+power loaded on the grid, TT      172.3 mW         179.8 mW
+of which the 24 SRAM macros       152.7 mW         152.7 mW
+================================  ===============  ===============
 
 All four figures are estimates. The SRAMs have no characterized power, so each data
 macro is taken at 4.0 mW and each other macro at 2.5 mW, and the analysis adds these to

@@ -287,12 +287,32 @@ database. Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - 14,576
+   * - ``final-12``
+     - ``a4db4e7``, release 1.2
+     - make signoff from a fresh clone with --record and --release together: layout built,
+       the sign-off command refused the pair (SIGNOFF ERROR); own utilization check failed
+     - +30.5
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 14,576
+   * - ``release-4``
+     - ``9541d41``, release 1.2
+     - make signoff from a fresh clone with the release bars, SIGNOFF PASS
+     - +30.5 (sign-off +29.7)
+     - 0
+     - +8.6 (sign-off +8.3)
+     - 0
+     - 0
+     - 14,576
 
 Records of the runs that decided something:
 
 - ``hold_cause_release_1_1.rst``: why nearly every scan link of release 1.1 carried a hold buffer
 - ``release_1_2_layout.rst``: runs ``r12-1`` to ``r12-5``, the scan order, tree slew, hold repair and gated rows
 - ``eco_guards.rst``: the ECO stage's own guards seen to fail on bad inputs
+- ``release_1_2_signoff.rst``: the whole ``make signoff`` from a fresh clone that release 1.2 rests on
 - ``eco_ack_error.rst``: the release 1.1 ECO, its cells, places, chain and frozen figures
 - ``mutants_proof.rst``: the mutant check with patience 15, which decided no survivor
 - ``views_reset_arcs.rst``: no reset arc in the timing models, and the reset bound
