@@ -1,5 +1,6 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir settings.tcl]
+source [file join $flow_dir path_classes.tcl]
 
 set results_dir $::env(RESULTS_DIR)
 set reports_dir $::env(REPORTS_DIR)
@@ -50,6 +51,7 @@ proc report_corner_timing {stage} {
   foreach corner $::corners {
     report_checks -path_delay min -scenes $corner -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $paths
   }
+  report_path_classes $stage [lindex $::corners 0]
 }
 
 # The routed wires are extracted with the kit's rules, and the timer takes them at every corner. The kit has one

@@ -12,40 +12,16 @@ report_worst_slack -max -digits 1 >> $reports_dir/place_timing.txt
 report_tns -digits 1 >> $reports_dir/place_timing.txt
 report_worst_slack -max -digits 1
 report_tns -digits 1
+report_path_classes place
 
 # WORST PATHS
-# Each path is split into the time spent in cells and on wires, and the distance that its wires cover, which tells
-# a deep cone of logic from a long way across the die.
+# The split into cells and wires tells a deep cone of logic from a long way across the die.
 set table [open $reports_dir/place_worst_paths.txt w]
 puts $table [format "%8s %6s %6s %6s %7s  %s" slack levels cells wires um "start -> end"]
 set ends [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack]
 set ends [lrange $ends 0 39]
 foreach path_end $ends {
-  set cell_delay 0.0
-  set wire_delay 0.0
-  set distance 0.0
-  set levels 0
-  set previous ""
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    set arrival [get_property $point arrival]
-    set iterm [sta::sta_to_db_pin $pin]
-    set xy [expr {$iterm eq "NULL" ? "" : [lrange [$iterm getAvgXY] 1 2]}]
-    if {$previous ne ""} {
-      lassign $previous last_arrival last_xy last_output
-      if {$last_output} {
-        set wire_delay [expr {$wire_delay + $arrival - $last_arrival}]
-        if {$xy ne "" && $last_xy ne ""} {
-          set distance [expr {$distance + (abs([lindex $xy 0] - [lindex $last_xy 0]) + abs([lindex $xy 1] - [lindex $last_xy 1])) / $dbu}]
-        }
-      } else {
-        set cell_delay [expr {$cell_delay + $arrival - $last_arrival}]
-        incr levels
-      }
-    }
-    set output [expr {[get_property $pin direction] eq "output" || ($iterm eq "NULL" && [get_property $pin direction] eq "input")}]
-    set previous [list $arrival $xy $output]
-  }
+  lassign [path_split $path_end] levels cell_delay wire_delay distance
   puts $table [format "%8.1f %6d %6.0f %6.0f %7.0f  %s -> %s" [get_property $path_end slack] $levels $cell_delay $wire_delay \
     $distance [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
 }
