@@ -27,3 +27,15 @@ stage-hold:
 	HOLD_STAGE=$(HOLD_STAGE) HOLD_CORNER=$(HOLD_CORNER) laypnr -threads 4 -no_splash -exit flow/stage_hold.tcl \
 		> $(LOG_DIR)/stage_hold_$(HOLD_STAGE)_$(HOLD_CORNER).log 2>&1; status=$$?; \
 		grep "^hold" $(LOG_DIR)/stage_hold_$(HOLD_STAGE)_$(HOLD_CORNER).log; test $$status -eq 0
+
+# TIMING AT ANOTHER PERIOD
+# A routed layout timed at another clk period with its own parasitics, by path class (make retime
+# RETIME_LAYOUT=build/flow/final RETIME_PERIOD=833 RETIME_NAME=final_833).
+RETIME_LAYOUT ?= $(FINAL_DIR)
+.PHONY: retime
+retime:
+	@mkdir -p $(REPORTS_DIR)
+	RETIME_ODB=$(RETIME_LAYOUT)/$(DESIGN_NAME).odb RETIME_SPEF=$(RETIME_LAYOUT)/$(DESIGN_NAME)_slow.spef \
+		RETIME_PERIOD=$(RETIME_PERIOD) RETIME_NAME=$(RETIME_NAME) \
+		laypnr -threads 4 -no_splash -exit flow/retime.tcl > $(LOG_DIR)/retime_$(RETIME_NAME).log 2>&1; status=$$?; \
+		cat $(REPORTS_DIR)/$(RETIME_NAME)_classes.txt; test $$status -eq 0
