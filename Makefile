@@ -18,7 +18,7 @@ NETLIST ?= $(SYNTH_DIR)/$(DESIGN_NAME).v
 SDC_FILE ?= constraints/func.sdc
 CHECK_DEF ?= $(RESULTS_DIR)/detail_place.def
 PLACED_NETLIST ?= $(RESULTS_DIR)/scan_stitch.v
-FLOW_COMMON := flow/settings.tcl flow/load.tcl $(sort $(wildcard constraints/*.sdc))
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/path_classes.tcl $(sort $(wildcard constraints/*.sdc))
 
 CORNERS := slow fast
 VIEW_SDC := constraints/views/func.sdc
