@@ -1,5 +1,6 @@
 set flow_dir [file join [file dirname [file dirname [file normalize [info script]]]] flow]
 source [file join $flow_dir settings.tcl]
+source [file join $flow_dir liberty_read.tcl]
 
 set mode $::env(CLOCK_MODE)
 set process $::env(CLOCK_PROCESS)
@@ -18,18 +19,7 @@ proc fail {message} {
 }
 
 # LIBRARIES
-# The flow's slow-corner libraries name the flavours, and each is read here at this corner.
-foreach lib $liberty_files {
-  if {[regsub {_SS_nldm_[^/]*$} $lib "_${process}_nldm_*" pattern]} {
-    set found [glob -nocomplain $pattern]
-    if {[llength $found] != 1} {
-      error "no single $process library for [file tail $lib]"
-    }
-    read_liberty [lindex $found 0]
-  } else {
-    read_liberty $lib
-  }
-}
+read_process_libraries $process
 
 # LAYOUT
 read_lef $tech_lef

@@ -170,6 +170,25 @@ set_max_transition -clock_path $clock_path_aim [all_clocks]
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_slew $clock_slew -max_skew $clock_skew
 
 # CLOCK GATE SIZES
+# A driver takes the next master of its list while the worst slew at its loads is over the aim.
+proc size_for_slew {inst net masters index} {
+  set steps 0
+  while {$index < [llength $masters] - 1} {
+    set worst 0.0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $load] slew_max])}]
+      }
+    }
+    if {$worst <= $::clock_path_aim} break
+    incr index
+    $inst swapMaster [$::db findMaster [lindex $masters $index]]
+    estimate_parasitics -placement
+    incr steps
+  }
+  return $steps
+}
+
 # A gate whose own output edge is over the aim takes the next size up, so that the nets below it start sharp.
 set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
 estimate_parasitics -placement
@@ -179,20 +198,8 @@ foreach inst [$block getInsts] {
   if {![regexp {^(ICGx\d)_(ASAP7_75t_\w+)$} $master -> size flavor]} continue
   set output [[$inst findITerm GCLK] getNet]
   if {$output eq "NULL"} continue
-  set index [lsearch -exact $gate_sizes $size]
-  while {$index < [llength $gate_sizes] - 1} {
-    set worst 0.0
-    foreach load [$output getITerms] {
-      if {[$load isInputSignal]} {
-        set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $load] slew_max])}]
-      }
-    }
-    if {$worst <= $clock_path_aim} break
-    incr index
-    $inst swapMaster [$db findMaster [lindex $gate_sizes $index]_$flavor]
-    estimate_parasitics -placement
-    incr resized
-  }
+  set masters [lmap gate $gate_sizes {string cat $gate _ $flavor}]
+  incr resized [size_for_slew $inst $output $masters [lsearch -exact $gate_sizes $size]]
 }
 puts "Clock gates: $resized size steps up for the slew at their loads"
 
@@ -640,19 +647,7 @@ foreach net [$block getNets] {
   set inst [$driver getInst]
   set index [lsearch -exact $driver_sizes [[$inst getMaster] getName]]
   if {$index < 0 || [$inst isDoNotTouch]} continue
-  while {$index < [llength $driver_sizes] - 1} {
-    set worst 0.0
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal]} {
-        set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $load] slew_max])}]
-      }
-    }
-    if {$worst <= $clock_path_aim} break
-    incr index
-    $inst swapMaster [$db findMaster [lindex $driver_sizes $index]]
-    estimate_parasitics -placement
-    incr resized
-  }
+  incr resized [size_for_slew $inst $net $driver_sizes $index]
 }
 puts "Clock tree: $resized size steps up for the slew after the feeds"
 detailed_placement

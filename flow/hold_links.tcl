@@ -1,22 +1,12 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir settings.tcl]
+source [file join $flow_dir liberty_read.tcl]
 
 set process $::env(HOLD_PROCESS)
 set listed_slew 75.0   ;# ps, tree nets above this are listed
 
 # LIBRARIES
-# One corner a session: the flow's slow-corner libraries name the flavours, and each is read at this corner.
-foreach lib $liberty_files {
-  if {[regsub {_SS_nldm_[^/]*$} $lib "_${process}_nldm_*" pattern]} {
-    set found [glob -nocomplain $pattern]
-    if {[llength $found] != 1} {
-      error "no single $process library for [file tail $lib]"
-    }
-    read_liberty [lindex $found 0]
-  } else {
-    read_liberty $lib
-  }
-}
+read_process_libraries $process
 
 # LAYOUT
 read_lef $tech_lef
