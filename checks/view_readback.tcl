@@ -208,7 +208,7 @@ place_pin -pin_name d_in -layer M5 -location [list $launch_x 269.95] -pin_size {
 place_pin -pin_name q_out -layer M5 -location [list $capture_x 269.95] -pin_size {0.024 0.1}
 
 # TIMING
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 909 [get_ports clk]
 set_input_delay 0 -clock clk [get_ports d_in]
 set_output_delay 0 -clock clk [get_ports q_out]
 source $platform_dir/setRC.tcl

@@ -80,7 +80,7 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[63]}]
 # RESETS
 # Both resets may change at any time and are sampled by two flops of their own domain, on assertion and on release,
 # so the zero input delay is only a start for the bound. In functional mode the timer also follows rst_n through the idle test bypass
-# to every register, where one core period is what the synchronized reset needs anyway.
+# to every register, where the 1 ns bound is well inside the two core periods that the synchronized reset takes.
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock pclk [get_ports presetn]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}] ;# asynchronous reset inputs, bounded
@@ -88,8 +88,8 @@ set_false_path -hold -from [get_ports {rst_n presetn}]                     ;# as
 
 # CLOCK CROSSINGS
 # The APB front end passes each access over a four-phase request and acknowledge through two-flop synchronizers, with
-# address, data and response held stable while the handshake is up. One core period lets every held bit settle before
-# the synchronized handshake that qualifies it, in either direction.
+# address, data and response held stable while the handshake is up. The 1 ns bound lets every held bit settle well
+# before the synchronized handshake that qualifies it two periods later, in either direction and at either core clock.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] ;# request, held address and write data
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]                     ;# pclk and clk are asynchronous
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] ;# acknowledge, core reset, held response

@@ -62,17 +62,26 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
-# AREA AND POWER
-# Release 1.2 recovers area and power at the function, outline, pins and timing targets of release 1.1, whose
-# layout held 16,632.9 um2 of standard cells and drew 179.8 mW on the workload (an estimate, since the SRAMs have no
-# characterized power).
+# SPEED, AREA AND POWER
+# Release 1.3 is the DDR5-4400 grade: the core clock runs at 1.1 GHz, 909 ps, where the specification's limits hold
+# 1.0 ns as the longest period. Of release 1.2's 172.3 mW on the workload, the 84 mW SRAM allowance stays and the other
+# 88.3 mW scales with the clock to 181.1 mW, and the goal leaves 4 mW above that for the leakage of faster cells.
+# Power and IR drop are estimates, since the SRAMs have no characterized power.
+[[goal]]
+figure = "period_ns"
+max = 0.909
+
 [[goal]]
 figure = "cell_area_um2"
 max = 15000
 
 [[goal]]
 figure = "power_mw"
-max = 177.5
+max = 185
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.5
 
 # MACROS
 [[macro]]

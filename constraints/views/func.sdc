@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 909 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
 # TEST CONTROLS
