@@ -234,18 +234,19 @@ $(RESULTS_DIR)/%.def: $(RESULTS_DIR)/%.odb ;
 $(RESULTS_DIR)/%.v: $(RESULTS_DIR)/%.odb ;
 
 # PICTURES
-# The layout picture is drawn from the DEF by OpenROAD's viewer. The congestion map comes with the reports.
-$(PICTURE_DIR)/placed.png: $(RESULTS_DIR)/detail_place.def flow/picture.tcl
-	@mkdir -p $(@D)
-	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
-		> $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+# The pictures are drawn from the final DEF with KLayout. The placement picture colours the cells by unit, and the
+# routed picture is a window of the north strip with the signal layers. The congestion map comes with the reports.
+PICTURE_WINDOW := 30 150 54 166
 
-# The routed picture shows the metal too, at a small size for the README.
-$(PICTURE_DIR)/routed.png: $(FINAL_DIR)/$(DESIGN_NAME).def flow/picture.tcl
-	@mkdir -p $(@D)
-	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_METAL=1 PICTURE_RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen \
-		openroad -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture_routed.log 2>&1 \
-		|| { tail -20 $(LOG_DIR)/picture_routed.log; exit 1; }
+$(PICTURE_DIR)/placed.png: $(FINAL_DIR)/$(DESIGN_NAME).def flow/picture_units.py
+	@mkdir -p $(@D) $(LOG_DIR)
+	$(PYTHON_EXE) flow/picture_units.py --def $< --lef $(GDS_LEFS) --out $@ > $(LOG_DIR)/picture_placed.log 2>&1 \
+		|| { tail -20 $(LOG_DIR)/picture_placed.log; exit 1; }
+
+$(PICTURE_DIR)/routed.png: $(FINAL_DIR)/$(DESIGN_NAME).def flow/picture_routed.py
+	@mkdir -p $(@D) $(LOG_DIR)
+	$(PYTHON_EXE) flow/picture_routed.py --def $< --lef $(GDS_LEFS) --window $(PICTURE_WINDOW) --out $@ \
+		> $(LOG_DIR)/picture_routed.log 2>&1 || { tail -20 $(LOG_DIR)/picture_routed.log; exit 1; }
 
 $(PICTURE_DIR)/congestion.png: $(REPORTS_DIR)/place_area.txt
 	@mkdir -p $(@D)
