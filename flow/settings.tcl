@@ -67,6 +67,7 @@ set scan_chains_pclk 1
 set scan_chain_limit 450
 set scan_anchor_pattern {u_ingress.g_entry*.data*} ;# flops that start and end the clk chains
 set scan_band 5.4            ;# height of the serpentine bands that order the flops by place
+set scan_subtree_levels 3    ;# clock tree levels above a leaf whose flops a chain keeps together
 set scan_flop_map {
   DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
   DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3
