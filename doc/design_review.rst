@@ -211,10 +211,12 @@ testbench makes in every run.
        every chain back to its end register in the north-west: scan links grow from
        77.5 mm to 96.7 mm on run r12-3, with end links up to 442 um.
      - minor
-     - None in this release. The longer links carry no setup risk in shift mode at
-       10 MHz and need no hold buffers. Pieces that start and end near the scan pins
-       would take the wire back.
-     - record of the release 1.2 layout runs
+     - The longer links carry no setup risk in shift mode at 100 MHz (10 ns) and need no
+       hold buffers. From release 1.3 each chain goes out and back through neighbouring
+       clock subtrees from its end registers: on the tree of run r13-2 the scan wire,
+       counted pin to pin, is 98.6 mm against 109.4 mm with the release 1.2 order and
+       90.8 mm as stitched, with 21,036 of 22,109 links on one leaf net in both orders.
+     - record of the release 1.2 layout runs; record of the release 1.3 layout runs
    * - R4
      - The hold margin on global routes (5 ps) is less than the shift that extraction
        brings to the worst paths (up to 8 ps): the detailed route left hold at -0.9 ps at

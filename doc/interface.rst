@@ -24,7 +24,7 @@ Ports
    * - ``clk``, ``rst_n``
      - 1, 1
      - in
-     - core clock (1.0 GHz) and core reset, active low
+     - core clock (1.1 GHz, 909 ps, from release 1.3) and core reset, active low
    * - ``pclk``, ``presetn``
      - 1, 1
      - in

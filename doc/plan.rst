@@ -5,7 +5,7 @@ Sheathbill-PB is the persist buffer of one DDR5 channel in a CXL persistent-memo
 expander. It coalesces host writes by epoch in four SRAM banks and hands each epoch to
 the DDR5 controller's write port only after every line of the epoch before it has been
 acknowledged by the media. The block is one flat level, ``sheathbill_pb``, in ASAP7 at
-1.0 GHz, with 24 SRAM macros placed among about 50,000 standard cells. The controller
+1.1 GHz (1.0 GHz up to release 1.2), with 24 SRAM macros placed among about 50,000 standard cells. The controller
 carries two instances, one per channel, of the same hardened block.
 
 The ports and registers are specified in the Sheathbill-PB interface document, and the
@@ -249,7 +249,7 @@ Clocks and resets
 ============  ==========  =========================================================
 Clock         Period      Use
 ============  ==========  =========================================================
-``clk``       1.0 ns      core, from DDR5-4000 at 1:2
+``clk``       909 ps      core, from DDR5-4400 at 1:2 (1.0 ns, DDR5-4000, up to release 1.2)
 ``pclk``      10 ns       APB front end, asynchronous to ``clk``
 shift         10 ns       both clocks, with ``scan_en`` and ``test_mode`` high
 ============  ==========  =========================================================
@@ -279,7 +279,8 @@ A core reset discards the buffer and restarts the epoch numbers, so the acknowle
 source must be reset with the core. The integration notes state this for the chip team.
 
 The ``clk`` and ``pclk`` crossings are the APB handshake, held data and the core reset
-seen in ``pclk``. Each is bounded by ``set_max_delay`` of one core period, and no
+seen in ``pclk``. Each is bounded by ``set_max_delay`` of 1 ns, one core period up to
+release 1.2 and well inside the two periods of the synchronizers at 909 ps, and no
 multicycle path is planned.
 
 Sizing
@@ -767,29 +768,31 @@ the others follow the same pattern. The orientation in parentheses is the DEF na
 Timing
 ------
 
-The core clock is 1,000 ps. Setup is timed at SS with 30 ps of uncertainty and hold at
-SS and FF with 8 ps, and cells and wires are derated by 5% each way. The SRAMs have only
-a typical view (218 ps clock to output, 50 ps setup and 50 ps hold), which serves both
-corners with a derate of 10%. Every figure below that involves an SRAM rests on that
-view and is an estimate.
+From release 1.3 the core clock is 909 ps, the DDR5-4400 grade (1.1 GHz rounded down to
+a whole ps). Releases 1.0 to 1.2 ran at 1,000 ps. Setup is timed at SS with 30 ps of
+uncertainty and hold at SS, TT and FF with 8 ps, and cells and wires are derated by 5%
+each way. The SRAMs have only a typical view (218 ps clock to output, 50 ps setup and
+50 ps hold), which serves every corner with a derate of 10%. Every figure below that
+involves an SRAM rests on that view and is an estimate.
 
 Tight cycles
 ~~~~~~~~~~~~
 
 A path from one SRAM to another starts 240 ps after the clock edge (218 ps plus 10%) and
 must arrive 55 ps before the next edge (50 ps setup, budgeted with the same 10%). After
-the 30 ps uncertainty that leaves 675 ps, or about 640 ps of SS delay under the late
-derate. A path between registers loses about 60 ps of clock to output and 32 ps of setup
-at SS (the worst placed path of ``place-e4-1``), which leaves about 830 ps.
+the 30 ps uncertainty that leaves 584 ps at 909 ps, or about 556 ps of SS delay under
+the late derate. A path between registers loses about 60 ps of clock to output and 32 ps
+of setup at SS (the worst placed path of ``place-e4-1``), which leaves about 750 ps under
+the derate.
 
-===========  ====================================  =====================================  ======
-Cycle        From                                  To                                     Budget
-===========  ====================================  =====================================  ======
-tag compare  tag macro read data                   data and mask address, tag write data  640 ps
-byte merge   data and mask read data               data and mask write data               640 ps
-write hop    write bus register in ``pb_ingress``  merge register of the farthest bank    830 ps
-return hop   return register of the farthest bank  ``lk_rsp_`` or ``dr_`` port register   830 ps
-===========  ====================================  =====================================  ======
+===========  ====================================  =====================================  ========  ======
+Cycle        From                                  To                                     1,000 ps  909 ps
+===========  ====================================  =====================================  ========  ======
+tag compare  tag macro read data                   data and mask address, tag write data  640 ps    556 ps
+byte merge   data and mask read data               data and mask write data               640 ps    556 ps
+write hop    write bus register in ``pb_ingress``  merge register of the farthest bank    830 ps    750 ps
+return hop   return register of the farthest bank  ``lk_rsp_`` or ``dr_`` port register   830 ps    750 ps
+===========  ====================================  =====================================  ========  ======
 
 The tag compare (four 38-bit compares, the epoch age of each way, the way pick and the
 address multiplexer) is much deeper than the byte multiplexer of the merge. Each hop
@@ -806,21 +809,22 @@ Ports
 ~~~~~
 
 Port delays count from the mean clock arrival, so a port register's offset from the mean
-adds to or takes from its budget, which is why the offset is held to 30 ps. The limits
-leave inside the block:
+adds to or takes from its budget, which is why the offset is held to 30 ps. The external
+delays are set by the spine's wires and the neighbours' logic and stay in ps at the
+faster clock, so the whole cut comes off the time inside the block:
 
-===========================================  ==============  =============
-Ports                                        External delay  Inside
-===========================================  ==============  =============
-``wr_`` and ``lk_`` inputs                   500 ps          500 ps
-``wr_ready``, ``lk_req_ready``, ``lk_rsp_``  500 ps          500 ps
-``dr_ready``, ``ack_``                       350 ps          650 ps
-``dr_`` outputs                              400 ps          600 ps
-``apb_`` inputs and outputs                  4 ns            6 ns of 10 ns
-===========================================  ==============  =============
+===========================================  ==============  ==============  =============
+Ports                                        External delay  Inside, 1.0 ns  Inside, 909 ps
+===========================================  ==============  ==============  =============
+``wr_`` and ``lk_`` inputs                   500 ps          500 ps          409 ps
+``wr_ready``, ``lk_req_ready``, ``lk_rsp_``  500 ps          500 ps          409 ps
+``dr_ready``, ``ack_``                       350 ps          650 ps          559 ps
+``dr_`` outputs                              400 ps          600 ps          509 ps
+``apb_`` inputs and outputs                  4 ns            6 ns of 10 ns   6 ns of 10 ns
+===========================================  ==============  ==============  =============
 
 Port registers sit at their pins, except that ``dr_ready`` drives the drain output
-enables and the skid queue pointer, for which it has 650 ps.
+enables and the skid queue pointer, for which it has 559 ps.
 
 The lookup address is the one exception to the rule that nothing lies between the pins
 and the port registers. It is compared on its way in with the ingress queue and with the
@@ -829,7 +833,7 @@ the cycle of acceptance. A lookup must wait for every write accepted no later th
 itself (second review, case 1), and a compare behind a port register would have to
 cover the writes accepted while the address sits in that register too, and would add a
 cycle to a lookup latency of 6 against its bound of 7. The lookup inputs therefore carry
-a 46-bit compare inside their 500 ps. It holds the worst ``clk`` path at SS in
+a 46-bit compare inside their 500 ps, 409 ps from release 1.3. It holds the worst ``clk`` path at SS in
 sign-off, ``lk_req_addr[38]`` to ``u_lookup.waiting[10]`` with +50.0 ps of slack on
 ``freeze-1``, and ``wr_addr[36]`` to ``u_lookup.waiting[6]``, from the write address side
 of the same compare, with +48.8 ps on ``release-2``.
@@ -961,8 +965,14 @@ length. A link between two flops of one leaf shares its whole clock path, so the
 derate and the skew leave the scan flop its own margin and the link needs no hold
 buffer. On run ``r12-1`` the links on one leaf net rose from 9,370 to 21,233 of 22,109
 and the scan inputs that missed hold at FF before repair fell from 4,078 to 70. The
-pieces return to their end registers in the north-west, which lengthened the scan wire
-by about a quarter on ``r12-3``. Clock gates take their test enable from ``scan_en``, and in ``test_mode``
+pieces returned to their end registers in the north-west, which lengthened the scan wire
+by about a quarter on ``r12-3``. From release 1.3 the flops are grouped by leaf and by
+the subtree three tree levels above it, sorted by angle around the chain ends and cut
+into even pieces, and each chain goes out through every other subtree of its piece by
+distance and comes back through the rest, branch by branch. On ``r13-2`` the scan wire,
+counted pin to pin from each QN or scan input to the SI or scan output it feeds, is
+98.6 mm, against 109.4 mm with the release 1.2 order on the same tree and 90.8 mm as
+stitched, and 21,036 of 22,109 links share a leaf net in both orders. Clock gates take their test enable from ``scan_en``, and in ``test_mode``
 the reset synchronizers pass the port resets.
 
 =======  ===========  =================  ===========
