@@ -99,7 +99,7 @@ proc matches {inst name master} {
     } else {
       lappend found resized
     }
-  } elseif {[regexp {^(rebuffer|load_slew|remap)\d+$} $name]} {
+  } elseif {[regexp {^(rebuffer|load_slew|remap|wire)\d+$} $name]} {
     lappend found repair
   }
   if {$from eq "" && [drives_clock $inst]} {
