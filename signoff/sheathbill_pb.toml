@@ -40,11 +40,12 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# The tester takes 40% of the period on each side of the scan ports, 363.6 ps of the 909 ps core period.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.0, 0.3636]
+output_ns = [0.0, 0.3636]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
