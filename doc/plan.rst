@@ -456,6 +456,32 @@ capture clock shares no path with the port's reference, so the derate falls on i
 insertion. The causes and the runs that led here are in the records of the hold buffers
 on the release 1.1 layout and of the release 1.2 layout runs.
 
+Release 1.3 runs the same RTL at 909 ps. The final layout of run ``r13-2`` holds 99,095
+cells of 14,372.7 um2:
+
+===============================  ========  ==========  ===========
+Kind                             Cells     Area (um2)  Added (um2)
+===============================  ========  ==========  ===========
+synthesized, kept at its master  43,370    3,410.8     0
+synthesized, resized             11,330    947.0       +269.1
+scan flop swaps                  22,173    8,100.1     +1,634.3
+clock tree                       1,280     299.0       +299.0
+hold buffers                     5,120     361.6       +361.6
+setup and electrical repair      13,422    1,080.2     +1,080.2
+port buffers                     2,080     160.0       +160.0
+ECO slew resizes                 1         0.1         +0.1
+others (tie cells)               319       14.0        +14.0
+synthesized, removed             -2,438                -173.8
+placed cells                     99,095    14,372.7    +3,644.4
+===============================  ========  ==========  ===========
+
+Synthesis at 909 ps gives 79,311 cells of 10,728.3 um2 in this count, 124 um2 more than
+at 1,000 ps. The layout has fewer hold buffers (5,120 against 8,723), most of the
+difference on register data pins (3,566 against 6,991), and the cause was not traced
+further. By where their chain
+ends, 384 drive scan inputs, 3,566 register data pins, 980 SRAM inputs and 190 logic or
+port buffers. The SLVT share is 6.07% of the cells (2.02% in release 1.2).
+
 The clock report of ``release-2`` (``checks/clock_report.tcl``, functional mode) gives
 these figures of the tree at SS:
 
@@ -606,6 +632,8 @@ Run             Layout                  Drop, VDD           Drop, VSS        Pow
 ``release-1``   routed, freeze outline  2.37% (16.6 mV)     2.20% (15.4 mV)  179.8 mW
 ``release-2``   routed, freeze outline  2.37% (16.6 mV)     2.20% (15.4 mV)  179.8 mW
 ``release-4``   release 1.2             2.31% (16.2 mV)     2.16% (15.1 mV)  172.3 mW
+``base-909``    release 1.2 at 909 ps   2.43% (17.0 mV)     2.27% (15.9 mV)  180.5 mW
+``r13-2``       release 1.3, 909 ps     2.43% (17.0 mV)     2.27% (15.9 mV)  180.2 mW
 ==============  ======================  ==================  ===============  ========
 
 In ``release-2``, the run that signs off release 1.0, both rails drop most at the mask
@@ -652,7 +680,9 @@ to it at SS:
 The own clock report reads the slew at every pin of both trees at SS, TT and FF in both
 modes and fails on any pin over the constraints' limit. On ``r12-5`` the worst pin is
 67.6 ps at SS, and the ``clk`` mean insertion at SS is 465.3 ps against 496.2 ps in
-release 1.1.
+release 1.1. Release 1.3 builds the tree with the same settings at 909 ps: on ``r13-2``
+the worst pin is 63.8 ps at SS, the ``clk`` mean insertion at SS 463.3 ps, and the port
+registers lie from -12.1 to +16.7 ps of the mean.
 
 Port registers must arrive within 30 ps of the mean. Their clocks are set by
 construction (``runs/port_register_feeds.rst``):
@@ -862,6 +892,10 @@ Run             Layout                           Setup, SS         Hold
                                                  +841.4 ps shift   +8.9 ps FF, in both modes
 ``release-4``   release 1.2, sign-off            +29.7 ps func,    +16.3 ps SS, +14.4 ps TT,
                                                  +842.7 ps shift   +8.3 ps FF, in both modes
+``base-909``    release 1.2 layout at 909 ps,    -61.3 ps func     +8.3 ps FF
+                sign-off
+``r13-2``       release 1.3, 909 ps, sign-off    +8.8 ps func      +22.4 ps SS, +12.6 ps TT,
+                                                                   +6.4 ps FF
 ==============  ===============================  ================  ===========================
 
 The worst placed path is the drain picker of bank 0 (``issue_pick_high`` to
@@ -878,6 +912,73 @@ hold paths are scan connections in the bank state, ``alloc_slot_onehot[0]`` to t
 pin of ``line_valid[39]`` in bank 3 at SS and TT, and ``row_held[31]`` to the SI pin of
 ``row_held[30]`` in bank 0 at FF. The flow's timer gave +50.6 ps of setup and
 +25.2 ps and +9.5 ps of hold at SS and FF on the same layout.
+
+Path classes at 909 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every timed stage of the flow sorts its setup endpoints by cycle class and writes the
+failing count and worst slack of each class (``flow/path_classes.tcl``), and ``make
+retime`` times a routed layout at another period with its own parasitics. The release 1.2
+layout timed at 909 ps failed by up to 61.8 ps in the lookup port compare, the ingress
+arbitration, the epoch count, the drain picker and the port inputs and outputs, and by
+nothing in the SRAM cycles or the hops. Each failing path had been synthesized, sized and
+hold-repaired against 1,000 ps: deep cones mapped for the slower clock, and hold delay
+cells on port nets where setup then had room. The fix of every class is therefore the
+flow itself at the new period, with no placement bound, forced SLVT cone or RTL change:
+
+===================  ==========================================  ================  ==============
+Class                Cause at 909 ps on the release 1.2 layout   ``r13-2`` placed  ``r13-2`` final
+===================  ==========================================  ================  ==============
+tag compare          none (+70.3 ps)                             +52.7 ps          +113.4 ps
+byte merge           none (over +150 ps)                         over +150 ps      over +150 ps
+write hop            none (over +150 ps)                         over +150 ps      over +150 ps
+return hop           none (+63.1 ps)                             +148.3 ps         over +150 ps
+lookup port compare  delay cells on the port nets, 13 levels     +10.8 ps          +15.4 ps
+port inputs          delay cells sized for 1,000 ps              +84.9 ps          +12.8 ps
+port outputs         reset fan-out to the drain port, 12 levels  +52.3 ps          +51.8 ps
+drain picker         26 levels of ingress state                  +75.9 ps          +106.4 ps
+ingress              26 levels of arbitration                    +57.8 ps          +30.4 ps
+epoch                carry chain of the allocation count         +59.9 ps          +61.3 ps
+bank state           none (+9.8 ps)                              +58.0 ps          +20.5 ps
+===================  ==========================================  ================  ==============
+
+The placement column has ideal clocks and estimated wires. The port inputs lose most on
+the way to the final stage, because hold repair gives every ``wr_data`` and ``wr_be`` bit
+a chain of delay cells: the launch at the mean arrival and the capture on a gated branch
+share no clock path, so the 5% derates and the 8 ps uncertainty call for about 60 ps at
+FF, and the repair spends the setup slack that the 409 ps leave.
+
+Headroom at 833 ps
+~~~~~~~~~~~~~~~~~~
+
+The DDR5-4800 grade would run the core at 1.2 GHz (833 ps). The final layout of
+``r13-2``, timed at 833 ps with its own parasitics (``make retime RETIME_PERIOD=833``)
+and no new layout, fails by 63.5 ps:
+
+===================  ===============  ==================  ================================================
+Class                Worst at 833 ps  Failing endpoints   Worst path
+===================  ===============  ==================  ================================================
+port inputs          -63.5 ps         4,606               ``wr_data[295]`` to an ingress data register
+lookup port compare  -60.9 ps         16                  ``lk_req_addr[40]`` to ``u_lookup.waiting[9]``
+bank state           -55.5 ps         11                  ``issue_pick_high`` to ``cand_line`` in bank 3
+ingress              -45.6 ps         25                  ``port_valid`` to ``candidate_addr[3]``
+port outputs         -24.5 ps         2                   ``u_core_reset.stable`` to ``wr_ready``
+epoch                -14.7 ps         2                   ``alloc_slot[0]`` of bank 3 to ``alloc_count``
+lookup               -2.0 ps          1                   ``port_ready`` to ``lk_req_ready``
+tag compare          +37.4 ps         0                   tag macro to the address of ``data1``, bank 1
+drain picker         +30.4 ps         0
+return hop           +82.8 ps         0
+byte merge           +137.5 ps        0
+write hop            over +150 ps     0
+===================  ===============  ==================  ================================================
+
+The port inputs would need their hold delay and their setup inside 333 ps: the worst path
+is the port buffer and four delay cells (277 ps at SS), which a repair against 833 ps
+would have to shorten by 64 ps while keeping about 60 ps of hold at FF. The lookup port
+compare would need a faster 46-bit match or a capture clock later than the mean, which
+the 30 ps rule for port registers limits. The tag compare keeps +37.4 ps, so the SRAM
+cycles are not the first limit of the next grade. These figures are a timing of the
+909 ps layout, not of a layout made for 833 ps.
 
 Lookup latency
 ~~~~~~~~~~~~~~

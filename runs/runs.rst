@@ -306,9 +306,43 @@ database. Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - 14,576
+   * - ``base-909``
+     - ``9541d41``, release 1.2 layout of ``release-4``
+     - timed at 909 ps with no new layout (sign-off slack, power, IR drop and the flow's
+       timer by path class): setup fails in 25 endpoints, power 180.5 mW, IR 2.43%
+     - -61.8 (sign-off -61.3)
+     - -986.7 (sign-off)
+     - +8.3 (sign-off)
+     -
+     - 0
+     - 14,576
+   * - ``r13-1``
+     - 909 ps, from the working tree ahead of ``486177f``, whose constraints differ only in
+       comments
+     - final stage; sign-off slack, power and IR drop on it: setup +10.2 ps, 180.1 mW,
+       2.43%
+     - +7.8
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 14,360
+   * - ``r13-2``
+     - ``621b3f8``, scan order of release 1.3
+     - final stage, views, pictures and every own check; sign-off slack, power and IR drop
+       on it: setup +8.8 ps, hold +6.4 ps, 180.2 mW, 2.43%
+     - +12.8 (sign-off +8.8)
+     - 0
+     - +7.8 (sign-off +6.4)
+     - 0
+     - 0
+     - 14,373
 
 Records of the runs that decided something:
 
+- ``release_1_3_baseline.rst``: the release 1.2 layout timed at 909 ps, by path class, with power and IR drop
+- ``release_1_3_layout.rst``: runs ``r13-1`` and ``r13-2``, the 909 ps clock by class and the scan order
+- ``bench_apb_909.rst``: why the locked bench's APB run fails at 909 ps, and the pending rows behind it
 - ``hold_cause_release_1_1.rst``: why nearly every scan link of release 1.1 carried a hold buffer
 - ``release_1_2_layout.rst``: runs ``r12-1`` to ``r12-5``, the scan order, tree slew, hold repair and gated rows
 - ``eco_guards.rst``: the ECO stage's own guards seen to fail on bad inputs
