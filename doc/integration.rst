@@ -9,19 +9,19 @@ What is seen at the ports and registers is given in the interface specification
 (Sheathbill-PB interface). These notes add what the chip team needs to place, clock,
 power, time and test the block.
 
-Release 1.2 has the function of release 1.1, with ACK_ERROR in bit 1 of CONTROL
-(interface specification, section Registers), folded into the RTL and laid out anew. It
-recovers area and power inside the same outline, pins and pin order, so an integrator's
-floorplan and pin-order file of release 1.0 and 1.1 stay as they are. The membership
-matrix of each bank is now clocked by row through clock gates, the scan chains follow the
-clock tree, and every clock-tree pin is held to 75 ps. The timing models, netlist, SPEF
-and GDS are new, and the chain order within the chains differs from release 1.1.
+Release 1.3 is the DDR5-4400 grade: the core clock ``clk`` runs at 909 ps (1.1 GHz),
+with the function, outline, pins and pin order of release 1.2. The port delays stay in
+ps, so the time inside the block on every ``clk`` port is 91 ps shorter (Port budgets).
+The RTL is that of release 1.2, laid out anew at the new clock, with the scan chains
+ordered out and back from their end registers. The timing models, netlist, SPEF and GDS
+are new, and the order within the chains differs from release 1.2. Release 1.2 stays
+the 1.0 GHz part and keeps its own views.
 
-The hand-off views of release 1.2, and every figure below, come from run ``release-4``,
-whose layout is that of run ``r12-5`` (the same DEF). Figures that rest on the
-typical-only SRAM views are marked as estimates. The sign-off results of that run are
-given in the sign-off results (Sheathbill-PB sign-off results). The figures of release
-1.1 (run ``release-3``) are kept beside them where they changed.
+The hand-off views of release 1.3, and every figure below, come from run ``release-5``,
+whose layout is that of run ``r13-2``. Figures that rest on the typical-only SRAM views
+are marked as estimates. The sign-off results of that run are given in the sign-off
+results (Sheathbill-PB sign-off results). The figures of release 1.2 (run
+``release-4``) are kept beside them where they changed.
 
 Placement
 ---------
@@ -57,7 +57,7 @@ Clocks
 =========  =======  =============================================================
 Clock      Period   Use
 =========  =======  =============================================================
-``clk``    1.0 ns   core and every port but APB, from DDR5-4000 at 1:2
+``clk``    909 ps   core and every port but APB, from DDR5-4400 at 1:2
 ``pclk``   10 ns    APB front end, asynchronous to ``clk``
 both       10 ns    scan shift
 =========  =======  =============================================================
@@ -75,29 +75,28 @@ registers, without macros and clock gates, and includes the BUFx4 that the const
 put in front of the clock pin. The timing models leave that driver out.
 
 ==========================================  ==============  ==============  ==============
-Figure (``release-4``)                      SS              TT              FF
+Figure (``release-5``)                      SS              TT              FF
 ==========================================  ==============  ==============  ==============
-``clk`` mean insertion                      465.3           356.5           294.8
-``clk`` registers, earliest to latest       394.8 to 505.3  301.4 to 386.4  248.3 to 318.5
-port registers from that mean               -20.4 to +26.7  -14.8 to +21.2  -11.1 to +17.3
-``pclk`` mean insertion                     181.4           137.8           112.6
-``pclk`` port registers from that mean      -2.4 to +1.8    -1.9 to +1.4    -1.7 to +1.2
+``clk`` mean insertion                      463.3           351.9           288.8
+``clk`` registers, earliest to latest       382.1 to 498.5  295.0 to 376.7  245.2 to 308.3
+port registers from that mean               -12.1 to +16.7  -9.7 to +12.0   -9.0 to +10.6
+``pclk`` mean insertion                     218.7           166.0           136.2
+``pclk`` port registers from that mean      -0.9 to +0.8    -1.1 to +0.9    -1.2 to +1.0
 ==========================================  ==============  ==============  ==============
 
-In release 1.1 (``release-3``) the ``clk`` mean insertion was 496.2, 376.1 and 308.1 ps
-and the ``pclk`` one 127.4, 96.1 and 79.0 ps at SS, TT and FF. The ``pclk`` tree of
-release 1.2 has five buffer stages to every register against two, because the tree
-builder now holds every tree pin to the slew limit, so it is later by about 54 ps at SS.
-Every clock-tree pin is within 75 ps at every corner (67.6 ps at worst, at SS).
+In release 1.2 (``release-4``) the ``clk`` mean insertion was 465.3, 356.5 and 294.8 ps
+and the ``pclk`` one 181.4, 137.8 and 112.6 ps at SS, TT and FF, with port registers
+from -20.4 to +26.7 ps of the mean at SS. Every clock-tree pin is within 75 ps at every
+corner (63.8 ps at worst, at SS).
 
 The 6,332 ``clk`` port registers lie within the design plan's 30 ps of the mean in both
 modes at every corner. Their clocks are set by construction, as the run record Port
 register feeds describes.
 
 If the ``clk`` pin is clocked together with the spine instead, hold into the block fails.
-The read-back of the ``release-4`` views, with the clock propagated over a bare wire to
-the pin, gave a hold slack into ``wr_valid`` of -309.1 ps at SS, -235.0 ps at TT and
--195.2 ps at FF, against +191.2, +149.0 and +122.6 ps with a balanced clock (estimates).
+The read-back of the ``release-5`` views, with the clock propagated over a bare wire to
+the pin, gave a hold slack into ``wr_valid`` of -305.2 ps at SS, -233.4 ps at TT and
+-194.7 ps at FF, against +187.4, +140.4 and +112.5 ps with a balanced clock (estimates).
 Only ``wr_valid`` was timed this way, and the other inputs with a zero minimum delay can
 be expected to behave alike.
 
@@ -112,19 +111,21 @@ meet an abutting block, which sets the output loads.
 ==========================================  =====  ========  =========  ===========  ======
 Ports                                       Clock  Input ps  Output ps  Inside, ps   Load
 ==========================================  =====  ========  =========  ===========  ======
-``wr_``, ``lk_``                            clk    500       500        500          10 fF
-``dr_ready``, ``ack_valid``, ``ack_epoch``  clk    350                  650
-``dr_`` outputs                             clk              400        600          5 fF
+``wr_``, ``lk_``                            clk    500       500        409          10 fF
+``dr_ready``, ``ack_valid``, ``ack_epoch``  clk    350                  559
+``dr_`` outputs                             clk              400        509          5 fF
 ``apb_``                                    pclk   4,000     4,000      6,000        5 fF
-``scan_in``, ``scan_out`` [62:0]            clk    400       400        600          5 fF
+``scan_in``, ``scan_out`` [62:0]            clk    363.6     363.6      545.4        5 fF
 ``scan_in``, ``scan_out`` [63]              pclk   4,000     4,000      6,000        5 fF
 ==========================================  =====  ========  =========  ===========  ======
 
-The table gives the functional mode. In shift both clocks run at 10 ns, the functional
-ports keep their delays, and every scan port takes 4,000 ps each side. ``scan_en`` and
-``test_mode`` are held constant in each mode and are not timed, so the tester must settle
-them before the first shift edge. ``rst_n`` and ``presetn`` are bounded by a
-``set_max_delay`` of 1,000 ps and have no hold check.
+The table gives the functional mode at 909 ps. The external delays are those of release
+1.2 in ps, so each ``clk`` port has 91 ps less inside the block than at 1.0 ns. The
+functional-mode scan ports take 40% of the period on each side. In shift both clocks run
+at 10 ns, the functional ports keep their delays, and every scan port takes 4,000 ps
+each side. ``scan_en`` and ``test_mode`` are held constant in each mode and are not
+timed, so the tester must settle them before the first shift edge. ``rst_n`` and
+``presetn`` are bounded by a ``set_max_delay`` of 1,000 ps and have no hold check.
 
 Resets
 ------
@@ -136,10 +137,10 @@ rises. Either reset can be asserted alone. In ``test_mode`` the synchronizers pa
 pins through.
 
 =============  ==============================================  ============================
-Reset          Minimum length                                  At 1.0 and 10 ns
+Reset          Minimum length                                  At 909 ps and 10 ns
 =============  ==============================================  ============================
-``rst_n``      4 ``clk`` periods, then 4 ``pclk`` periods      44 ns
-``presetn``    4 ``pclk`` periods, then 4 ``clk`` periods      44 ns
+``rst_n``      4 ``clk`` periods, then 4 ``pclk`` periods      43.6 ns
+``presetn``    4 ``pclk`` periods, then 4 ``clk`` periods      43.6 ns
 =============  ==============================================  ============================
 
 A core reset discards every buffered epoch and restarts the epoch numbers at 0. The
@@ -156,7 +157,7 @@ the reset values and the error responses are in the interface specification, sec
 Registers. ``apb_pwdata[31:16]`` is not read, because no writable register is wider than
 16 bits.
 
-Release 1.1 added ACK_ERROR in bit 1 of CONTROL, and release 1.2 keeps it. The rest of
+Release 1.1 added ACK_ERROR in bit 1 of CONTROL, and releases 1.2 and 1.3 keep it. The rest of
 the register map is that of release 1.0, in which bit 1 reads 0 and ignores a write.
 
 Scan
@@ -177,7 +178,8 @@ Chains   Clock  Flops each            Starts and ends on
 The limit is 450 flops a chain. The ``clk`` chains start and end on ingress data
 registers, which lie under the west scan pins and are port registers of the write
 interface. From release 1.2 the flops between them follow the clock tree, leaf by leaf,
-so the order within a chain differs from release 1.1. Of the 64 chains, 55 invert from
+and from release 1.3 each chain goes out and back through neighbouring parts of the
+tree from its end registers, so the order within a chain differs from release 1.2. Of the 64 chains, 55 invert from
 scan input to scan output, since the scan flops have QN only. The chain order is in the
 delivered netlist.
 
@@ -251,7 +253,7 @@ floorplan           ``sheathbill_pb_floorplan.def``         floorplan stage with
                                                             macros, taps and grid
 ==================  ======================================  ===============================
 
-The integrator should note the following about the views of ``release-4``:
+The integrator should note the following about the views of ``release-5``:
 
 - Every timing model is an estimate, because the 24 SRAMs have only an uncharacterized
   typical view, which serves every corner with a 10% derate.
