@@ -1161,7 +1161,10 @@ Figure                     Measured as                                  Limit
 Every run asserts the lookup latency, so the gate-level runs on the routed netlist check
 it too. The sign-off command runs the testbench on RTL and netlists, mutants from the
 first landing whose testbench passes, and coverage from RTL freeze. CI proves the last
-netlist of its flow equal to the RTL.
+netlist of its flow equal to the RTL. At 909 ps the ``apb`` run of seed 1 fails on the
+bench's own assumption that a ``pclk`` period holds a whole number of ``clk`` periods,
+which holds at 1.0 ns only, so coverage and mutants cannot run for release 1.3 (record
+The APB test of the locked testbench at 909 ps).
 
 Our own scripts cover the rest:
 
