@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import re
 import sys
 from pathlib import Path
 
@@ -105,6 +106,8 @@ def main():
         if status not in ("PASS", "N/A"):
             failing = [item for item in items if item.get("status") not in ("pass", None)]
             note = "; ".join(f"{item['name']}: {item.get('text', '')}" for item in failing[:2]) or note
+            # The build folder may be a link to elsewhere, whose absolute path the report gives.
+            note = re.sub(r"(?<!\S)/\S*?/(signoff/[\w.-]+/)", r"build/\1", note)
         rows.append([name, status, summary.replace("\n", " ")[:60], ("estimate: " + note) if name in ESTIMATES and status == "PASS" else note])
     out += [table(rows, ["Check", "Verdict", "Items", "Note"]), ""]
 
