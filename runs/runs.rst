@@ -337,12 +337,34 @@ database. Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - 14,373
+   * - ``release-5``
+     - ``142a879``, release 1.3
+     - make signoff from a fresh clone with --record, SIGNOFF OPEN (bench, coverage,
+       mutants and gatesim open on the APB run at 909 ps); every own check passed; DEF
+       equal to ``r13-2``
+     - +12.8 (sign-off +8.8)
+     - 0
+     - +7.8 (sign-off +6.4)
+     - 0
+     - 0
+     - 14,373
+   * - ``release-5-bars``
+     - ``142a879``, release 1.3
+     - sign-off with the release bars on the build of ``release-5``, SIGNOFF FAIL on the
+       four open checks alone; faults 8 of 8, record 20 of 20
+     - sign-off +8.8
+     - 0
+     - sign-off +6.4
+     - 0
+     - 0
+     - 14,373
 
 Records of the runs that decided something:
 
 - ``release_1_3_baseline.rst``: the release 1.2 layout timed at 909 ps, by path class, with power and IR drop
 - ``release_1_3_layout.rst``: runs ``r13-1`` and ``r13-2``, the 909 ps clock by class and the scan order
 - ``bench_apb_909.rst``: why the locked bench's APB run fails at 909 ps, and the pending rows behind it
+- ``release_1_3_signoff.rst``: the record run and the run with the release bars of release 1.3
 - ``hold_cause_release_1_1.rst``: why nearly every scan link of release 1.1 carried a hold buffer
 - ``release_1_2_layout.rst``: runs ``r12-1`` to ``r12-5``, the scan order, tree slew, hold repair and gated rows
 - ``eco_guards.rst``: the ECO stage's own guards seen to fail on bad inputs
