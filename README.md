@@ -6,62 +6,90 @@ banks of SRAM, and each epoch is handed to the DDR5 controller's write port only
 every line of the epoch before it has been acknowledged by the media. A lookup port
 returns the newest buffered bytes of a line so that the controller can merge reads, and
 APB holds configuration, status and counters. The block is one flat level,
-`sheathbill_pb`, in ASAP7 at 1.0 GHz, with 24 SRAM macros placed among the standard
-cells, on a 447.12 x 223.56 um die.
+`sheathbill_pb`, in ASAP7, with 24 SRAM macros placed among the standard cells, on a
+447.12 x 223.56 um die. Release 1.3 runs the core at 1.1 GHz (909 ps) for the DDR5-4400
+grade; release 1.2 is the 1.0 GHz part.
 
-![Routed layout](doc/images/routed.png)
+![Cells by unit](doc/images/placed.png)
 
-The routed layout of release 1.2 from run release-4: four bank slices west to east, each
-with its four data macros in two pairs and its tag and mask macros along the south edge,
-the port logic in the north strip below its pins. The placement picture and the
-congestion map of the same run are `doc/images/placed.png` and
-`doc/images/congestion.png`, drawn by `flow/picture.tcl` and the report stage.
+The release 1.3 layout of run r13-2 (rebuilt byte for byte by run release-5), cells coloured by unit: four bank slices west to east,
+each with its four data macros in two pairs and its tag and mask macros along the south
+edge, the ingress, lookup and drain logic in the north strip below their pins (the bands
+along the edges), and the clock trunk in black along the strip. Most gates carry no unit
+name after synthesis and are grey.
 
-## Release 1.2
+![Routed window](doc/images/routed.png)
 
-Release 1.2 has the function of release 1.1, with its change folded into the RTL and the
-testbench, and recovers area and power inside the same outline, pins and pin order. Each
-row of 16 membership bits of an epoch slot is now clocked through a gate of its own, the
-scan chains are ordered along the clock tree once it is built, every clock-tree pin is
-held to 75 ps, and hold is repaired on global routes and at the closing ECO on extracted
-wires (release note Sheathbill-PB release 1.2, in `doc/`; records
-`runs/hold_cause_release_1_1.rst` and `runs/release_1_2_layout.rst`).
+A 24 by 16 um window of the routed north strip, M2 to M7. The congestion map of the same
+run is `doc/images/congestion.png`. The pictures are drawn by `flow/picture_units.py`,
+`flow/picture_routed.py` and the report stage (`make pictures`).
 
-Run release-4, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit 9541d41
-with an empty build folder (2 h 2 min), rebuilt every result from the RTL and gave
-**SIGNOFF PASS** with the release bars: 29 checks passed, among them the area and power
-goals, faults 8 of 8 (each own check failed on its planted input) and record 20 of 20,
-with an empty pending list; lock, frozen, antenna, rebuilt and levels had nothing to judge
-(no locked copy stood beside the clone; CI compares the lock). Every own check passed on
-the final layout. Release 1.2 is signed off at that commit; later commits change only
-notes, proofs, pictures and the results generator. The record of the run
-(`runs/release_1_2_signoff.rst`) gives the steps before it, and the sign-off results (in `doc/`) give every check. Figures that
-rest on the typical-only SRAM views are estimates.
+## Release 1.3
 
-| Target (the specification) | Limit | Release 1.1, run release-3 | Release 1.2, run release-4 |
+Release 1.3 is the DDR5-4400 grade of the block: `clk` runs at 909 ps in the functional
+mode, with the RTL, outline, pins and pin order of release 1.2. The port delays stay in
+ps, so the time inside the block shrinks by 91 ps on every `clk` port. Synthesis and every
+repair stage at the new period closed each path class that failed on the release 1.2
+layout, without placement bounds, forced SLVT cones or RTL changes, and the scan chains
+now go out and back through neighbouring clock subtrees from their end registers
+(release note Sheathbill-PB release 1.3, in `doc/`; records
+`runs/release_1_3_baseline.rst`, `runs/release_1_3_layout.rst` and
+`runs/bench_apb_909.rst`).
+
+Run release-5, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 142a879
+with an empty build folder (1 h 43 min), rebuilt every result from the RTL and renewed
+the whole sign-off record (`runs/signoff.csv`). Its verdict is **SIGNOFF OPEN**: 24 checks
+passed, among them lock and the goals (period, cell area, power, IR drop, die area and
+aspect, and the bench figures, 11 of 11), and bench, coverage, mutants and gate simulation are open on the
+pending list, all because the locked bench's run `test=apb,seed=1` fails at 909 ps
+(below). Frozen, antenna, rebuilt, levels, faults and record had nothing to judge in that
+run. Every own check passed on the final layout. **Release 1.3 is therefore not signed
+off at 1.1 GHz.** Run release-5-bars, `signoff run signoff/sheathbill_pb.toml --release` on the same build with the new record in place (1 h 33 min), gave **SIGNOFF FAIL**: the release bars take no open row, so bench and gate simulation fail and coverage and mutants cannot run there, while the other 26 checks passed, faults 8 of 8 (each own check failed on its planted input), record 20 of 20 and the goals 11 of 11 among them. The record of the runs (`runs/release_1_3_signoff.rst`) gives the
+steps, and the sign-off results (in `doc/`) give every check; those of release 1.2 are
+kept as Sheathbill-PB release 1.2 sign-off results. Figures that rest on the
+typical-only SRAM views are estimates.
+
+| Target (the specification, and the goals of release 1.3) | Limit | Release 1.2, run release-4 (1.0 ns) | Release 1.3, run release-5 (909 ps) |
 |---|---|---|---|
-| setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty | slack at least 0 | +48.8 ps at SS (shift +841.4 ps) | +29.7 ps at SS (shift +842.7 ps), both modes, every corner |
-| hold at SS, TT and FF, 8 ps uncertainty | slack at least 0 | +8.9 ps FF, +15.9 ps TT, +25.4 ps SS | +8.3 ps FF, +14.4 ps TT, +16.3 ps SS |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | met | met, with 75 ps at every clock-tree pin in the SDC |
-| clock-tree pin slew, own clock report, every corner and mode | 75 ps (the constraints, from release 1.2) | 129.3 ps at SS (no limit in the SDC) | 67.6 ps at SS, 62.7 ps at TT, 63.9 ps at FF |
-| port registers around the mean arrival | 50 ps (sign-off), 30 ps (plan) | 27.5 ps; -18.4 to +27.9 ps at SS (own) | 26.8 ps; -20.4 to +26.7 ps at SS (own) |
-| register clock-pin slew | 60 ps at TT | 37.3 ps | 37.8 ps |
+| `clk` period, functional mode | at most 0.909 ns (goal) | 1.0 ns | 0.909 ns |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | +29.7 ps at SS (shift +842.7 ps) | +8.8 ps at SS (shift +842.5 ps), both modes, every corner |
+| hold at SS, TT and FF, 8 ps uncertainty | slack at least 0 | +8.3 ps FF, +14.4 ps TT, +16.3 ps SS | +6.4 ps FF, +12.6 ps TT, +22.4 ps SS |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | met, with 75 ps at every clock-tree pin in the SDC | met, with 75 ps at every clock-tree pin in the SDC |
+| clock-tree pin slew, own clock report, every corner and mode | 75 ps (the constraints) | 67.6 ps at SS, 62.7 ps at TT, 63.9 ps at FF | 63.8 ps at SS, 56.8 ps at TT, 54.7 ps at FF |
+| port registers around the mean arrival | 50 ps (sign-off), 30 ps (plan) | 26.8 ps; -20.4 to +26.7 ps at SS (own) | 13.3 ps; -12.1 to +16.7 ps at SS (own) |
 | ingress throughput | at least 990 writes per 1,000 cycles | 996 | 996 |
 | drain throughput | at least 480 lines per 1,000 cycles | 500 | 500 |
 | epoch gap | at most 45 cycles | 42 | 42 |
-| lookup latency, every bank | at most 7 cycles | 6 on the RTL and the routed netlist | 6 on the RTL and the routed netlist |
-| static IR drop | 2.5% per rail | 2.37% VDD, 2.20% VSS (estimate) | 2.31% VDD, 2.16% VSS (estimate) |
-| power on the workload at TT | at most 177.5 mW (release 1.2 goal) | 179.8 mW (estimate) | 172.3 mW (estimate) |
-| standard cell area | at most 15,000 um2 (release 1.2 goal) | 16,632.9 um2 | 14,576.2 um2 |
-| hold buffers (make cell-kinds) | recorded | 34,457 (release 1.0 layout) | 8,723 |
-| DRC, LVS, equivalence, RTL proof, gate simulation, crossings | clean | pass | pass |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | 27 of 30, 18 of 20 |
-| coverage | 90% lines and branches | 99.7% lines, 99.4% branches | 99.7% lines, 99.4% branches |
-| cells | estimate 50,000; ceiling 100,000 | 75,644 synthesized, 125,497 placed | 76,282 synthesized, 100,331 placed |
-| SLVT share | at most 25% of cells | 3.6% | 2.02% |
+| lookup latency, every bank | at most 7 cycles | 6 on the RTL and the routed netlist | 6 on the RTL, 6 on the routed netlist |
+| static IR drop | 2.5% per rail (limit and goal) | 2.31% VDD, 2.16% VSS (estimate) | 2.43% VDD, 2.27% VSS (estimate) |
+| power on the workload at TT | at most 185 mW (release 1.3 goal) | 172.3 mW (estimate; goal then 177.5 mW) | 180.2 mW (estimate) |
+| standard cell area | at most 15,000 um2 (goal) | 14,576.2 um2 | 14,372.7 um2 |
+| SLVT share | at most 25% of cells | 2.02% | 6.07% |
+| hold buffers (make cell-kinds) | recorded | 8,723 | 5,120 |
+| bench, every run | passes | 16 of 16 | 15 of 16: `test=apb,seed=1` fails (open) |
+| coverage | 90% lines and branches | 99.7% lines, 99.4% branches | not measured (open) |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | not measured (open) |
+| gate simulation | every run on both netlists | pass | 22 of 24: `test=apb,seed=1` fails on both (open) |
+| DRC, LVS, equivalence, RTL proof, crossings | clean | pass | pass |
+| cells | estimate 50,000; ceiling 100,000 | 76,282 synthesized, 100,331 placed | 79,311 synthesized, 99,095 placed |
 | scan chains | at most 450 flops each | 64 chains of at most 351, all shifted | 64 chains of at most 351, all shifted |
-| outline | 2:1, set at freeze from 50% utilization | 447.12 x 223.56 um, 50.0% | 447.12 x 223.56 um (frozen), 47.9% |
+| scan wire, pin to pin, same tree | recorded | 109.4 mm with the release 1.2 order | 98.6 mm |
+| outline | 2:1, set at freeze from 50% utilization | 447.12 x 223.56 um (frozen), 47.9% | 447.12 x 223.56 um (frozen), 47.7% |
 | signal layers | M1 to M7, power on M8 and M9 | M2 to M7, clock on M6 and M7 | M2 to M7, clock on M6 and M7 |
+
+The headroom for the DDR5-4800 grade (833 ps) is in the plan's Timing section: timed at
+833 ps with no new layout, the final layout misses by 63.5 ps, first in the port inputs
+and the lookup port compare, while the tag compare keeps +37.4 ps.
+
+## Release 1.2
+
+Release 1.2 (design files of commit 9541d41, notes up to 274c85b) has the function of
+release 1.1 at 1.0 GHz and recovers area and power inside the same outline, pins and pin
+order. Run release-4, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of 9541d41
+with an empty build folder, gave **SIGNOFF PASS** with the release bars (29 checks, the
+area and power goals, faults 8 of 8, record 20 of 20, an empty pending list), and every own
+check passed. Its figures stand in the table above, and its release note is
+Sheathbill-PB release 1.2, in `doc/`.
 
 ## Release 1.1
 
@@ -70,8 +98,7 @@ ACK_ERROR in bit 1 of CONTROL, made as a functional ECO on the routed release 1.
 database. Run release-3, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of a36f848
 with an empty build folder, gave **SIGNOFF PASS** for the ECO configuration (29 checks),
 every own check passed, and the run with the release bars passed too (31 checks, faults 8
-of 8). Its figures stand in the table above and its release note is Sheathbill-PB release
-1.1, in `doc/`.
+of 8). Its figures are in its release note, Sheathbill-PB release 1.1, in `doc/`.
 
 ## Release 1.0
 
@@ -84,36 +111,45 @@ check passed, and the run with the release bars (30 checks, faults 8 of 8) passe
 ## Rebuilding a release
 
 Each release is rebuilt from its own commit, in a fresh clone with an empty build folder.
-Release 1.2 is built by the head of the repository; releases 1.0 and 1.1 only from their
-own commits, since head has changed their sources.
+Release 1.3 is built by the head of the repository; releases 1.0 to 1.2 only from their
+own commits, since head has changed their sources (release 1.2 runs at 1.0 ns there).
 
 | Release | Commit | Command |
 |---|---|---|
 | 1.0 | 2fecf65 (design files), 9849281 (notes) | `make signoff` at 2fecf65, or `make signoff-release-1.0` at 88aa55b |
 | 1.1 | a36f848 (design files), 88aa55b (notes) | `make signoff` at a36f848 or 88aa55b |
-| 1.2 | 9541d41 (design files), later commits (notes) | `make signoff SIGNOFF_FLAGS=--release` at head |
+| 1.2 | 9541d41 (design files), 274c85b (notes) | `make signoff SIGNOFF_FLAGS=--release` at 9541d41 or 274c85b |
+| 1.3 | 142a879 (design files), later commits (notes) | `make signoff` at head (`SIGNOFF_FLAGS=--record` renews the record, as run release-5 did), then `signoff run signoff/sheathbill_pb.toml --release --out build/signoff/release_bars` for the release bars |
 
 ## What is closed and what is open
 
-Closed: every sign-off check of run release-4 on release 1.2 passed with the release
-bars and an empty pending list, the area and power goals included, and so did the own
-checks on the final layout (floorplan and scan targets, reset X, SLVT share, scan shift
+Closed: in run release-5 every sign-off check of release 1.3 at 909 ps passed but for the
+four open rows below, the period, area, power and IR drop goals included, and so did every
+own check on the final layout (floorplan and scan targets, reset X, SLVT share, scan shift
 through all 64 chains, the clock report with its 75 ps slew limit in both modes at SS, TT
-and FF, utilization and the routed lookup latency). The hand-off views read back with no
-arc from `rst_n` or `presetn` to an output. `make proofs` passes its three proofs on the
-release 1.2 RTL and fails each on its broken copy.
+and FF, utilization and the routed lookup latency). The hand-off views at 909 ps read back
+with no arc from `rst_n` or `presetn` to an output. `make model` passes its three models
+and finds the counterexample of each of its five broken copies.
 
-Open, not sign-off items: the mutant survivors listed in `tb/README.rst` with their reasons
-(the command keeps its no-effect proofs at 20 s of CPU time whatever the patience:
-`runs/mutants_proof.rst`); the drain's guard against issuing while a write of its epoch is
-in a bank pipeline, which no bench run reaches (the epoch model shows it is needed); the
-SRAM views, which are typical-only, so timing through the macros, power, IR drop and the
-timing models are estimates; the scan wire, which the order along the tree lengthened by
-about a quarter, since every chain returns to its end register in the north-west (design
-review record, row R3); and the ECO stage's change detection, which rests on simulation
-signatures outside the fan-out of new registers, with sign-off's equivalence check behind
-it (`runs/eco_ack_error.rst`). The utilization check now holds the frozen outline and at
-most 51%, because release 1.2 fills 47.9% of the core that was frozen at 50%.
+Open, and the reason that release 1.3 is not signed off at 1.1 GHz: the locked bench's run
+`test=apb,seed=1` fails at 909 ps, because its ACK_ERROR sweep takes one count of `clk`
+edges from the `pclk` edge that starts an APB write to the edge at which it acts, which is
+fixed only when a 10 ns `pclk` period holds a whole number of `clk` periods. Coverage and
+mutants cannot run while that run fails, and gate simulation fails it on both netlists.
+The four rows stand in `signoff/pending` with their reasons (`runs/bench_apb_909.rst`).
+The run with the release bars therefore cannot pass, and release-5-bars failed on these four checks alone. The mutant check with
+patience (`make mutants-proof`) cannot run for the same reason.
+
+Open, not sign-off items: the mutant survivors of release 1.2 listed in `tb/README.rst`;
+the drain's guard against issuing while a write of its epoch is in a bank pipeline, which
+no bench run reaches (the epoch model shows it is needed); the SRAM views, which are
+typical-only, so timing through the macros, power, IR drop and the timing models are
+estimates; the longest scan links, which the new order does not shorten (504 um), and
+the scan wire after routing, which was not measured net by net; the thin setup and hold
+margins at 909 ps (+8.8 ps and +6.4 ps), which leave the port inputs and the lookup port
+compare as the first paths of a faster grade; and the ECO stage's change detection, which
+rests on simulation signatures outside the fan-out of new registers, with sign-off's
+equivalence check behind it (`runs/eco_ack_error.rst`).
 
 The closure of release 1.0 from the baseline run on the freeze layout is recorded in
 `runs/`: the baseline sign-off (`runs/baseline_signoff.rst`), the port register feeds
@@ -160,7 +196,8 @@ project's own checks on the final layout; `SIGNOFF_FLAGS=--record` renews
 takes the two only in separate runs). The functional
 ECO stage (`eco.mk`) is kept for the next change to a released layout and runs only when
 `ECO_NAME` names a patch in `eco/`. Other targets: `make synth`,
-`make place`, `make final`, `make gds`, `make views` (GDS, abstract, SS/TT/FF timing
+`make place`, `make final`, `make gds`, `make retime` (a routed layout timed at another
+`clk` period, by path class), `make views` (GDS, abstract, SS/TT/FF timing
 models, netlist, SPEF, mode constraints and floorplan DEF, checked against the pin-order
 file and read back into a small top), `make cell-kinds` (placed cells by kind),
 `make mutants-proof`, `make pictures`, `make proofs` for the proofs in `proofs/` (about five minutes, outside
