@@ -276,6 +276,26 @@ cell-kinds:
 mutants-proof:
 	signoff run signoff/sheathbill_pb-proof.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants_proof
 
+# APB EDGE RULE
+# Short runs of the bench's APB test over clk periods and seeds (tb/apb_runs.py), each with its own build folder.
+# apb-faults plants each fault of tests/faults in a copy of the RTL, where every run must fail.
+APB_PERIODS ?= 1.0,0.909,0.833,0.937
+APB_SEEDS ?= 1-8
+APB_JOBS ?= 8
+.PHONY: apb-runs apb-coincident apb-faults
+apb-runs:
+	python3 tb/apb_runs.py --out build/apb_runs --periods $(APB_PERIODS) --seeds $(APB_SEEDS) -j $(APB_JOBS)
+
+# Every request edge of the sweeps at the same instant as a clk edge: clk rises at 500 ps + k ns, pclk at 6.5 ns + 10 j ns.
+apb-coincident:
+	python3 tb/apb_runs.py --out build/apb_coincident --periods 1.0 --seeds 1-2 --phase-ps 1500 -j $(APB_JOBS)
+
+apb-faults:
+	python3 tb/apb_runs.py --out build/apb_fault_clear --fault tests/faults/ack_clear_wins.patch \
+		--periods 1.0,0.909 --seeds 1-2 -j $(APB_JOBS)
+	python3 tb/apb_runs.py --out build/apb_fault_stage --fault tests/faults/request_extra_stage.patch \
+		--periods 1.0,0.909 --seeds 1-2 -j $(APB_JOBS)
+
 # PROTOCOL MODELS
 # The Murphi models run outside CI; each runs with its fixes and once with each fix taken out, which must fail.
 .PHONY: model

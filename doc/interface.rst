@@ -288,10 +288,64 @@ Requests that meet
      - counted against the old tail only if it names it; otherwise it is an error
    * - acknowledgment and handshake of the same epoch in one cycle
      - both are counted; the acknowledgment must be for a line handed over earlier
-   * - rejected acknowledgment at the edge at which a write clears ACK_ERRORS
+   * - rejected acknowledgment at the edge at which a write clears ACK_ERRORS (APB
+       accesses gives the edge)
      - the rejection is counted after the clear, so ACK_ERRORS reads 1
    * - rejected acknowledgment at the edge at which a CONTROL write clears ACK_ERROR
      - the flag stays set (release 1.1)
+
+APB accesses
+------------
+
+Accesses follow APB3: a setup phase, in which ``apb_psel`` is high and ``apb_penable``
+low, then an access phase with ``apb_penable`` high, which ends at the ``pclk`` edge at
+which ``apb_pready`` is high (the edge that completes the access). The block passes each
+access to the ``clk`` domain by a request and acknowledge handshake with a two-flop
+synchronizer in each direction, so an access takes several ``pclk`` cycles, and it acts
+in the core at a single ``clk`` edge: a write changes its register or clears its counter
+there, and a read takes its register's value there.
+
+For an access made with both resets released and no reset during it, the edge at which
+it acts is counted from its request edge R, a ``pclk`` edge:
+
+- R is the ``pclk`` edge that samples the access's setup phase.
+- When the setup phase is sampled at the first ``pclk`` edge after the edge that
+  completed the access before it (back to back), R is the ``pclk`` edge after that one,
+  because the acknowledge of the earlier access is still seen for one more ``pclk``
+  edge.
+
+The access acts at the fourth rising edge of ``clk`` after R: the request synchronizer
+takes the request at the first and second ``clk`` edges after R, the access is launched
+at the third and acts at the fourth. An acknowledgment on ``ack_`` is taken one ``clk``
+edge after the edge that samples it, and is counted, and rejected or accepted, at that
+next edge. Counted at the ``ack_`` port, a write therefore meets the acknowledgment
+sampled at the third ``clk`` edge after R:
+
+- a rejected acknowledgment sampled at that edge or later is counted after a clear of
+  ACK_ERRORS, which then reads 1 (or more), and leaves ACK_ERROR set after a CONTROL
+  write that clears it: when the rejection and the clear act at the same edge the flag
+  stays set;
+- one sampled at the second edge after R or earlier is cleared with the rest.
+
+These edges are as simulation gives them, with no clock latency and no setup time. A
+``clk`` edge at the same simulated instant as R samples the values from before R, since
+every flip-flop takes its input before any register changes in that instant; it is not
+counted, and the first edge counted is the next one.
+
+In silicon the request reaches the first synchronizer flop with the ``pclk`` tree's
+latency and a clock-to-output delay, and that flop is clocked through the ``clk`` tree.
+When a ``clk`` edge at the port falls close to R, within those delays and the flop's
+resolution window, the synchronizer may take the request one ``clk`` edge earlier or
+later than counted above, so the access acts one edge earlier or later; a flop that
+goes metastable resolves to one of the two edges. Simulation does not show this
+uncertainty. The rules at the acting edge hold at whichever edge it is, so no rejection
+is lost from ACK_ERROR, and firmware cannot tell the two apart.
+
+The number of ``clk`` edges in a ``pclk`` period is not fixed, because the two clocks
+are asynchronous: a 10 ns ``pclk`` period holds 10 edges at 1,000 ps, 11 or 12 at 909
+ps, 12 or 13 at 833 ps and 10 or 11 at 937 ps, as the phase between the clocks drifts.
+The count of ``clk`` edges from any ``pclk`` edge other than R to the acting edge
+therefore varies from one access to the next; only the count after R is fixed.
 
 Registers
 ---------
@@ -300,7 +354,7 @@ Registers are 32 bits wide, in the core domain, at word addresses. An access to 
 unmapped address, or a write to a read-only register other than the counters, ends with
 ``apb_pslverr`` high and changes nothing. An access takes several ``pclk`` cycles,
 because it crosses into the core clock domain and back. It acts in the core at a single
-``clk`` edge.
+``clk`` edge, which APB accesses gives.
 
 .. list-table::
    :header-rows: 1
@@ -396,6 +450,8 @@ whether an acknowledgment was rejected since the firmware last cleared it.
   writes to other registers leave it as it is.
 - A CONTROL write with both bits high clears the flag and requests a flush.
 - When a rejection falls on the edge at which a clearing write acts, the flag stays set.
+  At the ports that is the acknowledgment sampled at the third ``clk`` edge after the
+  write's request edge (APB accesses).
 - A core reset clears it. An APB reset alone leaves it, like the other registers.
 
 CONTROL reads 0 after reset in both releases. Release 1.0 reads 0 in bit 1 and ignores

@@ -210,3 +210,17 @@ command = "make lookup-latency"
 says = "answered after 8 edges"
 needs = ["build/flow/final/sheathbill_pb.v"]
 release = true
+
+# Planted in a copy of the RTL for the bench's ACK_ERROR sweeps (testbench, APB edge rule): the run test=apb must fail
+# on each. They are not design changes.
+[[fault]]
+name = "ack_error_clear_wins"
+patch = "tests/faults/ack_clear_wins.patch"
+fails = "bench:run/test=apb,seed=1"
+release = true
+
+[[fault]]
+name = "apb_request_extra_stage"
+patch = "tests/faults/request_extra_stage.patch"
+fails = "bench:run/test=apb,seed=1"
+release = true

@@ -24,9 +24,12 @@ module sheathbill_pb_tb;
   localparam int READY_PULSE  = 4;
 
   // CLOCKS, RESETS AND PORTS
-  real  period_ns;
-  real  pclk_period_ns;
-  real  pclk_phase_ns;
+  real    period_ns;
+  real    pclk_period_ns;
+  real    pclk_phase_ns;
+  longint clk_period_ps;   // applied clk period in whole ps, low phase first
+  longint clk_low_ps;
+  longint pclk_period_ps;
   logic clk;
   logic pclk;
   logic rst_n;
@@ -120,10 +123,22 @@ module sheathbill_pb_tb;
   event         apb_sampled;
   realtime      apb_setup_time;
   realtime      apb_done_time;
+  realtime      apb_previous_done_time;
   int           apb_cycles;
+  longint       clk_edge_ps[$];     // times of the latest clk rising edges, with their edge numbers
+  longint       clk_edge_cycle[$];
+  longint       pclk_edge_ps[$];    // times of the latest pclk rising edges
   longint       counter_base[6];
   bit           closed_cleared;
   longint       next_tag;
+
+  // SIMULATED TIME IN WHOLE PS
+  // The time is taken into a variable first: the simulator truncates $realtime to whole ns inside a
+  // longer expression here.
+  function automatic longint time_ps();
+    realtime now = $realtime;
+    return $rtoi(now * 1000.0 + 0.5);
+  endfunction
 
   // FAILURE
   task automatic bench_fail(string reason);
@@ -163,6 +178,12 @@ module sheathbill_pb_tb;
       sample.ack_valid = ack_valid;
       sample.ack_epoch = ack_epoch;
       board.clock_edge(sample);
+      clk_edge_ps.push_back(time_ps());
+      clk_edge_cycle.push_back(board.cycle);
+      if (clk_edge_ps.size() > 256) begin
+        void'(clk_edge_ps.pop_front());
+        void'(clk_edge_cycle.pop_front());
+      end
       if (model.failures > 0 && !keep_going)
         bench_fail(model.first_failure);
       if ((wr_valid && wr_ready) || (lk_req_valid && lk_req_ready) || (dr_valid && dr_ready) || lk_rsp_valid)
@@ -189,6 +210,9 @@ module sheathbill_pb_tb;
       sample.pready = apb_pready;
       sample.pslverr = apb_pslverr;
       board.pclk_edge(sample);
+      pclk_edge_ps.push_back(time_ps());
+      if (pclk_edge_ps.size() > 64)
+        void'(pclk_edge_ps.pop_front());
       apb_now = sample;
       -> apb_sampled;
     end
@@ -413,6 +437,7 @@ module sheathbill_pb_tb;
     done = 0;
     data = '0;
     error = 1'b0;
+    apb_previous_done_time = apb_done_time;
     if (align)
       @(apb_sampled);
     apb_psel <= 1'b1;
@@ -1370,13 +1395,49 @@ module sheathbill_pb_tb;
   endtask
 
   // ACKNOWLEDGMENT-ERROR FLAG
-  localparam int SWEEP_EDGES = 24;
+  localparam int SWEEP_FIRST = -10;
+  localparam int SWEEP_LAST = 13;
+  int sweep_coincident = 0;
+
+  // The clk edge at which an APB access acts, by the rule of the interface specification (APB, the edge
+  // at which an access acts). The request is raised at the pclk edge that samples the setup phase, or
+  // at the pclk edge after it when the access follows the one before it back to back, that is when its
+  // setup phase is sampled at the first pclk edge after the edge that completed the previous access.
+  // The request synchronizer takes it at the first and second clk edges after that pclk edge, the access
+  // is launched at the third and acts at the fourth. A clk edge at the same simulated instant as the
+  // pclk edge samples the values from before it and is not counted. An acknowledgment acts one edge
+  // after the edge that samples it, so the acknowledgment that meets the access is the one sampled at
+  // the third clk edge: the function gives that edge's number, as the reference model counts edges.
+  function automatic longint request_edge_ps(longint setup_ps, longint previous_done_ps);
+    if (setup_ps - previous_done_ps > pclk_period_ps)
+      return setup_ps;
+    foreach (pclk_edge_ps[i])
+      if (pclk_edge_ps[i] > setup_ps)
+        return pclk_edge_ps[i];
+    return -1;
+  endfunction
+
+  function automatic longint meeting_edge(longint request_ps);
+    if (request_ps < 0)
+      return -1;
+    foreach (clk_edge_ps[i])
+      if (clk_edge_ps[i] > request_ps)
+        return clk_edge_cycle[i] + 2;
+    return -1;
+  endfunction
+
+  // The edge for the last access, from the pclk and clk edges seen during it.
+  task automatic last_access_edge(output longint acting);
+    acting = meeting_edge(request_edge_ps($rtoi(apb_setup_time * 1000.0 + 0.5), $rtoi(apb_previous_done_time * 1000.0 + 0.5)));
+    if (acting < 0)
+      bench_fail("the clock edges of the last APB access are no longer in the bench's log");
+  endtask
 
   task automatic write_control(logic [31:0] value);
     logic [31:0] data;
     logic        error;
     bit          done;
-    longint      start = board.cycle;
+    longint      acting;
     if (value[0])
       model.flush_requested();
     apb_access(1, REG_CONTROL, value, data, error, done);
@@ -1388,8 +1449,10 @@ module sheathbill_pb_tb;
     end
     if (value[0])
       model.flush_delivered();
-    if (value[1])
-      model.ack_error_cleared(start);
+    if (value[1]) begin
+      last_access_edge(acting);
+      model.ack_error_cleared(acting);
+    end
   endtask
 
   task automatic expect_ack_error(bit expected, string when);
@@ -1417,21 +1480,38 @@ module sheathbill_pb_tb;
     expect_ack_error(0, {"after the clearing write that followed a rejection: ", kind});
   endtask
 
-  // Starts an APB write right after a pclk edge and rejects an acknowledgment that reaches the
-  // port about offset clk edges later. With both clocks free-running at their fixed periods the
-  // write reaches the core at the same number of edges after its start every time.
-  task automatic timed_write(logic [11:0] address, logic [31:0] value, int offset, output longint start, output longint rejected);
+  // Starts an APB write right after a pclk edge and rejects an acknowledgment sampled offset edges
+  // from the edge that meets the write (negative: before it). The offset is aimed from the clock
+  // periods, the edge is then taken from the edges seen during the write, and both must agree. With
+  // back_to_back the write follows the access that has just completed; otherwise four pclk edges
+  // pass first.
+  task automatic timed_write(logic [11:0] address, logic [31:0] value, int offset, bit back_to_back,
+                             output longint acting, output longint rejected);
     logic [31:0] data;
     logic        error;
     bit          done;
     longint      errors = model.count_ack_errors;
-    repeat (4)
-      @(apb_sampled);
-    start = board.cycle;
+    longint      aimed;
+    if (!back_to_back)
+      repeat (4)
+        @(apb_sampled);
     fork
       apb_access(1, address, value, data, error, done, 0);
       begin
-        repeat (offset)
+        longint setup_ps = time_ps() + pclk_period_ps;
+        longint request_ps;
+        longint last_ps;
+        longint target;
+        // The setup phase is sampled at the next pclk edge, one period from this one, and a write that
+        // follows an access back to back raises its request one period later.
+        request_ps = back_to_back ? setup_ps + pclk_period_ps : setup_ps;
+        @(negedge clk);
+        last_ps = clk_edge_ps[$];
+        aimed = clk_edge_cycle[$] + (request_ps - last_ps) / clk_period_ps + 1 + 2;
+        target = aimed + offset;
+        if (board.cycle > target - 2)
+          bench_fail($sformatf("a rejection %0d edges from the edge of a timed write cannot be sent any more", offset));
+        while (board.cycle < target - 2)
           @(negedge clk);
         inject_ack(model.tail_epoch[3:0]);
       end
@@ -1442,17 +1522,63 @@ module sheathbill_pb_tb;
       model.fail($sformatf("APB write of %h to %h ended with apb_pslverr=%b", value, address, error));
     if (model.count_ack_errors != errors + 1)
       model.fail("the acknowledgment sent during a timed write was not rejected");
+    last_access_edge(acting);
+    begin
+      longint request_ps = request_edge_ps($rtoi(apb_setup_time * 1000.0 + 0.5), $rtoi(apb_previous_done_time * 1000.0 + 0.5));
+      foreach (clk_edge_ps[i])
+        if (clk_edge_ps[i] == request_ps)
+          sweep_coincident++;
+    end
+    if (acting != aimed || rejected != acting + offset)
+      bench_fail($sformatf("a timed write aimed at edge %0d with a rejection at %0d met edge %0d with the rejection at %0d",
+                           aimed, aimed + offset, acting, rejected));
+  endtask
+
+  // A sweep of rejections around the edge of a write must fall on both sides of it and on it.
+  task automatic check_crossing(string sweep, int n_before, int n_at, int n_after, int n_kept, int n_lost);
+    $display("the sweep over %s crossed the edge of each write: %0d rejections before it, %0d at it, %0d after it; %0d kept, %0d cleared; %0d with a clk edge at the instant of the pclk edge that raised the request",
+             sweep, n_before, n_at, n_after, n_kept, n_lost, sweep_coincident);
+    sweep_coincident = 0;
+    if (n_before == 0 || n_at == 0 || n_after == 0 || n_kept == 0 || n_lost == 0)
+      bench_fail($sformatf("the sweep over %s did not cross the edge of its writes", sweep));
+  endtask
+
+  // Rejections from SWEEP_FIRST to SWEEP_LAST edges from the edge of each clearing write, one a write.
+  // A write of ACK_ERRORS keeps a rejection sampled at that edge or later as a count of 1 and clears
+  // one sampled before it.
+  task automatic sweep_counter_clear(string sweep, int first, int last, bit back_to_back);
+    logic [31:0] value;
+    longint      acting;
+    longint      rejected;
+    int          n_before = 0;
+    int          n_at = 0;
+    int          n_after = 0;
+    int          n_kept = 0;
+    int          n_lost = 0;
+    for (int k = first; k <= last; k++) begin
+      longint expected;
+      if (back_to_back)
+        apb_read(REG_STATUS, value);
+      timed_write(counter_address(5), 32'h0, k, back_to_back, acting, rejected);
+      expected = (rejected >= acting) ? 1 : 0;
+      apb_read(counter_address(5), value);
+      if (value != expected)
+        model.fail($sformatf("ACK_ERRORS reads %0d after a clearing write with a rejection %0d edges from the edge at which the write acts, expected %0d",
+                             value, rejected - acting, expected));
+      counter_base[5] = model.count_ack_errors - expected;
+      n_before += (rejected < acting);
+      n_at += (rejected == acting);
+      n_after += (rejected > acting);
+      n_kept += (value == 1);
+      n_lost += (value == 0);
+    end
+    check_crossing(sweep, n_before, n_at, n_after, n_kept, n_lost);
   endtask
 
   task automatic ack_error_flag();
     longint      tag = fresh_tag() * 16;
     logic [31:0] value;
     logic [31:0] closed;
-    longint      start;
-    longint      rejected;
-    longint      effect = -1;
-    longint      distance[SWEEP_EDGES];
-    bit          survived[SWEEP_EDGES];
     int          drained;
 
     apb_write(REG_IDLE, 0);
@@ -1522,33 +1648,37 @@ module sheathbill_pb_tb;
       expect_ack_error(!both, $sformatf("after a CONTROL write of %0d with the flag set", both ? 3 : 1));
     end
 
-    // A rejection at every edge of a write that clears ACK_ERRORS finds the edge at which the write
-    // takes effect in the core. A rejection there is counted after the clear.
-    for (int k = 0; k < SWEEP_EDGES; k++) begin
-      timed_write(counter_address(5), 32'h0, k, start, rejected);
-      apb_read(counter_address(5), value);
-      if (value > 1)
-        model.fail($sformatf("ACK_ERRORS reads %0d after a clear with one rejection during it", value));
-      counter_base[5] = model.count_ack_errors - value;
-      distance[k] = rejected - start;
-      survived[k] = value[0];
-      if (k > 0 && survived[k-1] && !survived[k])
-        model.fail($sformatf("ACK_ERRORS kept a rejection %0d edges after the start of its clearing write, but lost one %0d edges after it",
-                             distance[k-1], distance[k]));
-      if (survived[k] && effect < 0)
-        effect = distance[k];
-    end
-    if (survived[0] || !survived[SWEEP_EDGES-1])
-      bench_fail("the sweep of rejections did not cross the edge of the clearing write");
-    $display("a clearing write takes effect %0d edges after the pclk edge that starts it", effect);
+    // Rejections around the edge at which a write that clears ACK_ERRORS acts, with the edge of each
+    // write taken from its own clock edges. A rejection at that edge is counted after the clear.
+    sweep_counter_clear("writes that clear ACK_ERRORS", SWEEP_FIRST, SWEEP_LAST, 0);
 
-    // The same sweep over a write that clears ACK_ERROR: a rejection at that edge keeps the flag
-    for (int k = 0; k < SWEEP_EDGES; k++) begin
-      timed_write(REG_CONTROL, 32'h2, k, start, rejected);
-      model.ack_error_cleared(start + effect);
-      expect_ack_error(survived[k], $sformatf("after a clearing write with a rejection %0d edges from its start, which ACK_ERRORS %s",
-                                              rejected - start, survived[k] ? "kept" : "lost"));
+    // The same over writes that clear ACK_ERROR: a rejection at that edge or later keeps the flag.
+    begin
+      longint acting;
+      longint rejected;
+      int     n_before = 0;
+      int     n_at = 0;
+      int     n_after = 0;
+      int     n_kept = 0;
+      int     n_lost = 0;
+      for (int k = SWEEP_FIRST; k <= SWEEP_LAST; k++) begin
+        bit expected;
+        timed_write(REG_CONTROL, 32'h2, k, 0, acting, rejected);
+        model.ack_error_cleared(acting);
+        expected = rejected >= acting;
+        expect_ack_error(expected, $sformatf("after a clearing write with a rejection %0d edges from the edge at which the write acts",
+                                             rejected - acting));
+        n_before += (rejected < acting);
+        n_at += (rejected == acting);
+        n_after += (rejected > acting);
+        n_kept += expected;
+        n_lost += !expected;
+      end
+      check_crossing("writes that clear ACK_ERROR", n_before, n_at, n_after, n_kept, n_lost);
     end
+
+    // Writes that follow a read back to back raise their request one pclk edge later.
+    sweep_counter_clear("writes that clear ACK_ERRORS back to back after a read", -6, 5, 1);
 
     // An APB reset alone keeps the flag, a core reset clears it
     reject_ack(model.tail_epoch[3:0], "idle");
@@ -1838,8 +1968,19 @@ module sheathbill_pb_tb;
       seed = 1;
     keep_going = $test$plusargs("keep_going");
     void'($urandom(seed));
-    pclk_period_ns = 10.0;
+    // The simulator's resolution is 1 ps, so the clocks are built from whole ps: the clk period is the
+    // one asked for, rounded to 1 ps, with a low phase of half of it rounded down (909 ps: 454 low, 455 high).
+    clk_period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    clk_low_ps = clk_period_ps / 2;
+    period_ns = clk_period_ps / 1000.0;
+    pclk_period_ps = 10000;
+    pclk_period_ns = pclk_period_ps / 1000.0;
     pclk_phase_ns = 1.0 + $urandom_range(0, 7999) / 1000.0 + 0.0137;
+    begin
+      int phase_ps;
+      if ($value$plusargs("pclk_phase_ps=%d", phase_ps))
+        pclk_phase_ns = phase_ps / 1000.0;
+    end
 
     clk = 1'b0;
     pclk = 1'b0;
@@ -1884,7 +2025,12 @@ module sheathbill_pb_tb;
     board = new(model);
 
     fork
-      forever #(period_ns / 2.0) clk = ~clk;
+      forever begin
+        #(clk_low_ps / 1000.0);
+        clk = 1'b1;
+        #((clk_period_ps - clk_low_ps) / 1000.0);
+        clk = 1'b0;
+      end
       begin
         #(pclk_phase_ns);
         forever #(pclk_period_ns / 2.0) pclk = ~pclk;
@@ -1904,7 +2050,8 @@ module sheathbill_pb_tb;
     epochs = value;
     if (epochs != 4 && epochs != 8 && epochs != 16)
       bench_fail($sformatf("EPOCHS reads %0d", epochs));
-    $display("test %s, seed %0d, clk %0.3f ns, EPOCHS %0d", test_name, seed, period_ns, epochs);
+    $display("test %s, seed %0d, clk %0d ps (%0d low, %0d high), pclk %0d ps from %0.3f ns, EPOCHS %0d", test_name, seed,
+             clk_period_ps, clk_low_ps, clk_period_ps - clk_low_ps, pclk_period_ps, pclk_phase_ns, epochs);
     apb_expect(REG_ID, ID_VALUE);
     check_reset_registers();
     probe_banks(8, fresh_tag());
