@@ -4,8 +4,8 @@
 SIGNOFF_CONFIG := signoff/sheathbill_pb.toml
 SIGNOFF_CORES ?= 4
 
-.PHONY: ci ci-function ci-implementation
-ci: ci-function ci-implementation
+.PHONY: ci ci-function ci-implementation ci-apb
+ci: ci-function ci-implementation ci-apb
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
@@ -19,3 +19,7 @@ ci-implementation:
 	$(MAKE) equiv-placed PLACED_NETLIST=$(RESULTS_DIR)/scan_stitch.v
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/scan_stitch.def -j $(SIGNOFF_CORES) \
 		--out build/signoff/ci_early
+
+# The bench's APB test over four clk periods, two seeds each (tb/apb_runs.py).
+ci-apb:
+	$(MAKE) apb-runs APB_SEEDS=1-2 APB_JOBS=2

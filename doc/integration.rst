@@ -157,6 +157,13 @@ the reset values and the error responses are in the interface specification, sec
 Registers. ``apb_pwdata[31:16]`` is not read, because no writable register is wider than
 16 bits.
 
+An access acts in the core at one ``clk`` edge, the fourth after its request edge in
+simulation, and in silicon one ``clk`` edge earlier or later when the request changes
+close to a ``clk`` edge (interface specification, section APB accesses). Firmware needs
+no edge: a rejection at the edge at which a clearing write acts stays in ACK_ERROR and
+in ACK_ERRORS. The count of ``clk`` edges in a ``pclk`` period is not fixed at 909 ps,
+so a model of the block in a system simulation must not assume one.
+
 Release 1.1 added ACK_ERROR in bit 1 of CONTROL, and releases 1.2 and 1.3 keep it. The rest of
 the register map is that of release 1.0, in which bit 1 reads 0 and ignores a write.
 

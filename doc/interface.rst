@@ -303,7 +303,7 @@ which ``apb_pready`` is high (the edge that completes the access). The block pas
 access to the ``clk`` domain by a request and acknowledge handshake with a two-flop
 synchronizer in each direction, so an access takes several ``pclk`` cycles, and it acts
 in the core at a single ``clk`` edge: a write changes its register or clears its counter
-there, and a read takes its register's value there.
+there, and a read takes the value that its register holds up to that edge.
 
 For an access made with both resets released and no reset during it, the edge at which
 it acts is counted from its request edge R, a ``pclk`` edge:

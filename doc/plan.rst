@@ -1133,7 +1133,9 @@ named by their ``+test`` value:
    * - flood
      - lookups to one bank every cycle while its writes and drains must progress
    * - apb
-     - every register, errors, counters, idle close and flush
+     - every register, errors, counters, idle close and flush, the ACK_ERROR flag, and
+       rejections swept around the ``clk`` edge at which a clearing write acts, taken
+       write by write from the interface's rule (APB accesses)
    * - reset_core
      - core reset alone in mid-traffic, at its minimum length, and at ten points of a
        cycle with transfers offered
@@ -1161,10 +1163,13 @@ Figure                     Measured as                                  Limit
 Every run asserts the lookup latency, so the gate-level runs on the routed netlist check
 it too. The sign-off command runs the testbench on RTL and netlists, mutants from the
 first landing whose testbench passes, and coverage from RTL freeze. CI proves the last
-netlist of its flow equal to the RTL. At 909 ps the ``apb`` run of seed 1 fails on the
-bench's own assumption that a ``pclk`` period holds a whole number of ``clk`` periods,
-which holds at 1.0 ns only, so coverage and mutants cannot run for release 1.3 (record
-The APB test of the locked testbench at 909 ps).
+netlist of its flow equal to the RTL. The first release 1.3 bench failed its ``apb`` run
+at 909 ps, because it carried one count of ``clk`` edges from the start of one APB write
+to another, which holds only when a ``pclk`` period holds a whole number of ``clk``
+periods (record The APB test of the locked testbench at 909 ps). The bench now takes the
+acting edge of each write from the interface's rule and the clock edges of that write,
+and ``make apb-runs`` runs the test over four periods and eight seeds (record The APB
+edge rule of the testbench).
 
 Our own scripts cover the rest:
 

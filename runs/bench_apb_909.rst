@@ -78,3 +78,12 @@ The remaining 15 runs pass at 909 ps, among them the workload, from which the th
 figures, the lookup latency and the power come. A sign-off run of bench, coverage and
 mutants with these rows in the pending list reads OPEN for each, and gatesim was run on
 the layout of ``r13-2`` to find its two items.
+
+Since then
+----------
+
+The interface specification now gives the edge at which an APB access acts, counted
+from its request edge, and the bench takes that edge for each write from the rule and
+the clock edges seen during the write, with 909 ps applied exactly. The run passes at
+909 ps, and the pending rows of this record are gone (record The APB edge rule of the
+testbench).
