@@ -1690,6 +1690,32 @@ module sheathbill_pb_tb;
     wait_cycles(40);
     expect_ack_error(0, "after a core reset");
     check_reset_registers();
+
+    // The first access after each reset acts at the edge that the rule gives, like any other:
+    // a rejection at that edge is counted after the clear, one an edge earlier is cleared.
+    for (int offset = -1; offset <= 0; offset++) begin
+      core_reset(minimum_reset_ns());
+      wait_core_ready();
+      wait_cycles(40);
+      first_access_write(offset, "core reset");
+      apb_reset(minimum_reset_ns());
+      wait_apb_released();
+      first_access_write(offset, "APB reset");
+    end
+  endtask
+
+  task automatic first_access_write(int offset, string reset);
+    logic [31:0] value;
+    longint      acting;
+    longint      rejected;
+    longint      expected;
+    timed_write(counter_address(5), 32'h0, offset, 0, acting, rejected);
+    expected = (rejected >= acting) ? 1 : 0;
+    apb_read(counter_address(5), value);
+    if (value != expected)
+      model.fail($sformatf("ACK_ERRORS reads %0d after the first access after a %s, a clearing write with a rejection %0d edges from the edge at which it acts, expected %0d",
+                           value, reset, rejected - acting, expected));
+    counter_base[5] = model.count_ack_errors - expected;
   endtask
 
   // TEST: CORE RESET
