@@ -288,13 +288,13 @@ apb-runs:
 
 # Every request edge of the sweeps at the same instant as a clk edge: clk rises at 500 ps + k ns, pclk at 6.5 ns + 10 j ns.
 apb-coincident:
-	python3 tb/apb_runs.py --out build/apb_coincident --periods 1.0 --seeds 1-2 --phase-ps 1500 -j $(APB_JOBS)
+	python3 tb/apb_runs.py --out build/apb_coincident --periods 1.0 --seeds $(APB_SEEDS) --phase-ps 1500 -j $(APB_JOBS)
 
 apb-faults:
 	python3 tb/apb_runs.py --out build/apb_fault_clear --fault tests/faults/ack_clear_wins.patch \
-		--periods 1.0,0.909 --seeds 1-2 -j $(APB_JOBS)
+		--periods 1.0,0.909 --seeds $(APB_SEEDS) -j $(APB_JOBS)
 	python3 tb/apb_runs.py --out build/apb_fault_stage --fault tests/faults/request_extra_stage.patch \
-		--periods 1.0,0.909 --seeds 1-2 -j $(APB_JOBS)
+		--periods 1.0,0.909 --seeds $(APB_SEEDS) -j $(APB_JOBS)
 
 # PROTOCOL MODELS
 # The Murphi models run outside CI; each runs with its fixes and once with each fix taken out, which must fail.
