@@ -18,10 +18,13 @@ are new, and the order within the chains differs from release 1.2. Release 1.2 s
 the 1.0 GHz part and keeps its own views.
 
 The hand-off views of release 1.3, and every figure below, come from run ``release-5``,
-whose layout is that of run ``r13-2``. Figures that rest on the typical-only SRAM views
-are marked as estimates. The sign-off results of that run are given in the sign-off
-results (Sheathbill-PB sign-off results). The figures of release 1.2 (run
-``release-4``) are kept beside them where they changed.
+whose layout is that of run ``r13-2``. Release 1.3 is signed off by run ``release-6``,
+whose synthesized netlist, final DEF and final netlist equal those of ``release-5`` byte
+for byte; its sign-off results are given in the sign-off results (Sheathbill-PB sign-off
+results). Its bench applies 909 ps where ``release-5``'s applied 910 ps, so its workload
+runs in 9,151.5 ns and its power is 180.3 mW against 180.2 mW; its other figures are
+those below. Figures that rest on the typical-only SRAM views are marked as estimates.
+The figures of release 1.2 (run ``release-4``) are kept beside them where they changed.
 
 Placement
 ---------

@@ -1,8 +1,10 @@
 Release 1.3 sign-off
 ====================
 
-Release 1.3 rests on two runs of commit ``142a879``, in a fresh clone that had the locked
-copy beside it, so that the lock check ran.
+Release 1.3 was first run on commit ``142a879`` (runs ``release-5`` and
+``release-5-bars``), and is signed off by run ``release-6`` on commit ``72b1d50``, which
+has the same design files and the bench's APB edge rule (below). Each ran in a fresh clone
+that had the locked copy beside it, so that the lock check ran.
 
 - ``release-5``: ``make signoff SIGNOFF_FLAGS=--record`` with an empty build folder. It
   synthesized the RTL, laid it out through the closing ECO stage, wrote the GDS, views and
@@ -102,3 +104,56 @@ The release bars take no open row, so the four checks that ``release-5`` left op
 here, on the same run of the bench. Every other check passed: each own check failed on
 its planted input (faults 8 of 8), and every figure lay within 2% of the record that
 ``release-5`` wrote (record 20 of 20). Release 1.3 is therefore not signed off.
+
+Run ``release-6``
+-----------------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit ``72b1d50`` with an
+empty build folder: the RTL, constraints, flow and sign-off limits of ``142a879``, the
+bench that takes the edge of each APB write from the interface's rule (record The APB
+edge rule of the testbench), two planted faults for it and an empty pending list. It
+synthesized the RTL, laid it out through the closing ECO stage, wrote the GDS, views and
+pin-order file, ran the whole sign-off with the release bars and then every own check.
+It took 1 h 58 min, with a peak of 12.5 GB; a CI dry run shared the machine for its
+last 6 minutes.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 1024 s
+           pass clock/clk: period_ns is 0.909; the runs applied 0.909 ns
+   PASS  coverage     3 of 3 items passed, 920 s
+           pass lines: 100 % (at least 90), 642 of 642 covered
+           pass branches: 100 % (at least 90), 161 of 161 covered
+   PASS  gatesim      24 of 24 items passed, 3639 s
+   PASS  mutants      2 of 2 items passed, 4982 s
+           pass all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 2 set aside)
+           pass control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 5568 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 414 s
+           pass ack_error_clear_wins: caught by bench:run/test=apb,seed=1: BENCH FAIL test=apb
+           seed=1 cycle=19464: CONTROL.ACK_ERROR reads 0 after a clearing write with a rejection
+           0 edges from the edge at which the write acts, expected 1
+           pass apb_request_extra_stage: caught by bench:run/test=apb,seed=1: BENCH FAIL
+           test=apb seed=1 cycle=15503: ACK_ERRORS reads 0 after a clearing write with a
+           rejection 0 edges from the edge at which the write acts, expected 1
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS sheathbill_pb: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   own checks on build/flow/final/sheathbill_pb.def and build/flow/final/sheathbill_pb.v:
+   own-floorplan    pass     55 s
+   own-xprop-reset  pass      1 s
+   own-slvt-share   pass      1 s
+   scan-shift       pass      9 s
+   clock-report     pass    284 s
+   utilization      pass     17 s
+   lookup-latency   pass      4 s
+
+Every check passed with the release bars, lock included, and every own check passed on
+the final layout. The synthesized netlist, the final DEF and the final netlist equal
+those of ``release-5`` byte for byte (the GDS differs in its header's date), so the
+layout figures are those of ``release-5``. The power on the workload is 180.26 mW against
+180.16 mW, because the bench now applies 909 ps where it applied 910 ps; every figure lay
+within 2% of the record that ``release-5`` wrote (record 20 of 20), so the record was
+not renewed. The mutant of ``u_apb.armed`` set while the request is seen high, a survivor
+of release 1.2, is caught by ``test=apb,seed=1``, which now times the first access after
+each reset; the other four survivors stay (testbench notes, Mutants).

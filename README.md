@@ -12,7 +12,7 @@ grade; release 1.2 is the 1.0 GHz part.
 
 ![Cells by unit](doc/images/placed.png)
 
-The release 1.3 layout of run r13-2 (rebuilt byte for byte by run release-5), cells coloured by unit: four bank slices west to east,
+The release 1.3 layout of run r13-2 (rebuilt byte for byte by runs release-5 and release-6), cells coloured by unit: four bank slices west to east,
 each with its four data macros in two pairs and its tag and mask macros along the south
 edge, the ingress, lookup and drain logic in the north strip below their pins (the bands
 along the edges), and the clock trunk in black along the strip. Most gates carry no unit
@@ -36,20 +36,28 @@ now go out and back through neighbouring clock subtrees from their end registers
 `runs/release_1_3_baseline.rst`, `runs/release_1_3_layout.rst` and
 `runs/bench_apb_909.rst`).
 
-Run release-5, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 142a879
-with an empty build folder (1 h 43 min), rebuilt every result from the RTL and renewed
-the whole sign-off record (`runs/signoff.csv`). Its verdict is **SIGNOFF OPEN**: 24 checks
-passed, among them lock and the goals (period, cell area, power, IR drop, die area and
-aspect, and the bench figures, 11 of 11), and bench, coverage, mutants and gate simulation are open on the
-pending list, all because the locked bench's run `test=apb,seed=1` fails at 909 ps
-(below). Frozen, antenna, rebuilt, levels, faults and record had nothing to judge in that
-run. Every own check passed on the final layout. **Release 1.3 is therefore not signed
-off at 1.1 GHz.** Run release-5-bars, `signoff run signoff/sheathbill_pb.toml --release` on the same build with the new record in place (1 h 33 min), gave **SIGNOFF FAIL**: the release bars take no open row, so bench and gate simulation fail and coverage and mutants cannot run there, while the other 26 checks passed, faults 8 of 8 (each own check failed on its planted input), record 20 of 20 and the goals 11 of 11 among them. The record of the runs (`runs/release_1_3_signoff.rst`) gives the
-steps, and the sign-off results (in `doc/`) give every check; those of release 1.2 are
-kept as Sheathbill-PB release 1.2 sign-off results. Figures that rest on the
-typical-only SRAM views are estimates.
+Release 1.3 is signed off by run release-6, `make signoff SIGNOFF_FLAGS=--release` in a
+fresh clone of commit 72b1d50 with an empty build folder (1 h 58 min): **SIGNOFF PASS**
+with the release bars, 30 checks passed, among them lock, the goals (period, cell area,
+power, IR drop, die area and aspect, and the bench figures, 11 of 11), bench 16 of 16 at
+909 ps, coverage, mutants (27 of 30, 19 of 20 in control logic), gate simulation 24 of
+24, faults 10 of 10 (each own check fails on its planted input, and the bench on two
+planted RTL faults) and record 20 of 20, with an empty pending list; frozen, antenna,
+rebuilt and levels had nothing to judge. Every own check passed on the final layout.
+Commit 72b1d50 has the design files of commit 142a879 and the bench's APB edge rule: the
+interface specification now gives the `clk` edge at which an APB access acts, counted
+from its request edge (section APB accesses), and the bench takes that edge for every
+timed write from the clock edges seen during the write and applies 909 ps exactly
+(`runs/apb_edge_rule.rst`). The first runs of release 1.3, release-5 (SIGNOFF OPEN) and
+release-5-bars (SIGNOFF FAIL), stopped on the bench's earlier single count of edges,
+which holds only when a `pclk` period holds a whole number of `clk` periods
+(`runs/bench_apb_909.rst`). The record of the runs (`runs/release_1_3_signoff.rst`) gives
+the steps, and the sign-off results (in `doc/`, from run release-6) give every check;
+those of release 1.2 are kept as Sheathbill-PB release 1.2 sign-off results. The layout
+of release-6 equals that of release-5 byte for byte, so the layout figures below are
+both runs'. Figures that rest on the typical-only SRAM views are estimates.
 
-| Target (the specification, and the goals of release 1.3) | Limit | Release 1.2, run release-4 (1.0 ns) | Release 1.3, run release-5 (909 ps) |
+| Target (the specification, and the goals of release 1.3) | Limit | Release 1.2, run release-4 (1.0 ns) | Release 1.3, run release-6 (909 ps) |
 |---|---|---|---|
 | `clk` period, functional mode | at most 0.909 ns (goal) | 1.0 ns | 0.909 ns |
 | setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | +29.7 ps at SS (shift +842.7 ps) | +8.8 ps at SS (shift +842.5 ps), both modes, every corner |
@@ -62,14 +70,14 @@ typical-only SRAM views are estimates.
 | epoch gap | at most 45 cycles | 42 | 42 |
 | lookup latency, every bank | at most 7 cycles | 6 on the RTL and the routed netlist | 6 on the RTL, 6 on the routed netlist |
 | static IR drop | 2.5% per rail (limit and goal) | 2.31% VDD, 2.16% VSS (estimate) | 2.43% VDD, 2.27% VSS (estimate) |
-| power on the workload at TT | at most 185 mW (release 1.3 goal) | 172.3 mW (estimate; goal then 177.5 mW) | 180.2 mW (estimate) |
+| power on the workload at TT | at most 185 mW (release 1.3 goal) | 172.3 mW (estimate; goal then 177.5 mW) | 180.3 mW (estimate) |
 | standard cell area | at most 15,000 um2 (goal) | 14,576.2 um2 | 14,372.7 um2 |
 | SLVT share | at most 25% of cells | 2.02% | 6.07% |
 | hold buffers (make cell-kinds) | recorded | 8,723 | 5,120 |
-| bench, every run | passes | 16 of 16 | 15 of 16: `test=apb,seed=1` fails (open) |
-| coverage | 90% lines and branches | 99.7% lines, 99.4% branches | not measured (open) |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | not measured (open) |
-| gate simulation | every run on both netlists | pass | 22 of 24: `test=apb,seed=1` fails on both (open) |
+| bench, every run | passes | 16 of 16 | 16 of 16, 909 ps applied |
+| coverage | 90% lines and branches | 99.7% lines, 99.4% branches | 100% lines, 100% branches |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | 27 of 30, 19 of 20 |
+| gate simulation | every run on both netlists | pass | 24 of 24 |
 | DRC, LVS, equivalence, RTL proof, crossings | clean | pass | pass |
 | cells | estimate 50,000; ceiling 100,000 | 76,282 synthesized, 100,331 placed | 79,311 synthesized, 99,095 placed |
 | scan chains | at most 450 flops each | 64 chains of at most 351, all shifted | 64 chains of at most 351, all shifted |
@@ -119,28 +127,26 @@ own commits, since head has changed their sources (release 1.2 runs at 1.0 ns th
 | 1.0 | 2fecf65 (design files), 9849281 (notes) | `make signoff` at 2fecf65, or `make signoff-release-1.0` at 88aa55b |
 | 1.1 | a36f848 (design files), 88aa55b (notes) | `make signoff` at a36f848 or 88aa55b |
 | 1.2 | 9541d41 (design files), 274c85b (notes) | `make signoff SIGNOFF_FLAGS=--release` at 9541d41 or 274c85b |
-| 1.3 | 142a879 (design files), later commits (notes) | `make signoff` at head (`SIGNOFF_FLAGS=--record` renews the record, as run release-5 did), then `signoff run signoff/sheathbill_pb.toml --release --out build/signoff/release_bars` for the release bars |
+| 1.3 | 142a879 (design files), 72b1d50 (design files and bench, run release-6), later commits (notes) | `make signoff SIGNOFF_FLAGS=--release` at 72b1d50 or head, as run release-6 did (`SIGNOFF_FLAGS=--record` renews the record in a run of its own) |
 
 ## What is closed and what is open
 
-Closed: in run release-5 every sign-off check of release 1.3 at 909 ps passed but for the
-four open rows below, the period, area, power and IR drop goals included, and so did every
-own check on the final layout (floorplan and scan targets, reset X, SLVT share, scan shift
-through all 64 chains, the clock report with its 75 ps slew limit in both modes at SS, TT
-and FF, utilization and the routed lookup latency). The hand-off views at 909 ps read back
-with no arc from `rst_n` or `presetn` to an output. `make model` passes its three models
-and finds the counterexample of each of its five broken copies.
+Closed: release 1.3 is signed off at 909 ps by run release-6 (SIGNOFF PASS with the
+release bars and an empty pending list), and every own check passed on its final layout
+(floorplan and scan targets, reset X, SLVT share, scan shift through all 64 chains, the
+clock report with its 75 ps slew limit in both modes at SS, TT and FF, utilization and
+the routed lookup latency). The bench's APB test passes over four `clk` periods (1.0 ns,
+909 ps, 833 ps and 937 ps) and eight seeds each, and fails in every run on each of two
+planted RTL faults (`make apb-runs`, `make apb-faults`). `make mutants-proof` ran at 909
+ps (27 of 30, 18 of 20, before the first-access writes). The hand-off views at 909 ps read
+back with no arc from `rst_n` or `presetn` to an output. `make model` passes its three
+models and finds the counterexample of each of its five broken copies.
 
-Open, and the reason that release 1.3 is not signed off at 1.1 GHz: the locked bench's run
-`test=apb,seed=1` fails at 909 ps, because its ACK_ERROR sweep takes one count of `clk`
-edges from the `pclk` edge that starts an APB write to the edge at which it acts, which is
-fixed only when a 10 ns `pclk` period holds a whole number of `clk` periods. Coverage and
-mutants cannot run while that run fails, and gate simulation fails it on both netlists.
-The four rows stand in `signoff/pending` with their reasons (`runs/bench_apb_909.rst`).
-The run with the release bars therefore cannot pass, and release-5-bars failed on these four checks alone. The mutant check with
-patience (`make mutants-proof`) cannot run for the same reason.
-
-Open, not sign-off items: the mutant survivors of release 1.2 listed in `tb/README.rst`;
+Open, not sign-off items: the four mutant survivors listed in `tb/README.rst`; the
+four-state simulator's runs of the bench, which print BENCH PASS but exit with status 1
+because 256 member-gate assertions of `pb_bank_state` fail at time 0 on X operands (an
+RTL matter left to a later release, `tools/README.rst`); the APB edge rule, which the
+bench checks only through ACK_ERRORS and ACK_ERROR and only as simulation gives it;
 the drain's guard against issuing while a write of its epoch is in a bank pipeline, which
 no bench run reaches (the epoch model shows it is needed); the SRAM views, which are
 typical-only, so timing through the macros, power, IR drop and the timing models are
@@ -170,6 +176,7 @@ runs table (`runs/runs.rst`). The ECO stage's guards were seen to fail on bad in
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `checks/` | the project's own checks: floorplan and scan targets, reset X, SLVT share, scan shift, clock report, utilization, routed lookup latency, pin order and view read-back |
 | `tests/cases/` | bad inputs that each own check must fail on, planted by sign-off at a release |
+| `tests/faults/` | planted RTL faults that the bench's APB test must fail on (patches, not design changes) |
 | `model/` | Murphi models of the epoch protocol and the bank pipeline |
 | `proofs/` | SymbiYosys proofs of logic removed as having no effect at the ports, and of the membership row gates |
 | `doc/` | design plan, interface specification, design review record, integration notes, sign-off results, release note |
@@ -186,7 +193,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make -j3 ci
 
-It runs the sign-off function checks (lock, design, bench, coverage, mutants) beside
+It runs the sign-off function checks (lock, design, bench, coverage, mutants) and the
+bench's APB test over four `clk` periods (`make apb-runs` with two seeds) beside
 synthesis, the layout through scan stitching with `checks/floorplan_check.tcl`, the proof
 of the stitched netlist against the RTL, and the early sign-off of the stitched design.
 `make signoff` rebuilds every result from the RTL (synthesis, layout through the closing
