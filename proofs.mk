@@ -24,8 +24,9 @@ proof-drain-request:
 proof-picker-addback: proof-member-gate
 	@mkdir -p $(PROOF_DIR)/broken $(PROOF_DIR)/free
 	sed -e 's/always_ff @(posedge member_clk\[s\]\[r\])/always_ff @(posedge clk)/' \
-		-e '/assert (member_enable/d' rtl/pb_bank_state.sv > $(PROOF_DIR)/free/pb_bank_state.sv
+		-e '/assert (rst_n !== 1.b1 || member_enable/d' rtl/pb_bank_state.sv > $(PROOF_DIR)/free/pb_bank_state.sv
 	! cmp -s rtl/pb_bank_state.sv $(PROOF_DIR)/free/pb_bank_state.sv
+	! grep -q 'assert (' $(PROOF_DIR)/free/pb_bank_state.sv
 	sed 's/assign write_inflight = flight\[0\] | flight\[1\] | flight\[2\] | flight\[3\];/assign write_inflight = flight[0] | flight[1] | flight[2];/' \
 		rtl/pb_ingress.sv > $(PROOF_DIR)/broken/pb_ingress.sv
 	! cmp -s rtl/pb_ingress.sv $(PROOF_DIR)/broken/pb_ingress.sv

@@ -146,9 +146,11 @@ module pb_bank_state
                                  | (issue_high[r] & issue_slot_onehot[s])
                                  | (alloc_high[r] & alloc_slot_onehot[s]);
 
-      // A shut gate must leave its row as it is.
+      // A shut gate must leave its row as it is. The check starts when the
+      // synchronized reset is released, because the rows and the enable flops
+      // are unknown until a reset has acted on them.
       always_comb begin
-        assert (member_enable[s][r] || member_next[s][r*16 +: 16] == member[s][r*16 +: 16]);
+        assert (rst_n !== 1'b1 || member_enable[s][r] || member_next[s][r*16 +: 16] == member[s][r*16 +: 16]);
       end
 
       pb_clock_gate u_gate (
