@@ -33,7 +33,8 @@ ECO_FLOW_DIR := $(ECO_DIR)/flow
 
 export FLOW_HOME DESIGN_NAME PLATFORM_DIR RESULTS_DIR REPORTS_DIR NETLIST SDC_FILE FINAL_DIR VIEWS_DIR
 
-.PHONY: all floorplan global-place place layout-reports pictures cts scan-order route final gds views floorplan-check ci-layout FORCE
+.PHONY: all floorplan global-place place layout-reports pictures cts scan-order route final gds views floorplan-check \
+	spare-reach-check ci-layout FORCE
 all: place layout-reports pictures final gds views
 
 include $(sort $(wildcard tools/*.mk))
@@ -53,9 +54,11 @@ route: $(RESULTS_DIR)/detail_route.odb
 final: $(FINAL_DIR)/$(DESIGN_NAME).def
 gds: $(FINAL_DIR)/$(DESIGN_NAME).gds
 
-# CI runs the layout through global placement and scan stitching, and checks that placement.
+# CI runs the layout through global placement, spare cells and scan stitching, and checks that placement and its
+# spare cells.
 ci-layout:
 	$(MAKE) floorplan-check CHECK_DEF=$(RESULTS_DIR)/scan_stitch.def
+	$(MAKE) spare-reach-check CHECK_DEF=$(RESULTS_DIR)/scan_stitch.def
 
 # STAGES
 # Each stage reads the database of the stage before. Its stamp holds the sums of its inputs, the stamp of the stage
@@ -90,8 +93,14 @@ $(STAMP_DIR)/global_place.sha256: $(RESULTS_DIR)/scan_swap.odb FORCE
 $(RESULTS_DIR)/global_place.odb: $(STAMP_DIR)/global_place.sha256
 	$(call run_stage,global_place)
 
-$(STAMP_DIR)/scan_stitch.sha256: $(RESULTS_DIR)/global_place.odb FORCE
-	$(call layout_stamp,flow/scan_stitch.tcl $(FLOW_COMMON) $(STAMP_DIR)/global_place.sha256)
+# Spare cells for metal-only fixes go in over the registers once they have places.
+$(STAMP_DIR)/spares.sha256: $(RESULTS_DIR)/global_place.odb FORCE
+	$(call layout_stamp,flow/spares.tcl flow/spare_clusters.py $(FLOW_COMMON) $(STAMP_DIR)/global_place.sha256)
+$(RESULTS_DIR)/spares.odb: $(STAMP_DIR)/spares.sha256
+	$(call run_stage,spares)
+
+$(STAMP_DIR)/scan_stitch.sha256: $(RESULTS_DIR)/spares.odb FORCE
+	$(call layout_stamp,flow/scan_stitch.tcl $(FLOW_COMMON) $(STAMP_DIR)/spares.sha256)
 $(RESULTS_DIR)/scan_stitch.odb: $(STAMP_DIR)/scan_stitch.sha256
 	$(call run_stage,scan_stitch)
 
@@ -258,6 +267,9 @@ floorplan-check: $(CHECK_DEF)
 	CHECK_DEF=$(CHECK_DEF) openroad -no_splash -exit checks/floorplan_check.tcl > $(LOG_DIR)/floorplan_check.log 2>&1; \
 		status=$$?; grep -v "^\[INFO" $(LOG_DIR)/floorplan_check.log | tail -30; test $$status -eq 0
 
+spare-reach-check: $(CHECK_DEF)
+	$(PYTHON_EXE) checks/spare_reach.py $(CHECK_DEF) --lef $(GDS_LEFS) --reach $(SPARE_REACH) --flop-clock $(SPARE_FLOP_CLOCK)
+
 # CELL KINDS
 # The placed cells of the final layout by where they came from, against the synthesized netlist. The final layout
 # is read as it stands, without its own rule, so that no stage of the flow is rebuilt.
@@ -269,6 +281,18 @@ cell-kinds:
 		CELL_KINDS_REPORT=$(REPORTS_DIR)/cell_kinds.txt openroad -no_splash -threads 1 -exit flow/cell_kinds.tcl \
 		> $(LOG_DIR)/cell_kinds.log 2>&1; status=$$?; grep -v -E "^\[(INFO|WARNING)" $(LOG_DIR)/cell_kinds.log; \
 		test $$status -eq 0
+
+# BANK REPORT
+# Where each bank's registers stand against its macros, the routed length of its macro nets, and the slack of its
+# tag compare and return hop at the slow corner in functional mode, on the final layout of FINAL_DIR.
+BANK_REPORT ?= $(REPORTS_DIR)/bank_report.txt
+.PHONY: bank-report
+bank-report:
+	@mkdir -p $(dir $(BANK_REPORT)) $(LOG_DIR)
+	rm -f $(BANK_REPORT)
+	BANK_REPORT=$(BANK_REPORT) SDC_FILE=constraints/func.sdc openroad -no_splash -threads 4 -exit flow/bank_report.tcl \
+		> $(LOG_DIR)/bank_report.log 2>&1; status=$$?; grep -v -E "^\[(INFO|WARNING)" $(LOG_DIR)/bank_report.log; \
+		test $$status -eq 0 || { rm -f $(BANK_REPORT); exit 1; }
 
 # MUTANT PROOFS
 # The mutant check once more with a larger patience for its no-effect proofs (record Mutant proofs with patience).

@@ -70,6 +70,7 @@ set kinds {
   port       "port buffers"
   eco        "ECO slew resizes"
   tie        "others (tie cells)"
+  spare      "spare cells"
 }
 set physical {taps taps fill "fill and decap" macros macros}
 
@@ -111,6 +112,9 @@ proc matches {inst name master} {
   }
   if {!$eco && [regexp {^(input|output|port_buffer)\d+$} $name]} {
     lappend found port
+  }
+  if {[string match $::spare_prefix* $name]} {
+    return spare
   }
   if {$from eq "" && [string match TIE* $to]} {
     lappend found tie

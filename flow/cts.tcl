@@ -20,6 +20,15 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# The spare flops leave the tree build too, and take the nearest leaf of the free tree once it stands.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {![regexp "^$spare_prefix\\d+_flop_\\d+\$" [$inst getName]]} continue
+  $inst setDoNotTouch 0
+  [$inst findITerm CLK] disconnect
+  lappend spare_flops $inst
+}
+
 # SLICES
 # Each bank slice spans the macros of its bank, and its branch of the tree leaves the trunk above their middle.
 set spans [dict create]
@@ -675,6 +684,45 @@ while {$pending} {
   }
 }
 puts "Clock tree: $unused buffers without loads removed"
+
+# SPARE FLOP CLOCKS
+# A leaf serves a spare only where no clock gate lies between it and the trunk, so that a fix finds the spare
+# clocked with the free registers around it.
+set spare_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] getMaster] ni $tree_masters} continue
+  foreach load [$net getITerms] {
+    if {[[$load getMTerm] getName] eq "CLK" && [string match *DF* [[[$load getInst] getMaster] getName]]} {
+      if {[llength [tree_path [$driver getInst]]]} {
+        lappend spare_leaves [list $net {*}[[$driver getInst] getLocation]]
+      }
+      break
+    }
+  }
+}
+if {![llength $spare_leaves]} {
+  error "spare flops: no free leaf in the tree"
+}
+set farthest 0
+foreach inst $spare_flops {
+  lassign [$inst getLocation] x y
+  set nearest ""
+  foreach leaf $spare_leaves {
+    lassign $leaf net leaf_x leaf_y
+    set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $d < $distance} {
+      set nearest $net
+      set distance $d
+    }
+  }
+  [$inst findITerm CLK] connect $nearest
+  $inst setDoNotTouch 1
+  set farthest [expr {max($farthest, $distance)}]
+}
+puts [format "Spare flops: %d on leaves of the free tree, the farthest %.1f um from its leaf buffer" \
+  [llength $spare_flops] [expr {$farthest / $dbu}]]
 
 detailed_placement
 check_placement -verbose

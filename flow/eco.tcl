@@ -38,6 +38,7 @@ foreach line [split [string trim [read [set channel [open $reports_dir/eco_slews
   if {$inst eq "NULL"} {
     error "eco slews: no instance $name"
   }
+  if {[$inst isDoNotTouch]} continue
   set master [[$inst getMaster] getName]
   if {![regexp {^(.*x)(\d+)(f?)(_ASAP7_75t_\w+)$} $master -> base drive fast suffix]} continue
   foreach bigger {2 3 4 5 6 8 10 12 16} {

@@ -3,6 +3,7 @@ source [file join $flow_dir clock_report.tcl]
 
 set ::clock_tree_built 1
 open_stage eco $corners
+check_spares final
 set block [ord::get_db_block]
 set final_dir $::env(FINAL_DIR)
 file mkdir $final_dir

@@ -69,9 +69,85 @@ proc read_corner_spef {file} {
 }
 
 proc save_stage {stage} {
+  if {$stage in $::spare_stages} {
+    check_spares $stage
+  }
   write_db [file join $::results_dir $stage.odb]
   write_def [file join $::results_dir $stage.def]
   write_verilog [file join $::results_dir $stage.v]
+}
+
+# SPARES
+# Every stage after the spares' own saves its database only with each spare as that stage left it: same master,
+# place, orientation, status and tie net on every input but the flops' clock pins.
+set spare_stages {scan_stitch repair detail_place cts scan_order cts_repair global_route fill detail_route eco final}
+
+proc spare_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $::spare_prefix* [$inst getName]]} continue
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+      if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+        lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "-" : [$net getName]}]
+      }
+    }
+    lappend state [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
+      [$inst getPlacementStatus] [$inst isDoNotTouch] $pins]
+  }
+  return [lsort -index 0 $state]
+}
+
+proc record_spares {file} {
+  set channel [open $file w]
+  puts $channel [join [spare_state] "\n"]
+  close $channel
+}
+
+# A spare flop's clock pin is on clk until the tree is built, and on a leaf of the tree after it.
+proc check_spare_clocks {stage} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm clk] getNet]
+  set built [expr {[lsearch -exact $::spare_stages $stage] >= [lsearch -exact $::spare_stages cts]}]
+  set flops 0
+  foreach inst [$block getInsts] {
+    if {![regexp "^$::spare_prefix\\d+_flop_\\d+\$" [$inst getName]]} continue
+    incr flops
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      error "spares: the clock pin of [$inst getName] is open"
+    }
+    set driver [$net getFirstOutput]
+    if {!$built && $net ne $root} {
+      error "spares: [$inst getName] is clocked by [$net getName], not by clk"
+    }
+    if {$built && ($net eq $root || [$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]])} {
+      error "spares: [$inst getName] is clocked by [$net getName], which is no leaf of the tree"
+    }
+  }
+  if {!$flops} {
+    error "spares: no spare flops"
+  }
+}
+
+proc check_spares {{stage ""}} {
+  set recorded [split [string trim [read [set channel [open [file join $::results_dir spares.txt]]]]] "\n"]
+  close $channel
+  set now [spare_state]
+  if {[llength $recorded] != [llength $now]} {
+    error "spares: [llength $now] spare cells, [llength $recorded] inserted"
+  }
+  foreach old $recorded new $now {
+    if {$old ne $new} {
+      error "spares: [lindex $old 0] changed from {$old} to {$new}"
+    }
+  }
+  if {$stage ne ""} {
+    check_spare_clocks $stage
+  }
+  puts "Spares: [llength $now] cells as inserted"
 }
 
 # CONSTRAINT CHECKS
@@ -122,10 +198,33 @@ proc checked_query {query args} {
   return [::unchecked_$query {*}$args]
 }
 
+# The spare flops have their clock pins tied low until a fix uses them, so they are the only unclocked registers
+# allowed. Every other finding fails the stage.
 proc check_endpoints {} {
-  if {![check_setup -verbose -unconstrained_endpoints -no_clock]} {
+  sta::with_output_to_variable report {
+    set clean [check_setup -verbose -unconstrained_endpoints -no_clock]
+  }
+  if {$clean} {
+    return
+  }
+  set spares 0
+  set failed 0
+  set section ""
+  foreach line [split $report "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^Warning: There (are|is) \d+ (.*)\.$} $line -> verb section]} continue
+    if {$section eq "unclocked register/latch pins" && [regexp "^\\s+$::spare_prefix\\d+_flop_\\d+/CLK\$" $line]} {
+      incr spares
+      continue
+    }
+    puts $line
+    incr failed
+  }
+  if {$failed || !$spares} {
+    puts $report
     error "some endpoints are not timed"
   }
+  puts "Endpoints: every one timed but the clock pins of $spares spare flops, which are tied low"
 }
 
 # PORT BUFFERS

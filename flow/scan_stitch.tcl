@@ -1,6 +1,6 @@
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
-open_stage global_place
+open_stage spares
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -41,7 +41,7 @@ set roots [dict create]
 set domains [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master findMTerm SI] eq "NULL"} continue
+  if {[$master findMTerm SI] eq "NULL" || [string match $spare_prefix* [$inst getName]]} continue
   set domain [clock_root [[$inst findITerm CLK] getNet]]
   if {[string match SDFL* [$master getName]]} {
     append domain " falling"

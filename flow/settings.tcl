@@ -60,6 +60,31 @@ set cut_pitch_m8_m9 0.114
 # PLACEMENT
 set place_density 0.60
 set place_padding 1          ;# sites on each side of a cell, for the router's pin access
+# Registers that write a macro, by field: the data goes to data macro bit / 128, the others to their one macro.
+set bank_fence_rules {
+  merge_data              data 128
+  merge_be                mask 0
+  req_tag|cmp_tag|mrg_tag tag  0
+}
+
+# SPARE CELLS
+# Clusters for metal-only fixes go in after global placement. Each kind's inputs are tied to the level that turns
+# off its series stack, where the leakage is lowest, and the outputs stay open. Each cluster's mix follows the cell
+# kinds in the cones of the control registers.
+set spare_prefix spare_
+set spare_reach 40.0         ;# um, Manhattan, from every register to a spare of each kind on the final layout
+set spare_aim 32.0           ;# um at insertion, so that later legalization of the registers stays within the reach
+set spare_cells {
+  inv   INVx2_ASAP7_75t_L   3 low
+  nand2 NAND2x1_ASAP7_75t_L 3 low
+  nor2  NOR2x1_ASAP7_75t_L  4 high
+  aoi22 AOI22x1_ASAP7_75t_L 2 low
+  oai22 OAI22x1_ASAP7_75t_L 5 high
+  xor2  XOR2x1_ASAP7_75t_L  1 low
+  buf   BUFx4_ASAP7_75t_L   1 low
+  flop  SDFHx1_ASAP7_75t_L  2 low
+}
+set spare_ties {low TIELOx1_ASAP7_75t_L high TIEHIx1_ASAP7_75t_L}
 
 # SCAN
 set scan_chains 64
