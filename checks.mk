@@ -7,9 +7,9 @@ MACRO_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/mode
 CLOCK_MODES := func shift
 CLOCK_PROCESSES := SS TT FF
 
-OWN_CHECKS := own-floorplan own-xprop-reset own-slvt-share scan-shift clock-report utilization lookup-latency
+OWN_CHECKS := own-floorplan own-base own-xprop-reset own-slvt-share scan-shift clock-report utilization lookup-latency own-spare-reach
 
-.PHONY: signoff-own own-floorplan own-xprop-reset own-slvt-share
+.PHONY: signoff-own own-floorplan own-base own-xprop-reset own-slvt-share
 
 # OWN CHECKS ON THE FINAL LAYOUT
 # Every check runs, whatever the others give, and the target fails if one of them failed or could not run.
@@ -33,6 +33,15 @@ own-floorplan:
 	@mkdir -p $(OWN_DIR)
 	CHECK_DEF=$(FINAL_DEF) openroad -no_splash -exit checks/floorplan_check.tcl > $(OWN_DIR)/floorplan_check.run.log 2>&1; \
 		status=$$?; grep -v "^\[INFO" $(OWN_DIR)/floorplan_check.run.log | tail -30; test $$status -eq 0
+
+# The outline, rows, pins, macro places and power grid of release 1.3 must stay, and so must the abstract's pins and
+# the pin-order file. make signoff writes the abstract in its views stage and doc/pin_order.txt from the final DEF
+# before the own checks run, so both come from the layout under check. No stage is named as a prerequisite, so
+# that a planted DEF rebuilds nothing.
+BASE_REFERENCE := checks/base_release_1_3.txt
+own-base:
+	$(PYTHON_EXE) checks/base_layout.py $(FINAL_DEF) --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef --pin-order doc/pin_order.txt \
+		--reference $(BASE_REFERENCE)
 
 own-xprop-reset:
 	$(PYTHON_EXE) checks/xprop_reset.py $(FINAL_NETLIST) --work $(OWN_DIR)/xprop_reset --models $(MACRO_MODELS)
@@ -85,3 +94,13 @@ utilization:
 .PHONY: lookup-latency
 lookup-latency:
 	$(PYTHON_EXE) checks/lookup_latency.py $(FINAL_NETLIST) --work $(OWN_DIR)/lookup_latency
+
+# SPARE CELLS
+# Every register must have a spare of each kind within the reach (um, Manhattan, between cell centres), every
+# spare input but the flops' clock pins must be on its cluster's tie net, and the flops' clock pins on nets that
+# clock registers.
+SPARE_REACH ?= 40
+SPARE_FLOP_CLOCK ?= clock
+.PHONY: own-spare-reach
+own-spare-reach:
+	$(PYTHON_EXE) checks/spare_reach.py $(FINAL_DEF) --lef $(GDS_LEFS) --reach $(SPARE_REACH) --flop-clock $(SPARE_FLOP_CLOCK)

@@ -294,11 +294,17 @@ if {[list clk [expr {$scan_chains - $scan_chains_pclk}] pclk $scan_chains_pclk] 
   fail "the flow stitches $scan_chains chains with $scan_chains_pclk on pclk, not $chain_targets"
 }
 
+# Spare flops belong to no chain, so they are counted apart.
 set ports [dict create]
 set scan_flops 0
+set spare_flops 0
 foreach inst $cells {
   if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
-    incr scan_flops
+    if {[string match $spare_prefix* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
 set chained 0
@@ -315,6 +321,9 @@ while {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
     if {$length > $scan_flops} break
     if {[regexp $sync_first_stage [$flop getName]]} {
       fail "chain $chain holds the synchronizer first stage [$flop getName]"
+    }
+    if {[string match $spare_prefix* [$flop getName]]} {
+      fail "chain $chain holds the spare flop [$flop getName]"
     }
     lappend clocks [clock_port [[$flop findITerm CLK] getNet]]
     set loads [scan_loads [[$flop findITerm QN] getNet]]
@@ -340,7 +349,7 @@ if {$counts ne $chain_targets} {
 if {$chained != $scan_flops} {
   fail "chains hold $chained of the $scan_flops scan flops"
 }
-puts "scan: $chain chains ($counts), $chained of $scan_flops scan flops"
+puts "scan: $chain chains ($counts), $chained of $scan_flops scan flops, $spare_flops spare flops left out"
 
 # ROUTING LAYERS
 # The flow's signal range must end at or below the target, and no signal pin or wire may lie above it.

@@ -156,6 +156,14 @@ needs = ["build/flow/final/sheathbill_pb.def"]
 release = true
 
 [[fault]]
+name = "pin_moved_one_track"
+build = "python3 tests/cases/move_pin.py build/flow/final/sheathbill_pb.def"
+command = "make own-base"
+says = "pins: 1 of 2101 pins changed"
+needs = ["build/flow/final/sheathbill_pb.def", "build/flow/views/sheathbill_pb.lef"]
+release = true
+
+[[fault]]
 name = "scan_enable_tied_low"
 build = "python3 tests/cases/tie_scan_enable.py build/flow/final/sheathbill_pb.v"
 command = "make scan-shift"
@@ -209,6 +217,22 @@ build = "python3 tests/cases/delay_lookup_response.py build/flow/final/sheathbil
 command = "make lookup-latency"
 says = "answered after 8 edges"
 needs = ["build/flow/final/sheathbill_pb.v"]
+release = true
+
+[[fault]]
+name = "spare_cluster_removed"
+build = "python3 tests/cases/remove_spare_cluster.py build/flow/final/sheathbill_pb.def"
+command = "make own-spare-reach"
+says = "beyond the 40 um reach of every"
+needs = ["build/flow/final/sheathbill_pb.def"]
+release = true
+
+[[fault]]
+name = "spare_input_floating"
+build = "python3 tests/cases/float_spare_input.py build/flow/final/sheathbill_pb.def"
+command = "make own-spare-reach"
+says = "is floating, planned on spare_"
+needs = ["build/flow/final/sheathbill_pb.def"]
 release = true
 
 # Planted in a copy of the RTL for the bench's ACK_ERROR sweeps (testbench, APB edge rule): the run test=apb must fail
