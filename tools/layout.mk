@@ -39,3 +39,32 @@ retime:
 		RETIME_PERIOD=$(RETIME_PERIOD) RETIME_NAME=$(RETIME_NAME) \
 		laypnr -threads 4 -no_splash -exit flow/retime.tcl > $(LOG_DIR)/retime_$(RETIME_NAME).log 2>&1; status=$$?; \
 		cat $(REPORTS_DIR)/$(RETIME_NAME)_classes.txt; test $$status -eq 0
+
+# ENDPOINT SLACK
+# The setup slack of every endpoint of a final layout at SS, as worst, percentiles and median (make endpoint-slack
+# SLACK_LAYOUT=build/flow/final).
+SLACK_LAYOUT ?= $(FINAL_DIR)
+.PHONY: endpoint-slack
+endpoint-slack:
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	SLACK_ODB=$(SLACK_LAYOUT)/$(DESIGN_NAME).odb SLACK_SPEF=$(SLACK_LAYOUT)/$(DESIGN_NAME)_slow.spef \
+		SLACK_REPORT=$(REPORTS_DIR)/endpoint_slack.txt laypnr -threads 4 -no_splash -exit flow/endpoint_slack.tcl \
+		> $(LOG_DIR)/endpoint_slack.log 2>&1; status=$$?; grep -E "^(endpoint|Error)" $(LOG_DIR)/endpoint_slack.log; \
+		test $$status -eq 0
+
+# SPARE GUARDS
+# Bad edits of the spares and of a register's clock on the saved stages, each of which the flow's own guards must
+# fail (make spare-guards, once the clock tree stage has run).
+GUARD_CASES := moved resized removed input_off_tie flop_unclocked flop_on_root_after_tree unclocked_register
+.PHONY: spare-guards
+spare-guards:
+	@mkdir -p $(LOG_DIR)
+	@caught=0; for case in $(GUARD_CASES); do \
+	  GUARD_CASE=$$case laypnr -threads 2 -no_splash -exit tests/cases/spare_guards.tcl > $(LOG_DIR)/spare_guard_$$case.log 2>&1 & \
+	done; wait; \
+	for case in $(GUARD_CASES); do \
+	  if grep -q "^guard case $$case: failed as it must" $(LOG_DIR)/spare_guard_$$case.log; then \
+	    caught=$$((caught + 1)); grep "^guard case $$case" $(LOG_DIR)/spare_guard_$$case.log; \
+	  else echo "guard case $$case: NOT CAUGHT"; grep -E "^(Error|guard)" $(LOG_DIR)/spare_guard_$$case.log; fi; \
+	done; \
+	echo "spare guards: $$caught of $(words $(GUARD_CASES)) bad edits caught"; test $$caught -eq $(words $(GUARD_CASES))
