@@ -564,9 +564,25 @@ leaves at least 8 um above the tag macro. That step is common to the 0.27 um row
 0.048 um M4 tracks, so every macro pin lands on a track.
 
 The data row ends at 142.32 um, which leaves a strip 79 um deep along the north edge for
-the bank state, the schedulers and the shared units. No region is set for any unit. The
-timing-driven placer puts most of the logic in that strip and the rest in the channels
-and in the bays east of the tag macros (``doc/images/placed.png``).
+the bank state, the schedulers and the shared units. The timing-driven placer puts most
+of the logic in that strip and the rest in the channels and in the bays east of the tag
+macros (``doc/images/placed.png``).
+
+Up to release 1.3 no region was set for any unit, and the placer drew each bank's macro
+registers towards the shared units in the middle of the die. One ingress bus register
+feeds the merge register of the same bit in all four banks, so the placer bunched the
+four copies, and each return register has five loads in the lookup response and the
+drain skid against one macro pin. On the release 1.3 layout bank 3 had 1.3% of its
+registers in its own slice and bank 0 12.4%, and bank 1's state matrix stood in bank
+0's slice. From release 1.4 the registers that write a macro (``merge_data`` by data
+macro, ``merge_be``, and ``req_tag``, ``cmp_tag`` and ``mrg_tag``), with the logic that
+feeds only them, are fenced during global placement to the 12 um strip along their
+macro's pin edge: the channel of a data pair, the bay between the mask and tag macros and
+the bay east of the tag macro. The fences are removed once global placement is done, so
+that repair and clock buffers go where they are needed. The return registers stay free,
+because fenced beside their macros they made every five-load return net cross the die
+(run ``r14-2``: 880 um2 more cells). The bank state has no net to a macro and stays with
+the drain picker. The record of the release 1.4 layout gives the figures by bank.
 
 Pins
 ~~~~
@@ -794,6 +810,96 @@ Macro      Master               Orientation  y       x bank 0  x bank 1  x bank 
 
 The instance of macro ``data0`` in bank 0 is ``g_bank[0].u_bank.u_data0.u_ram``, and
 the others follow the same pattern. The orientation in parentheses is the DEF name.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.4 the layout carries spare cells, so that a later functional fix can be
+made in metal alone. They stand in clusters over the registers, each cluster with the
+same cells (``flow/settings.tcl``), inserted by their own stage after global placement.
+
+The mix follows the cells that a fix to the control logic would touch. We counted the
+cells in the cones of the control registers of the synthesized netlist
+(``flow/spare_mix.py``): 8,601 registers of the drain picker (746), the bank state
+(6,600), the ingress control (743) and the APB registers and counters (512), and 39,213
+cone cells. An AND or OR counts as its NAND or NOR, since an inverter spare completes it.
+
+=========  ==============  ==========  ======  ==========  =========
+Kind       Master          Cone cells  Share   A cluster   Tied to
+=========  ==============  ==========  ======  ==========  =========
+inverter   ``INVx2``       6,470       16.5%   3           low
+NAND2      ``NAND2x1``     6,205       15.9%   3           low
+NOR2       ``NOR2x1``      10,015      25.6%   4           high
+AND-OR     ``AOI22x1``     4,722       12.1%   2           low
+OR-AND     ``OAI22x1``     11,396      29.1%   5           high
+XOR        ``XOR2x1``      132         0.3%    1           low
+buffer     ``BUFx4``       190         0.5%    1           low
+scan flop  ``SDFHx1``      -           -       2           low, clock
+tie cells  ``TIELOx1``,    -           -       1 each      -
+           ``TIEHIx1``
+=========  ==============  ==========  ======  ==========  =========
+
+The logic spares of a cluster are 17 shared out by these shares, with at least one of
+each kind, which gives 19. Each is the smallest whole size, since the flow keeps the
+fractional sizes out of repair, and each can drive the 80 um of a fix's detour at SS
+with a slew near 100 ps. No spare clock gate is placed. A fix that changes when a group of
+registers loads changes the enable logic in front of one of the RTL's 281 clock gates,
+and a new register with an enable is a spare flop behind an AND-OR spare that holds its
+value. A spare gate would add a branch to a tree that is balanced by construction at the
+port registers, with no room left for its skew.
+
+The reach is the distance from a register to the spare that a fix takes and back. At
+909 ps the median endpoint of the release 1.3 final layout has 394.6 ps of setup slack
+at SS (``make endpoint-slack``, 49,241 endpoints). The weakest logic spare drives with
+about 5.05 kohm at SS (NAND2x1, from the slope of its delay table at 40 ps input slew),
+and signal wire has 32.3 ohm and 0.173 fF a um (the platform's figures). A detour of
+2d um then costs 1.75d + 0.0112d^2 ps on top of about 22 ps in the spare itself, so the
+median path absorbs d = 120 um. The plan takes the 40 um limit of the release, where the
+detour costs about 110 ps in all and fits every path with more than that, nine in ten of
+the endpoints. The stage places clusters until every register has a spare of each kind
+within 32 um at its globally placed position, and the 8 um beyond that are for the
+registers' later moves.
+
+The clusters are centred on the registers. The stage takes the smallest number of
+centres that keeps every register within 32 um (``flow/spare_clusters.py``: farthest
+points first, then each centre moved to the middle of its group in the Manhattan metric
+and onto the nearest register), and adds clusters where legalization has moved a kind
+out of reach. On run ``r14-3`` there are 67 clusters: 8, 6, 9 and 7 over the four bank
+slices, 12 in the gaps between slices and 25 in the north strip, 1,541 cells of
+194.4 um2 in all (1.5% of the 102,480 placed cells). The farthest register lies 31.1 um
+from a spare of its kind (``checks/spare_reach.py``).
+
+Every input of a spare is tied through its cluster's tie cells, never to a rail, so a
+fix reconnects it in metal alone. NAND, AND-OR, XOR, buffer, inverter and the flop's D,
+SE and SI go to the TIELO net, and NOR and OR-AND to the TIEHI net, so that each gate's
+series stack is off and leaks least. Outputs are left open. Spares are ordinary cells of
+their rows and take VDD and VSS from the M1 and M2 rails by the same global connection as
+every other cell.
+
+The spare flops sit in no scan chain. Their QN output stays open, so a fix that uses one
+changes no chain, and the 64 chains of at most 351 flops stay as the shift check proved
+them. Their clock pin is on the nearest leaf of the free clock tree, where no clock gate
+lies between the leaf and the trunk. A flop with a tied clock would be unclocked, which
+the flow's endpoint check and sign-off reject, and on a leaf a spare flop is ready to
+use with the skew of the registers around it. The tree builder never sees them: they
+leave the clock net before the build and join a leaf after it, as the SRAMs do.
+
+No later stage may move, size, remove or reuse a spare:
+
+- the spare stage legalizes its cells with every other cell locked, then fixes them and
+  sets them dont-touch, together with their tie nets;
+- every detailed placement keeps fixed cells where they are, and repair and the ECO
+  stage leave dont-touch cells and nets alone (the ECO's slew sizing skips them too).
+  The database itself refuses to resize, remove or reconnect a dont-touch cell or net,
+  which the guard cases below met before they lifted the flag;
+- scan stitching skips instances named ``spare_``, and the chains are reordered only
+  among the flops they hold;
+- the clock tree stage takes the spare flops off the net for the build and puts them on
+  a leaf after it, and the removal of unloaded tree buffers skips dont-touch cells;
+- every stage from scan stitching to the final one compares each spare's master, place,
+  orientation, status, dont-touch flag and input nets with the record of the spare stage
+  before it saves its database, and checks the flops' clock pins, and fails on any
+  change (``make spare-guards`` plants seven bad edits, and each is caught).
 
 Timing
 ------

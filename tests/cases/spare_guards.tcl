@@ -1,6 +1,7 @@
 source [file join [file dirname [file normalize [info script]]] .. .. flow load.tcl]
 
-# One bad edit on a saved stage, which its guard must fail.
+# One bad edit on a saved stage, which its guard must fail. The database refuses to edit a dont-touch cell or net,
+# so each edit lifts the flag first, as a stage that ignored it would.
 proc spare {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
@@ -18,14 +19,21 @@ set cases {
     $inst setPlacementStatus FIRM
   }
   resized scan_stitch {
-    [spare spare_0_inv_0] swapMaster [[ord::get_db] findMaster INVx3_ASAP7_75t_L]
+    set inst [spare spare_0_inv_0]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster INVx3_ASAP7_75t_L]
+    $inst setDoNotTouch 1
   }
   removed scan_stitch {
-    odb::dbInst_destroy [spare spare_1_buf_0]
+    set inst [spare spare_1_buf_0]
+    $inst setDoNotTouch 0
+    [[$inst findITerm A] getNet] setDoNotTouch 0
+    odb::dbInst_destroy $inst
   }
   input_off_tie scan_stitch {
     set inst [spare spare_0_nor2_0]
     $inst setDoNotTouch 0
+    [[$inst findITerm A] getNet] setDoNotTouch 0
     [$inst findITerm A] disconnect
     $inst setDoNotTouch 1
   }
@@ -39,7 +47,9 @@ set cases {
     set inst [spare spare_0_flop_0]
     $inst setDoNotTouch 0
     [$inst findITerm CLK] disconnect
-    [$inst findITerm CLK] connect [[[ord::get_db_block] findBTerm clk] getNet]
+    set root [[[ord::get_db_block] findBTerm clk] getNet]
+    $root setDoNotTouch 0
+    [$inst findITerm CLK] connect $root
     $inst setDoNotTouch 1
   }
   unclocked_register scan_stitch {
