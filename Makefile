@@ -47,7 +47,7 @@ floorplan: $(RESULTS_DIR)/power.odb
 global-place: $(RESULTS_DIR)/scan_stitch.odb
 place: $(RESULTS_DIR)/detail_place.odb
 layout-reports: $(REPORTS_DIR)/place_area.txt
-pictures: $(PICTURE_DIR)/placed.png $(PICTURE_DIR)/congestion.png $(PICTURE_DIR)/routed.png
+pictures: $(PICTURE_DIR)/placed.png $(PICTURE_DIR)/spares.png $(PICTURE_DIR)/congestion.png $(PICTURE_DIR)/routed.png
 cts: $(RESULTS_DIR)/cts_repair.odb
 scan-order: $(RESULTS_DIR)/scan_order.odb
 route: $(RESULTS_DIR)/detail_route.odb
@@ -252,6 +252,11 @@ $(PICTURE_DIR)/placed.png: $(FINAL_DIR)/$(DESIGN_NAME).def flow/picture_units.py
 	$(PYTHON_EXE) flow/picture_units.py --def $< --lef $(GDS_LEFS) --out $@ > $(LOG_DIR)/picture_placed.log 2>&1 \
 		|| { tail -20 $(LOG_DIR)/picture_placed.log; exit 1; }
 
+$(PICTURE_DIR)/spares.png: $(FINAL_DIR)/$(DESIGN_NAME).def flow/picture_spares.py flow/picture_units.py
+	@mkdir -p $(@D) $(LOG_DIR)
+	$(PYTHON_EXE) flow/picture_spares.py --def $< --lef $(GDS_LEFS) --reach $(SPARE_REACH) --out $@ \
+		> $(LOG_DIR)/picture_spares.log 2>&1 || { tail -20 $(LOG_DIR)/picture_spares.log; exit 1; }
+
 $(PICTURE_DIR)/routed.png: $(FINAL_DIR)/$(DESIGN_NAME).def flow/picture_routed.py
 	@mkdir -p $(@D) $(LOG_DIR)
 	$(PYTHON_EXE) flow/picture_routed.py --def $< --lef $(GDS_LEFS) --window $(PICTURE_WINDOW) --out $@ \
@@ -293,6 +298,12 @@ bank-report:
 	BANK_REPORT=$(BANK_REPORT) SDC_FILE=constraints/func.sdc openroad -no_splash -threads 4 -exit flow/bank_report.tcl \
 		> $(LOG_DIR)/bank_report.log 2>&1; status=$$?; grep -v -E "^\[(INFO|WARNING)" $(LOG_DIR)/bank_report.log; \
 		test $$status -eq 0 || { rm -f $(BANK_REPORT); exit 1; }
+
+# SPARE TABLE
+# The place of every spare cluster of the final layout, for the integration notes. RUN names the run.
+.PHONY: spare-table
+spare-table: $(FINAL_DIR)/$(DESIGN_NAME).def
+	python3 flow/spare_table.py $< --run $(RUN) > doc/spare_clusters.rst
 
 # MUTANT PROOFS
 # The mutant check once more with a larger patience for its no-effect proofs (record Mutant proofs with patience).

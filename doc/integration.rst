@@ -196,6 +196,55 @@ delivered netlist.
 In functional use ``scan_en`` and ``test_mode`` are low. To shift, both are high, both
 clocks run at 100 MHz and the tester holds both resets released.
 
+Spare cells
+-----------
+
+From release 1.4 the block carries 67 clusters of spare cells for a later fix in metal
+alone. Every cluster holds the same 23 cells, and every register of the block has a
+spare of each kind within 40 um (Manhattan, between cell centres). The clusters stand
+over the four bank slices (8, 6, 9 and 7), in the gaps between them (12) and in the
+north strip (25). Each cluster's place is listed in Sheathbill-PB spare clusters, in
+``doc/``.
+
+==========  ==================  ==========  ============================================
+Kind        Cell                A cluster   Inputs
+==========  ==================  ==========  ============================================
+inverter    ``INVx2``           3           TIELO
+NAND2       ``NAND2x1``         3           TIELO
+NOR2        ``NOR2x1``          4           TIEHI
+AND-OR      ``AOI22x1``         2           TIELO
+OR-AND      ``OAI22x1``         5           TIEHI
+XOR         ``XOR2x1``          1           TIELO
+buffer      ``BUFx4``           1           TIELO
+scan flop   ``SDFHx1``          2           D, SE and SI on TIELO, CLK on a clock leaf
+tie cells   ``TIELOx1``,        1 each      drive the cluster's two tie nets
+            ``TIEHIx1``
+==========  ==================  ==========  ============================================
+
+All cells are of the LVT flavour (``_ASAP7_75t_L``). The instances are named
+``spare_<cluster>_<kind>_<n>`` and ``spare_<cluster>_tielow`` and ``_tiehigh``, and the
+tie nets ``spare_<cluster>_low`` and ``_high``. Every output is open. Spares are fixed
+and dont-touch in the delivered database, and they are ordinary cells of their rows, on
+the rails of the grid.
+
+A spare flop is clocked by the nearest leaf of the free ``clk`` tree, where no clock gate
+lies above it, and is in no scan chain, so with its inputs tied it holds a constant and
+draws only its clock pin's load. The chains and the chain order are those of the
+netlist, without the spare flops.
+
+A metal-only fix uses them as follows:
+
+- Take spares from the cluster nearest to the registers that the fix changes, within
+  40 um.
+- Cut the spare's used inputs off the tie net, connect them to the driving nets, and
+  connect its output to the loads. Unused inputs stay on their tie net, and an input that
+  must be held at the other level takes the cluster's other tie net.
+- A spare flop keeps its clock leaf. Its D input is cut from the tie net, and SE and SI
+  stay tied low, so the fix changes no chain. The fix then names the flop as outside the
+  scan chains.
+- No cell is added, moved or removed and the fill stays, so only the metal and via
+  layers change, which sign-off's frozen base layers then check.
+
 Power
 -----
 
