@@ -436,6 +436,10 @@ proc apply_choice {feed choice} {
       dict set ::feeds $feed [list $path {}]
     }
     level { build_branch $feed $pin [lindex $path [lindex $value 0]] [lindex $value 1] }
+    branch {
+      lassign $value net stages
+      build_branch $feed $pin [[[$::block findNet $net] getFirstOutput] getInst] $stages
+    }
   }
 }
 
@@ -502,7 +506,7 @@ dict for {feed offset} $before {
     }
   } elseif {abs($offset) > $gate_tolerance} {
     # Nets of the tree near the gate, at any level, whose arrival would bring its port registers nearest the
-    # mean; then one to three stages beside the gate.
+    # mean, each also with a buffer stage beside the gate; then one to three stages beside the gate.
     set pin [feed_pin $feed]
     set now [lindex [dict values [clock_arrivals clk $slow [list [sta::db_to_sta_pin $pin]]]] 0]
     lassign [$pin getAvgXY] found x y
@@ -513,8 +517,12 @@ dict for {feed offset} $before {
       if {abs($net_x - $x) + abs($net_y - $y) > $gate_reach * $dbu} continue
       lappend ranked [list [expr {abs($offset + $time - $now)}] [$net getName]]
     }
-    foreach item [lrange [lsort -real -index 0 $ranked] 0 $gate_net_choices-1] {
+    set nearest [lrange [lsort -real -index 0 $ranked] 0 $gate_net_choices-1]
+    foreach item $nearest {
       lappend list [list net [lindex $item 1]]
+    }
+    foreach item $nearest {
+      lappend list [list branch [list [lindex $item 1] 1]]
     }
     for {set stages 1} {$stages <= $gate_delay_stages} {incr stages} {
       lappend list [list level [list 0 $stages]]

@@ -153,8 +153,8 @@ set setup_margin 0.0         ;# ps; detailed routing gave 20 to 45 ps back on re
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set route_hold_margin 5.0    ;# ps on global routes; the worst path lost up to 8 ps to extraction, which the ECO closes
 set eco_slew_share 0.85     ;# share of the cells' 320 ps slew limit beyond which a driver is sized up at the ECO
-set eco_setup_margin 5.0     ;# ps on extracted wires
-set eco_hold_margin 3.0      ;# ps on extracted wires, which come within a few ps of sign-off
+set eco_setup_margin 15.0    ;# ps on extracted wires: release 1.3's 8.8 ps at sign-off, which read 4 ps below the flow
+set eco_hold_margin 8.0      ;# ps on extracted wires: release 1.3's 6.4 ps at FF at sign-off, 1.4 ps below the flow
 
 # GLOBAL ROUTE
 set layer_adjustments {M2 0.50 M3 0.30 M4 0.25 M5 0.25 M6 0.20 M7 0.20}
