@@ -864,9 +864,9 @@ The clusters are centred on the registers. The stage takes the smallest number o
 centres that keeps every register within 32 um (``flow/spare_clusters.py``: farthest
 points first, then each centre moved to the middle of its group in the Manhattan metric
 and onto the nearest register), and adds clusters where legalization has moved a kind
-out of reach. On run ``r14-3`` there are 67 clusters: 8, 6, 9 and 7 over the four bank
+out of reach. On run ``r14-5`` there are 67 clusters: 8, 6, 9 and 7 over the four bank
 slices, 12 in the gaps between slices and 25 in the north strip, 1,541 cells of
-194.4 um2 in all (1.5% of the 102,480 placed cells). The farthest register lies 31.1 um
+194.4 um2 in all (1.5% of the 104,184 placed cells). The farthest register lies 31.2 um
 from a spare of its kind (``checks/spare_reach.py``).
 
 Every input of a spare is tied through its cluster's tie cells, never to a rail, so a

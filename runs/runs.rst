@@ -358,10 +358,52 @@ database. Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - 14,373
+   * - ``release-6``
+     - ``72b1d50``, release 1.3 with the APB edge rule
+     - make signoff from a fresh clone with --release, SIGNOFF PASS; every own check
+       passed; DEF equal to ``r13-2``
+     - sign-off +8.8
+     - 0
+     - sign-off +6.4
+     - 0
+     - 0
+     - 14,373
+   * - ``r14-1``
+     - ``5a425ea`` netlist, spares and slice fences
+     - final stage; spares in 58 clusters, worst reach 38.4 um; congested at the fences'
+       north edge (482,875 tracks of first-route overflow), 2,205 mm of wire
+     - +17.6
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 14,822
+   * - ``r14-2``
+     - same netlist, pin-edge strips for read and write registers
+     - final stage; 61 clusters, worst reach 31.7 um; macro nets halved, cell area over
+       the 15,000 um2 goal
+     - +32.8
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 15,252
+   * - ``r14-3``
+     - same netlist, strips for the write registers only
+     - final stage, views, own checks (the clock report failed: the drain port registers
+       arrive 36.0 ps early at SS, over 30 ps); sign-off partial run: slack, electrical,
+       power, IR drop (2.42%), LVS and the logic checks passed
+     - +25.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 14,723
 
 Records of the runs that decided something:
 
 - ``release_1_3_baseline.rst``: the release 1.2 layout timed at 909 ps, by path class, with power and IR drop
+- ``release_1_4_layout.rst``: runs ``r14-1`` to ``r14-4``, spare cells, bank fences and the bank figures
 - ``release_1_3_layout.rst``: runs ``r13-1`` and ``r13-2``, the 909 ps clock by class and the scan order
 - ``bench_apb_909.rst``: why the locked bench's APB run fails at 909 ps, and the pending rows behind it
 - ``release_1_3_signoff.rst``: the record run and the run with the release bars of release 1.3
