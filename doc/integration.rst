@@ -9,22 +9,18 @@ What is seen at the ports and registers is given in the interface specification
 (Sheathbill-PB interface). These notes add what the chip team needs to place, clock,
 power, time and test the block.
 
-Release 1.3 is the DDR5-4400 grade: the core clock ``clk`` runs at 909 ps (1.1 GHz),
-with the function, outline, pins and pin order of release 1.2. The port delays stay in
-ps, so the time inside the block on every ``clk`` port is 91 ps shorter (Port budgets).
-The RTL is that of release 1.2, laid out anew at the new clock, with the scan chains
-ordered out and back from their end registers. The timing models, netlist, SPEF and GDS
-are new, and the order within the chains differs from release 1.2. Release 1.2 stays
-the 1.0 GHz part and keeps its own views.
+Release 1.4 is a new base layout of release 1.3 with the same function, clock, outline,
+pins, pin order, macro places and power grid. It adds spare cells for later metal-only
+fixes (Spare cells), and the RTL differs from release 1.3 only in simulation assertions,
+so the synthesized netlist is the same. The timing models, netlist, SPEF and GDS are new,
+and the order within the scan chains differs from release 1.3. Release 1.3 stays
+available with its own views, and release 1.2 is the 1.0 GHz part.
 
-The hand-off views of release 1.3, and every figure below, come from run ``release-5``,
-whose layout is that of run ``r13-2``. Release 1.3 is signed off by run ``release-6``,
-whose synthesized netlist, final DEF and final netlist equal those of ``release-5`` byte
-for byte; its sign-off results are given in the sign-off results (Sheathbill-PB sign-off
-results). Its bench applies 909 ps where ``release-5``'s applied 910 ps, so its workload
-runs in 9,151.5 ns and its power is 180.3 mW against 180.2 mW; its other figures are
-those below. Figures that rest on the typical-only SRAM views are marked as estimates.
-The figures of release 1.2 (run ``release-4``) are kept beside them where they changed.
+The hand-off views of release 1.4, and every figure below, come from run ``@@RUN@@``,
+whose layout is that of run ``r14-5``; its sign-off results are given in the sign-off
+results (Sheathbill-PB sign-off results). Figures that rest on the typical-only SRAM
+views are marked as estimates. The figures of release 1.3 (run ``release-5``, whose
+layout ``release-6`` signed off) are kept beside them where they changed.
 
 Placement
 ---------
@@ -73,31 +69,32 @@ balances the pin to the insertion delay of the timing model does this. ``pclk`` 
 same lead, by its insertion in the last row below.
 
 Arrivals are in ps, taken midway between early and late edge by the project's own clock
-report after extraction. The mean is taken over the 22,107 ``clk`` and 71 ``pclk``
-registers, without macros and clock gates, and includes the BUFx4 that the constraints
-put in front of the clock pin. The timing models leave that driver out.
+report after extraction. The mean is taken over the 22,241 ``clk`` registers (the 134
+spare flops among them) and the 71 ``pclk`` registers, without macros and clock gates,
+and includes the BUFx4 that the constraints put in front of the clock pin. The timing
+models leave that driver out.
 
 ==========================================  ==============  ==============  ==============
-Figure (``release-5``)                      SS              TT              FF
+Figure (``@@RUN@@``)                        SS              TT              FF
 ==========================================  ==============  ==============  ==============
-``clk`` mean insertion                      463.3           351.9           288.8
-``clk`` registers, earliest to latest       382.1 to 498.5  295.0 to 376.7  245.2 to 308.3
-port registers from that mean               -12.1 to +16.7  -9.7 to +12.0   -9.0 to +10.6
-``pclk`` mean insertion                     218.7           166.0           136.2
-``pclk`` port registers from that mean      -0.9 to +0.8    -1.1 to +0.9    -1.2 to +1.0
+``clk`` mean insertion                      465.0           354.1           291.4
+``clk`` registers, earliest to latest       397.6 to 494.4  306.3 to 377.4  254.9 to 314.8
+port registers from that mean               -16.7 to +9.5   -13.1 to +8.0   -13.5 to +6.9
+``pclk`` mean insertion                     129.5           94.7            75.1
+``pclk`` port registers from that mean      -2.4 to +2.6    -2.5 to +2.0    -2.5 to +1.5
 ==========================================  ==============  ==============  ==============
 
-In release 1.2 (``release-4``) the ``clk`` mean insertion was 465.3, 356.5 and 294.8 ps
-and the ``pclk`` one 181.4, 137.8 and 112.6 ps at SS, TT and FF, with port registers
-from -20.4 to +26.7 ps of the mean at SS. Every clock-tree pin is within 75 ps at every
-corner (63.8 ps at worst, at SS).
+In release 1.3 (``release-5``) the ``clk`` mean insertion was 463.3, 351.9 and 288.8 ps
+at SS, TT and FF, with port registers from -12.1 to +16.7 ps of the mean at SS, and the
+``pclk`` mean insertion 218.7, 166.0 and 136.2 ps. Every
+clock-tree pin is within 75 ps at every corner (64.9 ps at worst, at SS).
 
 The 6,332 ``clk`` port registers lie within the design plan's 30 ps of the mean in both
 modes at every corner. Their clocks are set by construction, as the run record Port
 register feeds describes.
 
 If the ``clk`` pin is clocked together with the spine instead, hold into the block fails.
-The read-back of the ``release-5`` views, with the clock propagated over a bare wire to
+The read-back of the release 1.3 views (``release-5``), with the clock propagated over a bare wire to
 the pin, gave a hold slack into ``wr_valid`` of -305.2 ps at SS, -233.4 ps at TT and
 -194.7 ps at FF, against +187.4, +140.4 and +112.5 ps with a balanced clock (estimates).
 Only ``wr_valid`` was timed this way, and the other inputs with a zero minimum delay can
@@ -317,7 +314,7 @@ floorplan           ``sheathbill_pb_floorplan.def``         floorplan stage with
                                                             macros, taps and grid
 ==================  ======================================  ===============================
 
-The integrator should note the following about the views of ``release-5``:
+The integrator should note the following about the views of ``@@RUN@@``:
 
 - Every timing model is an estimate, because the 24 SRAMs have only an uncharacterized
   typical view, which serves every corner with a 10% derate.

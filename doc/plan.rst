@@ -860,10 +860,10 @@ the endpoints. The stage places clusters until every register has a spare of eac
 within 32 um at its globally placed position, and the 8 um beyond that are for the
 registers' later moves.
 
-The clusters are centred on the registers. The stage takes the smallest number of
-centres that keeps every register within 32 um (``flow/spare_clusters.py``: farthest
-points first, then each centre moved to the middle of its group in the Manhattan metric
-and onto the nearest register), and adds clusters where legalization has moved a kind
+The clusters are centred on the registers. The stage searches for the fewest centres
+that keep every register within 32 um (``flow/spare_clusters.py``: farthest points
+first, then each centre moved to the middle of its group in the Manhattan metric and
+onto the nearest register, for a halving search over the count), and adds clusters where legalization has moved a kind
 out of reach. On run ``r14-5`` there are 67 clusters: 8, 6, 9 and 7 over the four bank
 slices, 12 in the gaps between slices and 25 in the north strip, 1,541 cells of
 194.4 um2 in all (1.5% of the 104,184 placed cells). The farthest register lies 31.2 um
