@@ -16,7 +16,7 @@ so the synthesized netlist is the same. The timing models, netlist, SPEF and GDS
 and the order within the scan chains differs from release 1.3. Release 1.3 stays
 available with its own views, and release 1.2 is the 1.0 GHz part.
 
-The hand-off views of release 1.4, and every figure below, come from run ``@@RUN@@``,
+The hand-off views of release 1.4, and every figure below, come from run ``release-7``,
 whose layout is that of run ``r14-5``; its sign-off results are given in the sign-off
 results (Sheathbill-PB sign-off results). Figures that rest on the typical-only SRAM
 views are marked as estimates. The figures of release 1.3 (run ``release-5``, whose
@@ -75,7 +75,7 @@ and includes the BUFx4 that the constraints put in front of the clock pin. The t
 models leave that driver out.
 
 ==========================================  ==============  ==============  ==============
-Figure (``@@RUN@@``)                        SS              TT              FF
+Figure (``release-7``)                        SS              TT              FF
 ==========================================  ==============  ==============  ==============
 ``clk`` mean insertion                      465.0           354.1           291.4
 ``clk`` registers, earliest to latest       397.6 to 494.4  306.3 to 377.4  254.9 to 314.8
@@ -314,7 +314,7 @@ floorplan           ``sheathbill_pb_floorplan.def``         floorplan stage with
                                                             macros, taps and grid
 ==================  ======================================  ===============================
 
-The integrator should note the following about the views of ``@@RUN@@``:
+The integrator should note the following about the views of ``release-7``:
 
 - Every timing model is an estimate, because the 24 SRAMs have only an uncharacterized
   typical view, which serves every corner with a 10% derate.
