@@ -256,18 +256,18 @@ down to those pins adds to it, so the chip's IR budget must leave this 2.5% shar
 block.
 
 ================================  ===============  ===============
-Figure                            ``release-5``    ``release-4``
-                                  (909 ps)         (1.0 ns)
+Figure                            ``release-7``    ``release-5``
+                                  (release 1.4)    (release 1.3)
 ================================  ===============  ===============
-static drop, ``VDD``              2.43% (17.0 mV)  2.31% (16.2 mV)
-static drop, ``VSS``              2.27% (15.9 mV)  2.16% (15.1 mV)
-power loaded on the grid, TT      180.2 mW         172.3 mW
-of which the 24 SRAM macros       159.2 mW         152.7 mW
+static drop, ``VDD``              2.42% (16.9 mV)  2.43% (17.0 mV)
+static drop, ``VSS``              2.26% (15.8 mV)  2.27% (15.9 mV)
+power loaded on the grid, TT      181.6 mW         180.2 mW
+of which the 24 SRAM macros       159.0 mW         159.2 mW
 ================================  ===============  ===============
 
-At 909 ps the workload runs the same cycles in 9,161.5 ns, so the power of everything that
-switches with the clock rises by about a tenth. The grid is that of release 1.2, and the
-drop stays 0.5 mV inside its 2.5% on ``VDD``.
+The spares add 194 um2 of cells that do not switch, and the workload's power rises by
+1.4 mW, most of it in the logic (+0.8 mW) and the clock tree (+0.5 mW). The grid is that of release
+1.2, and the drop stays inside its 2.5% on both rails.
 
 All four figures are estimates. The SRAMs have no characterized power, so each data
 macro is taken at 4.0 mW and each other macro at 2.5 mW, and the analysis adds these to

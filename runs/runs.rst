@@ -399,11 +399,51 @@ database. Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - 14,723
+   * - ``r14-4``
+     - same netlist, gate feeds with a buffer stage on a tree net
+     - final stage, views; drain port registers -16.7 to +9.5 ps of the mean at SS
+     - +9.8
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 14,799
+   * - ``r14-5``
+     - same netlist, ECO margins of 15 ps setup and 8 ps hold
+     - final stage, views, pictures and every own check; release layout
+     - +14.6 (sign-off +8.3)
+     - 0
+     - +10.4 (sign-off +10.1)
+     - 0
+     - 0
+     - 14,818
+   * - ``record-1``
+     - ``372cd79``, layout of ``r14-5``
+     - sign-off with --record on 11 checks (size, placement, routing, parasitics, slack,
+       power, sdc, constrained, exceptions, clocks, electrical): all passed, 181.6 mW,
+       port registers 18.0 ps; renewed ``runs/signoff.csv``
+     - sign-off +8.3
+     - 0
+     - sign-off +10.1
+     - 0
+     - 0
+     - 14,818
+   * - ``release-7``
+     - ``be3b11c``, release 1.4
+     - make signoff from a fresh clone with --release, SIGNOFF PASS (30 checks, faults 13
+       of 13, record 20 of 20, 2 h 28 min); every own check passed; DEF equal to ``r14-5``
+     - sign-off +8.3
+     - 0
+     - sign-off +10.1
+     - 0
+     - 0
+     - 14,818
 
 Records of the runs that decided something:
 
+- ``release_1_4_layout.rst``: runs ``r14-1`` to ``r14-5``, spare cells, bank fences and the bank figures
+- ``release_1_4_signoff.rst``: the record run and the run with the release bars of release 1.4, the margins and the four-state bench
 - ``release_1_3_baseline.rst``: the release 1.2 layout timed at 909 ps, by path class, with power and IR drop
-- ``release_1_4_layout.rst``: runs ``r14-1`` to ``r14-4``, spare cells, bank fences and the bank figures
 - ``release_1_3_layout.rst``: runs ``r13-1`` and ``r13-2``, the 909 ps clock by class and the scan order
 - ``bench_apb_909.rst``: why the locked bench's APB run fails at 909 ps, and the pending rows behind it
 - ``release_1_3_signoff.rst``: the record run and the run with the release bars of release 1.3

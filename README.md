@@ -7,22 +7,91 @@ every line of the epoch before it has been acknowledged by the media. A lookup p
 returns the newest buffered bytes of a line so that the controller can merge reads, and
 APB holds configuration, status and counters. The block is one flat level,
 `sheathbill_pb`, in ASAP7, with 24 SRAM macros placed among the standard cells, on a
-447.12 x 223.56 um die. Release 1.3 runs the core at 1.1 GHz (909 ps) for the DDR5-4400
-grade; release 1.2 is the 1.0 GHz part.
+447.12 x 223.56 um die. The core runs at 1.1 GHz (909 ps) for the DDR5-4400 grade.
+Release 1.4 is a new base layout of release 1.3 that carries spare cells, so that a later
+functional fix can be made in metal alone; release 1.2 is the 1.0 GHz part.
 
 ![Cells by unit](doc/images/placed.png)
 
-The release 1.3 layout of run r13-2 (rebuilt byte for byte by runs release-5 and release-6), cells coloured by unit: four bank slices west to east,
-each with its four data macros in two pairs and its tag and mask macros along the south
-edge, the ingress, lookup and drain logic in the north strip below their pins (the bands
-along the edges), and the clock trunk in black along the strip. Most gates carry no unit
-name after synthesis and are grey.
+The release 1.4 layout of run r14-5, cells coloured by unit: four bank slices west to
+east, each with its four data macros in two pairs and its tag and mask macros along the
+south edge, the ingress, lookup and drain logic in the north strip below their pins (the
+bands along the edges), and the clock trunk in black along the strip. Each bank's write
+registers stand in the channels of its data pairs and the bays of its tag macro. Most
+gates carry no unit name after synthesis and are grey.
+
+![Spare cells](doc/images/spares.png)
+
+The 67 spare clusters of the same layout, by kind, with the 40 um reach of each cluster
+as a diamond and one cluster enlarged.
 
 ![Routed window](doc/images/routed.png)
 
 A 24 by 16 um window of the routed north strip, M2 to M7. The congestion map of the same
 run is `doc/images/congestion.png`. The pictures are drawn by `flow/picture_units.py`,
-`flow/picture_routed.py` and the report stage (`make pictures`).
+`flow/picture_spares.py`, `flow/picture_routed.py` and the report stage (`make pictures`).
+
+## Release 1.4
+
+Release 1.4 lays out the netlist of release 1.3 again, byte for byte the same synthesis
+result, at the same 909 ps period, outline, pins, pin order, macro places and power grid,
+and adds 67 clusters of spare cells for later metal-only fixes: 1,541 cells of 194.4 um2,
+1.5% of the placed cells, inside the 15,000 um2 goal. Each cluster holds inverters, NAND2,
+NOR2, AND-OR and OR-AND gates, an XOR, a buffer, two scan flops and a tie cell of each
+level, in the shares of the cell kinds of the control logic, and every register has a
+spare of each kind within 40 um (31.2 um at worst). Inputs are tied through the tie cells,
+outputs are open, and the spare flops are clocked by a free tree leaf and sit in no scan
+chain. The plan's Floorplan section (Spare cells) derives the mix, count, reach and ties,
+and the integration notes say how a fix uses them. The write registers of each bank are
+held beside their macros in global placement, which brings the bank logic back into its
+slice: the macro nets fell from 402.5 to 341.6 mm (record `runs/release_1_4_layout.rst`).
+The member-gate assertions of `pb_bank_state` are checked from the release of reset on, so
+every bench run now passes in the four-state simulator too; the netlist is unchanged.
+
+Release 1.4 is signed off by run release-7, `make signoff SIGNOFF_FLAGS=--release` in a
+fresh clone of commit be3b11c with an empty build folder (2 h 28 min): **SIGNOFF PASS**
+with the release bars, 30 checks passed, among them lock, the goals (11 of 11), bench
+16 of 16 at 909 ps, coverage (100% lines, 100% branches), mutants (27 of 30, 19 of 20 in control logic), gate
+simulation 24 of 24, faults 13 of 13 (each own check fails on its planted input, the spare
+and base checks among them, and the bench on two planted RTL faults) and record 20 of 20, with an
+empty pending list; frozen, antenna, rebuilt, levels had nothing to judge. Every own check passed on the final
+layout. Its record comes from run record-1 on the same layout, since the cell area and the
+wire moved by more than 2%. The final DEF and netlist of release-7 equal those of run
+r14-5 byte for byte. The record of the runs (`runs/release_1_4_signoff.rst`) and the
+sign-off results (in `doc/`, from run release-7) give every check, and the release note is
+Sheathbill-PB release 1.4, in `doc/`.
+
+| Target (the specification, and the goals of releases 1.3 and 1.4) | Limit | Release 1.3, run release-6 (72b1d50) | Release 1.4, run release-7 (be3b11c) |
+|---|---|---|---|
+| `clk` period, functional mode | at most 0.909 ns (goal) | 0.909 ns | 0.909 ns |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | +8.8 ps at SS (shift +842.5 ps), both modes, every corner | +8.3 ps at SS (shift +838.8 ps), both modes, every corner |
+| hold at SS, TT and FF, 8 ps uncertainty | slack at least 0 | +6.4 ps FF, +12.6 ps TT, +22.4 ps SS | +10.1 ps FF, +16.0 ps TT, +26.6 ps SS |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | met, with 75 ps at every clock-tree pin in the SDC | met, with 75 ps at every clock-tree pin in the SDC |
+| clock-tree pin slew, own clock report, every corner and mode | 75 ps (the constraints) | 63.8 ps at SS, 56.8 ps at TT, 54.7 ps at FF | 64.9 ps at SS, 58.0 ps at TT, 57.7 ps at FF |
+| port registers around the mean arrival | 50 ps (sign-off), 30 ps (plan) | 13.3 ps; -12.1 to +16.7 ps at SS (own) | 18.0 ps; -16.7 to +9.5 ps at SS (own) |
+| ingress throughput | at least 990 writes per 1,000 cycles | 996 | 996 |
+| drain throughput | at least 480 lines per 1,000 cycles | 500 | 500 |
+| epoch gap | at most 45 cycles | 42 | 42 |
+| lookup latency, every bank | at most 7 cycles | 6 on the RTL, 6 on the routed netlist | 6 on the RTL, 6 on the routed netlist |
+| static IR drop | 2.5% per rail (limit and goal) | 2.43% VDD, 2.27% VSS (estimate) | 2.42% VDD, 2.26% VSS (estimate) |
+| power on the workload at TT | at most 185 mW (goal) | 180.3 mW (estimate) | 181.6 mW (estimate) |
+| standard cell area, spares included | at most 15,000 um2 (goal) | 14,372.7 um2 | 14,817.5 um2 |
+| spare cells | 1 to 2% of the cells, every register within 40 um of each kind | none | 67 clusters, 1,541 cells (1.5%), 194.4 um2, worst reach 31.2 um |
+| SLVT share | at most 25% of cells | 6.07% | 7.84% |
+| hold buffers (make cell-kinds) | recorded | 5,120 | 6,307 |
+| bench, every run | passes | 16 of 16, 909 ps applied | 16 of 16, 909 ps applied |
+| bench in the four-state simulator (`make bench-sim-all`) | every run of the design passes | exits 1 in every run (256 assertions at time 0) | 12 of 12 pass at 909 ps; a planted X after reset fails the assertions |
+| coverage | 90% lines and branches | 100% lines, 100% branches | 100% lines, 100% branches |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
+| gate simulation | every run on both netlists | 24 of 24 | 24 of 24 |
+| DRC, LVS, equivalence, RTL proof, crossings | clean | pass | pass |
+| cells | estimate 50,000; ceiling 100,000 synthesized | 79,311 synthesized, 99,095 placed | 79,311 synthesized (the same netlist), 104,184 placed |
+| scan chains | at most 450 flops each | 64 chains of at most 351, all shifted | 64 chains of at most 351, all shifted; spare flops in none |
+| outline, pins, pin order, macros, power grid | those of release 1.3 | frozen at release 1.2 | unchanged (own base check) |
+| signal layers | M1 to M7, power on M8 and M9 | M2 to M7, clock on M6 and M7 | M2 to M7, clock on M6 and M7 |
+
+The spare and base figures come from the own checks (`make own-spare-reach`,
+`make own-base`). Figures that rest on the typical-only SRAM views are estimates.
 
 ## Release 1.3
 
@@ -52,38 +121,10 @@ timed write from the clock edges seen during the write and applies 909 ps exactl
 release-5-bars (SIGNOFF FAIL), stopped on the bench's earlier single count of edges,
 which holds only when a `pclk` period holds a whole number of `clk` periods
 (`runs/bench_apb_909.rst`). The record of the runs (`runs/release_1_3_signoff.rst`) gives
-the steps, and the sign-off results (in `doc/`, from run release-6) give every check;
-those of release 1.2 are kept as Sheathbill-PB release 1.2 sign-off results. The layout
-of release-6 equals that of release-5 byte for byte, so the layout figures below are
-both runs'. Figures that rest on the typical-only SRAM views are estimates.
-
-| Target (the specification, and the goals of release 1.3) | Limit | Release 1.2, run release-4 (1.0 ns) | Release 1.3, run release-6 (909 ps) |
-|---|---|---|---|
-| `clk` period, functional mode | at most 0.909 ns (goal) | 1.0 ns | 0.909 ns |
-| setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | +29.7 ps at SS (shift +842.7 ps) | +8.8 ps at SS (shift +842.5 ps), both modes, every corner |
-| hold at SS, TT and FF, 8 ps uncertainty | slack at least 0 | +8.3 ps FF, +14.4 ps TT, +16.3 ps SS | +6.4 ps FF, +12.6 ps TT, +22.4 ps SS |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | met, with 75 ps at every clock-tree pin in the SDC | met, with 75 ps at every clock-tree pin in the SDC |
-| clock-tree pin slew, own clock report, every corner and mode | 75 ps (the constraints) | 67.6 ps at SS, 62.7 ps at TT, 63.9 ps at FF | 63.8 ps at SS, 56.8 ps at TT, 54.7 ps at FF |
-| port registers around the mean arrival | 50 ps (sign-off), 30 ps (plan) | 26.8 ps; -20.4 to +26.7 ps at SS (own) | 13.3 ps; -12.1 to +16.7 ps at SS (own) |
-| ingress throughput | at least 990 writes per 1,000 cycles | 996 | 996 |
-| drain throughput | at least 480 lines per 1,000 cycles | 500 | 500 |
-| epoch gap | at most 45 cycles | 42 | 42 |
-| lookup latency, every bank | at most 7 cycles | 6 on the RTL and the routed netlist | 6 on the RTL, 6 on the routed netlist |
-| static IR drop | 2.5% per rail (limit and goal) | 2.31% VDD, 2.16% VSS (estimate) | 2.43% VDD, 2.27% VSS (estimate) |
-| power on the workload at TT | at most 185 mW (release 1.3 goal) | 172.3 mW (estimate; goal then 177.5 mW) | 180.3 mW (estimate) |
-| standard cell area | at most 15,000 um2 (goal) | 14,576.2 um2 | 14,372.7 um2 |
-| SLVT share | at most 25% of cells | 2.02% | 6.07% |
-| hold buffers (make cell-kinds) | recorded | 8,723 | 5,120 |
-| bench, every run | passes | 16 of 16 | 16 of 16, 909 ps applied |
-| coverage | 90% lines and branches | 99.7% lines, 99.4% branches | 100% lines, 100% branches |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | 27 of 30, 19 of 20 |
-| gate simulation | every run on both netlists | pass | 24 of 24 |
-| DRC, LVS, equivalence, RTL proof, crossings | clean | pass | pass |
-| cells | estimate 50,000; ceiling 100,000 | 76,282 synthesized, 100,331 placed | 79,311 synthesized, 99,095 placed |
-| scan chains | at most 450 flops each | 64 chains of at most 351, all shifted | 64 chains of at most 351, all shifted |
-| scan wire, pin to pin, same tree | recorded | 109.4 mm with the release 1.2 order | 98.6 mm |
-| outline | 2:1, set at freeze from 50% utilization | 447.12 x 223.56 um (frozen), 47.9% | 447.12 x 223.56 um (frozen), 47.7% |
-| signal layers | M1 to M7, power on M8 and M9 | M2 to M7, clock on M6 and M7 | M2 to M7, clock on M6 and M7 |
+the steps, and its sign-off results are kept as Sheathbill-PB release 1.3 sign-off
+results, in `doc/`. The layout of release-6 equals that of release-5 byte for byte, so
+the release 1.3 figures in the table above are both runs'; those of release 1.2 are in
+its release note.
 
 The headroom for the DDR5-4800 grade (833 ps) is in the plan's Timing section: timed at
 833 ps with no new layout, the final layout misses by 63.5 ps, first in the port inputs
@@ -119,43 +160,48 @@ check passed, and the run with the release bars (30 checks, faults 8 of 8) passe
 ## Rebuilding a release
 
 Each release is rebuilt from its own commit, in a fresh clone with an empty build folder.
-Release 1.3 is built by the head of the repository; releases 1.0 to 1.2 only from their
-own commits, since head has changed their sources (release 1.2 runs at 1.0 ns there).
+Release 1.4 is built by the head of the repository; releases 1.0 to 1.3 only from their
+own commits, since head has changed their sources (release 1.3 has no spares there).
 
 | Release | Commit | Command |
 |---|---|---|
 | 1.0 | 2fecf65 (design files), 9849281 (notes) | `make signoff` at 2fecf65, or `make signoff-release-1.0` at 88aa55b |
 | 1.1 | a36f848 (design files), 88aa55b (notes) | `make signoff` at a36f848 or 88aa55b |
 | 1.2 | 9541d41 (design files), 274c85b (notes) | `make signoff SIGNOFF_FLAGS=--release` at 9541d41 or 274c85b |
-| 1.3 | 142a879 (design files), 72b1d50 (design files and bench, run release-6), later commits (notes) | `make signoff SIGNOFF_FLAGS=--release` at 72b1d50 or head, as run release-6 did (`SIGNOFF_FLAGS=--record` renews the record in a run of its own) |
+| 1.3 | 142a879 (design files), 72b1d50 (design files and bench, run release-6), 5a425ea (notes) | `make signoff SIGNOFF_FLAGS=--release` at 72b1d50 or 5a425ea |
+| 1.4 | be3b11c (design files, run release-7), later commits (notes) | `make signoff SIGNOFF_FLAGS=--release` at be3b11c or head, as run release-7 did (`SIGNOFF_FLAGS=--record` renews the record in a run of its own) |
 
 ## What is closed and what is open
 
-Closed: release 1.3 is signed off at 909 ps by run release-6 (SIGNOFF PASS with the
-release bars and an empty pending list), and every own check passed on its final layout
-(floorplan and scan targets, reset X, SLVT share, scan shift through all 64 chains, the
-clock report with its 75 ps slew limit in both modes at SS, TT and FF, utilization and
-the routed lookup latency). The bench's APB test passes over four `clk` periods (1.0 ns,
-909 ps, 833 ps and 937 ps) and eight seeds each, and fails in every run on each of two
-planted RTL faults (`make apb-runs`, `make apb-faults`). `make mutants-proof` ran at 909
-ps (27 of 30, 18 of 20, before the first-access writes). The hand-off views at 909 ps read
-back with no arc from `rst_n` or `presetn` to an output. `make model` passes its three
-models and finds the counterexample of each of its five broken copies.
+Closed: release 1.4 is signed off at 909 ps by run release-7 (SIGNOFF PASS with the
+release bars and an empty pending list). Every own check passed on the final layout (floorplan and scan
+targets, the base layout of release 1.3, reset X, SLVT share, scan shift through all 64
+chains, the clock report with its 75 ps slew limit and 30 ps port register limit in both
+modes at SS, TT and FF, utilization, the routed lookup latency and the spare reach). Every
+bench run of the design passes in the four-state simulator (`make bench-sim-all`, 12 of
+12), and a planted X on the membership rows after reset fails the member-gate assertions
+(`make bench-sim-fault`). The flow's spare guards catch each of seven planted bad edits
+(`make spare-guards`). Release 1.3 stays signed off at 909 ps by run release-6. The
+bench's APB test passes over four `clk` periods and eight seeds each, and fails in every
+run on each of two planted RTL faults (`make apb-runs`, `make apb-faults`; run on
+release 1.3's RTL and bench, which only the member-gate assertions have changed since).
 
-Open, not sign-off items: the four mutant survivors listed in `tb/README.rst`; the
-four-state simulator's runs of the bench, which print BENCH PASS but exit with status 1
-because 256 member-gate assertions of `pb_bank_state` fail at time 0 on X operands (an
-RTL matter left to a later release, `tools/README.rst`); the APB edge rule, which the
-bench checks only through ACK_ERRORS and ACK_ERROR and only as simulation gives it;
-the drain's guard against issuing while a write of its epoch is in a bank pipeline, which
-no bench run reaches (the epoch model shows it is needed); the SRAM views, which are
-typical-only, so timing through the macros, power, IR drop and the timing models are
-estimates; the longest scan links, which the new order does not shorten (504 um), and
-the scan wire after routing, which was not measured net by net; the thin setup and hold
-margins at 909 ps (+8.8 ps and +6.4 ps), which leave the port inputs and the lookup port
-compare as the first paths of a faster grade; and the ECO stage's change detection, which
-rests on simulation signatures outside the fan-out of new registers, with sign-off's
-equivalence check behind it (`runs/eco_ack_error.rst`).
+Open, not sign-off items: the setup margin at SS, +8.3 ps against release 1.3's +8.8 ps,
+on a write data input into an ingress entry register, whose flop's setup time grew with a
+slower data edge (`runs/release_1_4_signoff.rst`); the four mutant survivors listed in
+`tb/README.rst`; the APB edge rule, which the bench checks only through ACK_ERRORS and
+ACK_ERROR and only as simulation gives it; the drain's guard against issuing while a
+write of its epoch is in a bank pipeline, which no bench run reaches (the epoch model
+shows it is needed); the SRAM views, which are typical-only, so timing through the
+macros, power, IR drop and the timing models are estimates; the bank state and return
+registers, which still stand partly in the gaps beside their slices, and the tag compare,
+which lost 16 to 61 ps by bank to the write register fences (all above +80 ps); the
+longest scan links (504 um) and the scan wire after routing, not measured net by net; the
+spare flops, which are clocked but not in scan, so a fix that uses one leaves it outside
+the chains; and the ECO stage's change detection, which rests on simulation signatures
+outside the fan-out of new registers, with sign-off's equivalence check behind it
+(`runs/eco_ack_error.rst`). No metal-only fix has been made with the spares yet, so the
+frozen base layers check has not been run.
 
 The closure of release 1.0 from the baseline run on the freeze layout is recorded in
 `runs/`: the baseline sign-off (`runs/baseline_signoff.rst`), the port register feeds
@@ -174,9 +220,9 @@ runs table (`runs/runs.rst`). The ECO stage's guards were seen to fail on bad in
 | `flow/` | layout stages as OpenROAD Tcl scripts, one per stage, and the functional ECO stage |
 | `tools/` | synthesis script and the make includes of the team's tools (see `tools/README.rst`) |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `checks/` | the project's own checks: floorplan and scan targets, reset X, SLVT share, scan shift, clock report, utilization, routed lookup latency, pin order and view read-back |
-| `tests/cases/` | bad inputs that each own check must fail on, planted by sign-off at a release |
-| `tests/faults/` | planted RTL faults that the bench's APB test must fail on (patches, not design changes) |
+| `checks/` | the project's own checks: floorplan and scan targets, base layout against release 1.3, reset X, SLVT share, scan shift, clock report, utilization, routed lookup latency, spare reach, pin order and view read-back |
+| `tests/cases/` | bad inputs that each own check must fail on, planted by sign-off at a release, and the flow's spare guard cases |
+| `tests/faults/` | planted RTL faults that the bench's APB test and the four-state member-gate assertions must fail on (patches, not design changes) |
 | `model/` | Murphi models of the epoch protocol and the bank pipeline |
 | `proofs/` | SymbiYosys proofs of logic removed as having no effect at the ports, and of the membership row gates |
 | `doc/` | design plan, interface specification, design review record, integration notes, sign-off results, release note |
@@ -195,7 +241,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the sign-off function checks (lock, design, bench, coverage, mutants) and the
 bench's APB test over four `clk` periods (`make apb-runs` with two seeds) beside
-synthesis, the layout through scan stitching with `checks/floorplan_check.tcl`, the proof
+synthesis, the layout through the spare stage and scan stitching with
+`checks/floorplan_check.tcl` and the spare reach check, the proof
 of the stitched netlist against the RTL, and the early sign-off of the stitched design.
 `make signoff` rebuilds every result from the RTL (synthesis, layout through the closing
 ECO stage, GDS, views and the pin-order file), runs the whole sign-off and then the
@@ -208,6 +255,10 @@ ECO stage (`eco.mk`) is kept for the next change to a released layout and runs o
 `clk` period, by path class), `make views` (GDS, abstract, SS/TT/FF timing
 models, netlist, SPEF, mode constraints and floorplan DEF, checked against the pin-order
 file and read back into a small top), `make cell-kinds` (placed cells by kind),
-`make mutants-proof`, `make pictures`, `make proofs` for the proofs in `proofs/` (about five minutes, outside
-CI), and `make model` for the Murphi models, which runs outside CI and needs Debian's
-rumur.
+`make bank-report` (each bank's registers against its macros, macro nets and slack),
+`make endpoint-slack` (the slack distribution of a final layout), `make spare-table` (the
+spare clusters for the integration notes), `make spare-guards` (planted bad edits of the
+spares, which the flow's guards must fail), `make bench-sim-all` and `make bench-sim-fault`
+(the bench in the four-state simulator), `make mutants-proof`, `make pictures`,
+`make proofs` for the proofs in `proofs/` (about fifteen minutes, outside CI), and
+`make model` for the Murphi models, which runs outside CI and needs Debian's rumur.
