@@ -11,6 +11,7 @@ TIME_LIMIT := 300
 # threads the first error found differs between runs, so each hazard lists its messages.
 
 RUNS := epoch epoch_lookup_after_dispatch epoch_drain_before_writes epoch_idle_timer_off \
+	epoch_hold epoch_hold_takes_line epoch_hold_stops_handover \
 	bank_contention bank_park bank_lookup_after_dispatch bank_lookups_first
 
 epoch.model := epoch_protocol
@@ -27,6 +28,19 @@ epoch_drain_before_writes.expect := write merged into a line already issued|line
 epoch_idle_timer_off.model := epoch_protocol
 epoch_idle_timer_off.set := IDLE_TIMER=false
 epoch_idle_timer_off.expect := buffer drains once the host stops
+
+# The hold runs take four writes, because five double the state count of the epoch run.
+epoch_hold.model := epoch_protocol
+epoch_hold.set := HOLD_ON_ERROR=true WRITES=4
+epoch_hold.expect := pass
+
+epoch_hold_takes_line.model := epoch_protocol
+epoch_hold_takes_line.set := HOLD_ON_ERROR=true WRITES=4 FIX_HOLD_STOPS_ISSUE=false
+epoch_hold_takes_line.expect := line taken from the banks while the drain is held
+
+epoch_hold_stops_handover.model := epoch_protocol
+epoch_hold_stops_handover.set := HOLD_ON_ERROR=true WRITES=4 FIX_HOLD_KEEPS_HANDOVER=false
+epoch_hold_stops_handover.expect := DRAIN_HELD reached while the hold is kept
 
 bank_contention.model := bank_pipeline
 bank_contention.expect := pass

@@ -2,9 +2,12 @@ const
   -- FIXES
   FIX_LOOKUP_WAITS_FOR_WAY : true;       -- a lookup waits until a matching write is secured, not just dispatched
   FIX_DRAIN_WAITS_FOR_WRITES : true;     -- no drain issue while a write of that epoch is in a bank pipeline
+  FIX_HOLD_STOPS_ISSUE : true;           -- the hold gates drain issue
+  FIX_HOLD_KEEPS_HANDOVER : true;        -- lines taken before the hold still go out on dr_
 
   -- SETTINGS
   IDLE_TIMER : true;                     -- IDLE_CYCLES not zero
+  HOLD_ON_ERROR : false;                 -- CONTROL bit 2
 
   -- SIZES
   EPOCHS : 3;
@@ -101,6 +104,7 @@ var
   -- DRAIN
   skid : array[skid_index_t] of drained_line_t;
   skid_count : skid_count_t;
+  hold : boolean;                        -- HOLD_ON_ERROR and ACK_ERROR both set
 
   -- CONTROLLER AND MEDIA
   controller : array[line_index_t] of drained_line_t;
@@ -518,9 +522,16 @@ begin
     & pipe[bank_of(queue[i].addr)].count < PIPE;
 end;
 
-function can_issue(b : bank_t; w : way_t) : boolean;
+function can_issue(b : bank_t; w : way_t; held : boolean) : boolean;
 begin
-  return drain_open() & skid_count < SKID & first_candidate(b, w, drain_epoch());
+  return drain_open() & skid_count < SKID & first_candidate(b, w, drain_epoch())
+    & (FIX_HOLD_STOPS_ISSUE -> !held);
+end;
+
+-- dr_valid is held low for lines read ahead from the next epoch until the tail retires.
+function can_hand_over(held : boolean) : boolean;
+begin
+  return skid_count > 0 & skid[0].epoch = TAIL & (FIX_HOLD_KEEPS_HANDOVER | !held);
 end;
 
 function idle_close_possible() : boolean;
@@ -624,6 +635,7 @@ begin
 
   undefine skid;
   skid_count := 0;
+  hold := false;
   undefine controller;
   controller_count := 0;
 
@@ -766,10 +778,13 @@ end;
 -- changes it before the bank read, and without that fix the coalesce check still fires.
 ruleset b : bank_t; w : way_t do
   rule "drain issue"
-    can_issue(b, w)
+    can_issue(b, w, hold)
   ==>
   var e : epoch_t;
   begin
+    if hold then
+      error "line taken from the banks while the drain is held";
+    endif;
     e := drain_epoch();
     if exists k : skid_index_t do k < skid_count & skid[k].bank = b & skid[k].way = w end then
       error "line issued to the drain twice";
@@ -789,9 +804,8 @@ ruleset b : bank_t; w : way_t do
   end;
 end;
 
--- dr_valid is held low for lines read ahead from the next epoch until the tail retires.
 rule "drain handshake"
-  skid_count > 0 & skid[0].epoch = TAIL
+  can_hand_over(hold)
 ==>
 begin
   -- order against older epochs
@@ -869,7 +883,7 @@ begin
 end;
 
 -- Spurious and stale acknowledgments name an epoch with no line at the controller. They must be
--- counted as errors and leave the state alone.
+-- counted as errors and leave the state alone, apart from ACK_ERROR.
 ruleset e : epoch_t do
   rule "spurious acknowledgment"
     !exists k : line_index_t do k < controller_count & controller[k].epoch = e end
@@ -878,18 +892,44 @@ ruleset e : epoch_t do
     if ack_accepted(e) then
       error "spurious acknowledgment accepted";
     endif;
+    if HOLD_ON_ERROR then
+      hold := true;
+    endif;
   end;
+end;
+
+-- HOLD
+
+-- The hold register lags ACK_ERROR by one edge. A line taken in that edge is the same here as
+-- one taken before the rejection, because a rejection changes nothing else. A release stands for
+-- ACK_ERROR cleared or bit 2 written 0, and a rejection can come in every state, so the hold
+-- also starts at every step, as a write that sets bit 2 after the error would start it.
+rule "hold released"
+  hold
+==>
+begin
+  hold := false;
 end;
 
 -- PROPERTIES
 
--- No step of this model repeats without moving an entry or a line on, so once the host stops
--- the buffer drains if some step other than the host's is possible in every state short of it.
+function progress_possible(held : boolean) : boolean;
+begin
+  return exists i : queue_index_t do can_dispatch(i) end
+    | exists b : bank_t do pipe[b].count > 0 end
+    | exists b : bank_t do exists w : way_t do can_issue(b, w, held) end end
+    | can_hand_over(held)
+    | controller_count > 0
+    | idle_close_possible();
+end;
+
+-- No step of this model other than the host's, a rejection and a release repeats without moving
+-- an entry or a line on. Once the host stops the buffer therefore drains if some such step is
+-- possible in every state short of it, with the hold as it stands or after its release.
 invariant "buffer drains once the host stops"
-  drained()
-  | exists i : queue_index_t do can_dispatch(i) end
-  | exists b : bank_t do pipe[b].count > 0 end
-  | exists b : bank_t do exists w : way_t do can_issue(b, w) end end
-  | (skid_count > 0 & skid[0].epoch = TAIL)
-  | controller_count > 0
-  | idle_close_possible();
+  drained() | progress_possible(hold) | (hold & progress_possible(false));
+
+-- With the hold kept, the steps that remain end in a state with none possible, and there every
+-- line taken from the banks must have been handed over (DRAIN_HELD).
+invariant "DRAIN_HELD reached while the hold is kept"
+  hold & !progress_possible(true) -> skid_count = 0;
