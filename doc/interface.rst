@@ -374,7 +374,9 @@ because it crosses into the core clock domain and back. It acts in the core at a
      - RW
      - 0
      - bit 0 FLUSH: write 1 to request a flush; reads 1 until the flush has been taken.
-       Bit 1 ACK_ERROR (release 1.1): set by a rejected acknowledgment; write 1 to clear
+       Bit 1 ACK_ERROR (release 1.1): set by a rejected acknowledgment; write 1 to clear.
+       Bit 2 HOLD_ON_ERROR (release 1.5): read-write; while it and ACK_ERROR are 1 the
+       drain takes no new line
    * - 0x008
      - IDLE_CYCLES
      - RW
@@ -385,7 +387,8 @@ because it crosses into the core clock domain and back. It acts in the core at a
      - RO
      - 0x0000_8100
      - bits 3:0 head (open epoch), 7:4 tail, 12:8 epochs in flight, 13 flush pending,
-       14 a write is parked, 15 buffer empty (no line buffered and no write in progress)
+       14 a write is parked, 15 buffer empty (no line buffered and no write in progress),
+       16 DRAIN_HELD (release 1.5): the drain hold is in force and no taken line is left
    * - 0x010
      - EPOCHS
      - RO
@@ -456,6 +459,85 @@ whether an acknowledgment was rejected since the firmware last cleared it.
 
 CONTROL reads 0 after reset in both releases. Release 1.0 reads 0 in bit 1 and ignores
 a write to it.
+
+Drain hold on acknowledgment error
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a rejected acknowledgment the block and the controller no longer agree on which
+lines are persistent. Release 1.5 lets firmware stop the drain at that point, so that no
+later line reaches the media before the state has been read. The hold is enabled by
+HOLD_ON_ERROR, bit 2 of CONTROL, which resets to 0, so firmware that does not know the
+bit sees the block of release 1.4.
+
+- A CONTROL write sets HOLD_ON_ERROR to its bit 2, and a CONTROL read returns it. Writes
+  to other registers leave it as it is. Every CONTROL write carries bit 2, so a write
+  that requests a flush or clears ACK_ERROR must repeat the bit that firmware wants.
+  Firmware written for release 1.4 writes 0 there and keeps the hold off.
+- The drain takes a line at the ``clk`` edge at which it registers the bank's grant. The
+  line takes a skid-queue entry at that edge and keeps it until it moves to the port
+  register, so at most five lines (four entries and the port register) are taken and not
+  yet handed over.
+- The hold is in force from the edge after the first edge at which HOLD_ON_ERROR and
+  ACK_ERROR are both 1 (E) until the edge after the first edge at which either is 0 (C).
+  No line is taken at edges E+2 to C+1. A request that the drain makes to a bank is
+  withdrawn in the same cycle, and the drain's age count stands still during the hold.
+- Lines taken by edge E+1 are handed over as before, with the same ``dr_valid`` rule, so
+  at most five lines are handed over after E+1. Acknowledgments are accepted and rejected
+  as before, and the tail retires as before.
+- Writes and lookups go on. Once the sets fill, the block behaves as with ``dr_ready``
+  held low: writes park and back-pressure, closes wait once EPOCHS epochs are in flight,
+  and FLUSH stays 1. The drain gap of section Drain and the throughput figures do not
+  apply while the hold is in force.
+- DRAIN_HELD, bit 16 of STATUS, is 1 while the hold is in force and every line taken from
+  the banks has been handed over. From then until the release no ``dr_`` handshake takes
+  place. Acknowledgments are still counted, so ACKS, ACK_ERRORS, the tail and the epochs
+  in flight may change.
+- A core reset clears HOLD_ON_ERROR and the hold at the edge at which it acts. An APB
+  reset alone leaves both, like the other registers.
+
+A line taken at edge T is offered with ``dr_valid`` from edge T+5 at the earliest, and
+exactly then when the skid queue holds no older line and the port register is free.
+After a release at C the first new line is therefore offered at C+7 at the earliest.
+
+Where two events meet on one edge E:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Same edge
+     - Outcome
+   * - rejection and a CONTROL write of bits 1 and 2 high (0x6), during a hold
+     - ACK_ERROR stays set (release 1.1) and HOLD_ON_ERROR stays 1, so the hold stays in
+       force
+   * - rejection and a CONTROL write of bit 1 high and bit 2 low (0x2), during a hold
+     - ACK_ERROR stays set and HOLD_ON_ERROR is 0, so the hold ends at E+1 and lines can
+       be taken from E+2
+   * - rejection and a CONTROL write that sets bit 2
+     - both bits are 1 after E, so no line is taken from E+2
+   * - rejection and a CONTROL write that writes 0 to bit 2, with no hold
+     - ACK_ERROR is set and HOLD_ON_ERROR is 0, so there is no hold
+   * - CONTROL write with bit 0 (FLUSH) and bit 2 high while ACK_ERROR is 1
+     - the flush is requested as by any FLUSH write, and no line is taken from E+2, so
+       the lines of the flushed epoch that were not taken by E+1 wait in the banks
+   * - CONTROL write of 0x6 while ACK_ERROR is 1 and no rejection
+     - ACK_ERROR is cleared and HOLD_ON_ERROR is set, so a hold in force ends at E+1 and
+       none begins
+   * - release at C and a rejection at C+1, HOLD_ON_ERROR at 1
+     - one line can be taken at C+2, and none from C+3
+
+DRAIN_HELD is read as every register is, from the values held up to the acting edge of
+the read. A read that acts at E+1 or earlier returns 0. Once the lines taken by E+1
+have been handed over, a read returns 1, up to one that acts at C+1; a read that acts
+at C+2 or later returns 0.
+
+The drain reads ahead into the next epoch only once every line of the tail has been
+taken. Those lines are handed over after the tail retires. If the tail cannot retire
+during the hold, because an acknowledgment of one of its lines never comes, the lines
+read ahead stay in the drain and DRAIN_HELD stays 0: firmware polls it with a time-out,
+and then reads the state all the same.
+
+CONTROL reads 0 and STATUS 0x0000_8100 after reset, as in release 1.4. Release 1.4 reads
+0 in CONTROL bit 2 and STATUS bit 16, and ignores a write to CONTROL bit 2.
 
 Resets
 ------
