@@ -273,7 +273,7 @@ floorplan-check: $(CHECK_DEF)
 		status=$$?; grep -v "^\[INFO" $(LOG_DIR)/floorplan_check.log | tail -30; test $$status -eq 0
 
 spare-reach-check: $(CHECK_DEF)
-	$(PYTHON_EXE) checks/spare_reach.py $(CHECK_DEF) --lef $(GDS_LEFS) --reach $(SPARE_REACH) --flop-clock $(SPARE_FLOP_CLOCK)
+	$(PYTHON_EXE) checks/spare_reach.py $(CHECK_DEF) --lef $(GDS_LEFS) $(SPARE_OPTIONS)
 
 # CELL KINDS
 # The placed cells of the final layout by where they came from, against the synthesized netlist. The final layout

@@ -98,9 +98,26 @@ lookup-latency:
 # SPARE CELLS
 # Every register must have a spare of each kind within the reach (um, Manhattan, between cell centres), every
 # spare input but the flops' clock pins must be on its cluster's tie net, and the flops' clock pins on nets that
-# clock registers.
+# clock registers. On an ECO layout (SPARE_ECO=1) every input of a used spare must be on a driven net instead, and
+# the registers left beyond the reach of an unused spare are listed in $(OWN_DIR)/spare_beyond.txt.
 SPARE_REACH ?= 40
 SPARE_FLOP_CLOCK ?= clock
+SPARE_ECO ?=
+SPARE_OPTIONS = --reach $(SPARE_REACH) --flop-clock $(SPARE_FLOP_CLOCK) \
+	$(if $(SPARE_ECO),--eco --beyond $(OWN_DIR)/spare_beyond.txt)
 .PHONY: own-spare-reach
 own-spare-reach:
-	$(PYTHON_EXE) checks/spare_reach.py $(FINAL_DEF) --lef $(GDS_LEFS) --reach $(SPARE_REACH) --flop-clock $(SPARE_FLOP_CLOCK)
+	$(PYTHON_EXE) checks/spare_reach.py $(FINAL_DEF) --lef $(GDS_LEFS) $(SPARE_OPTIONS)
+
+# GDS LAYERS
+# The final GDS against the GDS of a release, layer by layer. Every base layer (below M1, with the local interconnect
+# and V0) and every layer of GDS_FROZEN must be unchanged. The table goes to $(OWN_DIR)/gds_layers.txt.
+GDS_RELEASED ?=
+GDS_CHANGED ?= $(FINAL_DIR)/$(DESIGN_NAME).gds
+GDS_FROZEN ?=
+.PHONY: gds-layers
+gds-layers:
+	@test -n "$(GDS_RELEASED)" || { echo "give GDS_RELEASED, the GDS of the release that the layout changes"; exit 1; }
+	@mkdir -p $(OWN_DIR)
+	$(PYTHON_EXE) checks/gds_layers.py $(GDS_RELEASED) $(GDS_CHANGED) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(if $(GDS_FROZEN),--frozen $(GDS_FROZEN)) --out $(OWN_DIR)/gds_layers.txt

@@ -31,7 +31,7 @@ REACH_UM = 40.0
 SHOWN = 10
 
 # DEF sections that are read past up to their END line, and statements of one line or more up to their ';'
-SKIPPED = {"VIAS", "NONDEFAULTRULES", "REGIONS", "PINS", "PINPROPERTIES", "BLOCKAGES", "SLOTS", "FILLS",
+SKIPPED = {"VIAS", "NONDEFAULTRULES", "REGIONS", "PINPROPERTIES", "BLOCKAGES", "SLOTS", "FILLS",
            "SPECIALNETS", "SCANCHAINS", "GROUPS", "PROPERTYDEFINITIONS", "STYLES"}
 STATEMENTS = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "TECHNOLOGY", "UNITS", "HISTORY", "DIEAREA", "ROW",
               "TRACKS", "GCELLGRID", "COMPONENTMASKSHIFT"}
@@ -87,15 +87,16 @@ def read_lefs(paths):
 
 
 # DEF
-# Only the units, the components and the connections of NETS are kept. Routing and properties after the first '+'
+# Only the units, the components, the directions of the pins and the connections of NETS are kept. Routing and properties after the first '+'
 # of a net are passed over up to the net's ';' without being split, which keeps a routed DEF within seconds.
 COUNTED = {"COMPONENTS", "NETS"}
 
 
 def read_def(path, keep_net):
-    design = {"scale": None, "components": {}, "nets": {}, "counts": {}, "ended": False}
+    design = {"scale": None, "components": {}, "nets": {}, "counts": {}, "ended": False, "ports": {}}
     section = None
     pending = None
+    port = None
     number = 0
     with open(path, errors="surrogateescape") as lines:
         for line in lines:
@@ -112,6 +113,18 @@ def read_def(path, keep_net):
             if section in SKIPPED:
                 if stripped.startswith("END ") and stripped.split()[1] == section:
                     section = None
+                continue
+
+            if section == "PINS":
+                words = stripped.split()
+                if words[:2] == ["END", "PINS"]:
+                    section = None
+                    continue
+                if words[0] == "-" and len(words) > 1:
+                    port = words[1]
+                for index, word in enumerate(words[:-1]):
+                    if word == "DIRECTION" and port is not None:
+                        design["ports"][port] = words[index + 1]
                 continue
 
             if section == "statement":
@@ -132,7 +145,7 @@ def read_def(path, keep_net):
                         raise ReadError(f"{where}: a second {key} section")
                     design["counts"][key] = [int(words[1]), 0]
                     section = key
-                elif key in SKIPPED:
+                elif key in SKIPPED or key == "PINS":
                     section = key
                 elif key in STATEMENTS:
                     if key == "UNITS":
@@ -320,6 +333,10 @@ def main():
     parser.add_argument("--flop-clock", choices=("tie", "clock"), default="tie",
                         help="where a spare flop's clock pin goes: its cluster's tie net like every other input, "
                              "or a net that also clocks registers")
+    parser.add_argument("--eco", action="store_true",
+                        help="the layout is an ECO that used spares: used spares need driven inputs, and registers "
+                             "beyond the reach of an unused spare are listed, not failed")
+    parser.add_argument("--beyond", metavar="FILE", help="write every register beyond the reach of an unused spare")
     args = parser.parse_args()
     start = time.monotonic()
     report = Report()
@@ -462,7 +479,55 @@ def main():
                 clock_nets.add(net)
                 break
 
+    # USED SPARES
+    # A spare is used when a load hangs on its output or an input leaves its cluster's tie nets. The clock pin of a
+    # spare flop clocked from the tree stays out of that rule, since it sits on a logic net while the flop is unused.
+    ports = design["ports"]
+
+    def roles(net):
+        drivers = loads = 0
+        for instance, pin in design["nets"].get(net, ()):
+            if instance == "PIN":
+                direction = ports.get(pin, "INPUT")
+                drivers += direction in ("INPUT", "INOUT")
+                loads += direction in ("OUTPUT", "INOUT")
+                continue
+            master = masters.get(components.get(instance, ("", None))[0])
+            if master is None:
+                continue
+            drivers += pin in master["outputs"]
+            loads += pin in master["inputs"]
+        return drivers, loads
+
+    used = {}
+    for cluster_index, cluster in clusters.items():
+        tie_nets_of_cluster = {f"{PREFIX}{cluster_index}_{level}" for level in TIES}
+        for name, kind in cluster["cells"]:
+            master = masters.get(components[name][0])
+            if master is None:
+                continue
+            reasons = []
+            for pin in sorted(master["outputs"]):
+                net = pin_nets.get((name, pin))
+                if net is not None and roles(net)[1]:
+                    reasons.append(f"{pin} drives {net}")
+            for pin in sorted(master["inputs"] - master["outputs"]):
+                net = pin_nets.get((name, pin))
+                if clocked and pin in master["clocks"]:
+                    continue
+                if net is not None and net not in tie_nets_of_cluster:
+                    reasons.append(f"{pin} on {net}")
+            if reasons:
+                used[name] = (cluster_index, kind, reasons)
+    used_inputs = {(name, pin) for name in used for pin in masters[components[name][0]]["inputs"]}
+    print(f"used spares: {len(used)}")
+    if used:
+        print(f"{'spare':22} {'kind':6} {'cluster':>7}  connections")
+        for name, (cluster_index, kind, reasons) in sorted(used.items(), key=lambda item: (item[1][0], item[0])):
+            print(f"{name:22} {kind:6} {cluster_index:7d}  {', '.join(reasons)}")
+
     inputs_tied = outputs_open = clocks_on_tree = 0
+    used_driven = 0
     for cluster_index, cluster in sorted(clusters.items()):
         for level in TIES:
             if level not in cluster["ties"]:
@@ -481,6 +546,24 @@ def main():
             for pin in sorted(pins_of[name]):
                 if pin not in master["inputs"] | master["outputs"]:
                     report.fail("ties", f"{name} {pin} on {pin_nets[(name, pin)]} is no signal pin of its master")
+
+            # Every input of a used spare must be on a driven net, and its output must have no other driver.
+            if args.eco and name in used:
+                for pin in sorted(master["inputs"]):
+                    net = pin_nets.get((name, pin))
+                    if net is None:
+                        report.fail("used", f"{name} {pin} of a used spare is floating")
+                    elif not roles(net)[0]:
+                        report.fail("used", f"{name} {pin} of a used spare is on {net}, which has no driver")
+                    else:
+                        used_driven += 1
+                for pin in sorted(master["outputs"]):
+                    net = pin_nets.get((name, pin))
+                    if net is not None and roles(net)[0] > 1:
+                        report.fail("used", f"{name} output {pin} of a used spare is on {net}, which has "
+                                            f"{roles(net)[0]} drivers")
+                continue
+
             planned = f"{PREFIX}{cluster_index}_{KINDS[kind][1]}"
             for pin in sorted(master["inputs"]):
                 net = pin_nets.get((name, pin))
@@ -527,6 +610,8 @@ def main():
             if instance == own_tie and pin == TIES[level][1]:
                 continue
             owner = owners.get(instance)
+            if args.eco and (instance, pin) in used_inputs:
+                continue
             if (owner and owner[0] == cluster_index and KINDS[owner[1]][1] == level and master
                     and pin in master["inputs"] and not (clocked and pin in master["clocks"])):
                 continue
@@ -538,6 +623,7 @@ def main():
     # REACH
     print(f"{len(registers)} registers, reach {args.reach:g} um (Manhattan, between cell centres)")
     worst_distances = []
+    beyond_list = []
     if registers and any(spares.values()):
         print(f"{'kind':8} {'median':>7} {'p99':>7} {'worst':>7} {'beyond':>7}  worst register and its nearest spare")
         places = [place for _, place in components.values() if place]
@@ -545,10 +631,18 @@ def main():
         for kind in KINDS:
             points = []
             for name in spares[kind]:
+                if name in used:
+                    continue
                 master_name, place = components[name]
                 if place and master_name in masters:
                     points.append((*centre(masters[master_name], place, scale), name))
             if not points:
+                message = f"no unused spare of kind {kind} is left, so all {len(registers)} registers are beyond it"
+                if args.eco:
+                    print(message)
+                    beyond_list.extend((name, kind, math.inf, "") for name, _, _ in registers)
+                else:
+                    report.fail("reach", message)
                 continue
             grid = Grid(points, max(5.0, span / math.sqrt(len(points))))
             distances = []
@@ -561,22 +655,49 @@ def main():
                     worst = (distance, name, spare[2])
                 if distance > args.reach:
                     beyond += 1
+                    beyond_list.append((name, kind, distance, spare[2]))
             distances.sort()
             print(f"{kind:8} {percentile(distances, 0.5):7.1f} {percentile(distances, 0.99):7.1f} {worst[0]:7.1f} "
                   f"{beyond:7d}  {worst[1]} to {worst[2]}")
             worst_distances.append(worst[0])
-            if beyond:
+            if beyond and not args.eco:
                 report.fail("reach", f"{beyond} registers are beyond the {args.reach:g} um reach of every {kind}, "
                                      f"worst {worst[1]} at {worst[0]:.1f} um from {worst[2]}")
 
+    # Registers left beyond the reach of an unused spare are listed by name, worst first.
+    if args.eco:
+        beyond_registers = defaultdict(list)
+        for name, kind, distance, spare in beyond_list:
+            beyond_registers[name].append((kind, distance, spare))
+        ranked = sorted(beyond_registers.items(), key=lambda item: -max(distance for _, distance, _ in item[1]))
+        print(f"registers beyond {args.reach:g} um of an unused spare of some kind: {len(ranked)}")
+        lines = []
+        for name, misses in ranked:
+            lines.append(f"{name} " + ", ".join(f"{kind} {distance:.1f} um ({spare or 'none left'})"
+                                                for kind, distance, spare in misses))
+        for line in lines[:SHOWN]:
+            print(f"  {line}")
+        if len(lines) > SHOWN:
+            print(f"  {len(lines) - SHOWN} more{', in ' + args.beyond if args.beyond else ''}")
+        if args.beyond:
+            Path(args.beyond).parent.mkdir(parents=True, exist_ok=True)
+            Path(args.beyond).write_text("".join(line + "\n" for line in lines))
+
     clock_note = f", {clocks_on_tree} spare flop clocks on register clock nets" if clocked else ""
+    used_note = f", {used_driven} inputs of used spares on driven nets" if args.eco else ""
     print(f"ties: {inputs_tied} spare inputs on their planned tie nets{clock_note}, {outputs_open} spare outputs "
-          f"open, {tie_nets} tie nets")
+          f"open, {tie_nets} tie nets{used_note}")
     report.print_failures()
     elapsed = time.monotonic() - start
     if report.failures:
         print(f"spare reach: FAIL ({report.summary()}; {elapsed:.1f} s)")
         return 1
+    if args.eco:
+        worst_note = f"worst {max(worst_distances):.1f} um" if worst_distances else "no unused spare"
+        print(f"spare reach: PASS (ECO with {len(used)} used spares, their inputs driven; unused spares reach "
+              f"{worst_note}, {len(beyond_registers)} of {len(registers)} registers beyond {args.reach:g} um of "
+              f"some kind; {len(clusters)} clusters; {elapsed:.1f} s)")
+        return 0
     print(f"spare reach: PASS ({len(registers)} registers within {args.reach:g} um of every kind, worst "
           f"{max(worst_distances):.1f} um, {len(clusters)} clusters, ties as planned; {elapsed:.1f} s)")
     return 0
