@@ -2,9 +2,8 @@
 # A change to a released layout is made on its routed database. The release's sources, constraints and flow stay as
 # they are, so that the base stages rebuild that database exactly. The RTL and testbench change is a patch,
 # eco/NAME.patch, applied to a copy of the sources, which synthesis and the bench read from there, and the change has
-# a sign-off configuration of its own with a [frozen] table. No change is open at this release, so ECO_NAME is empty
-# and the ECO targets stop until it is given.
-ECO_NAME ?=
+# a sign-off configuration of its own with a [frozen] table. Release 1.5's change, the drain hold, is open.
+ECO_NAME ?= hold_on_error
 ECO_PATCH := eco/$(ECO_NAME).patch
 ECO_SOURCES := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.rst tb/models/*.sv constraints/*.sdc))
 
@@ -25,40 +24,83 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/src.sha256
 	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
 	sed -i -E 's#"(rtl|tb)/#"$(ECO_SRC)/\1/#' $@
 
-# ECO STAGE
-# The cells that the patched netlist needs beyond the released database are found by simulation signatures, and
-# the stage adds them to a copy of that database, places, clocks, stitches and routes them.
+# METAL-ONLY ECO STAGE
+# The change is mapped onto the released layout's spare cells (eco/NAME.map), the edits are made on a copy of the
+# released database, and the changed nets alone are laid again by the router, with every other wire held as it is.
+# Nets with wires on ECO_KEEP_LAYERS may not change, and the router keeps to ECO_LAYERS.
+ECO_MAP := eco/$(ECO_NAME).map
 ECO_RESULTS := $(ECO_FLOW_DIR)/results
 ECO_REPORTS := $(ECO_FLOW_DIR)/reports
 ECO_STAMPS := $(ECO_FLOW_DIR)/stamps
-ECO_CELLS := $(ECO_RESULTS)/eco_cells.tcl
+ECO_LOGS := $(ECO_FLOW_DIR)/logs
+ECO_FINAL := $(ECO_FLOW_DIR)/final
+ECO_LAYERS ?= M2-M5
+ECO_KEEP_LAYERS ?= M6 M7
+ECO_ENV := RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) FINAL_DIR=$(ECO_FINAL) ECO_NETS=$(ECO_RESULTS)/eco_nets.txt
 
 .PHONY: eco-layout eco-final
-eco-layout: $(ECO_RESULTS)/eco.odb
+eco-layout: $(ECO_FINAL)/$(DESIGN_NAME).odb
 
-$(ECO_CELLS): $(ECO_SYNTH_NETLIST) $(FINAL_DIR)/$(DESIGN_NAME).def flow/eco_cones.py checks/liberty_functions.py
+$(ECO_STAMPS)/eco_map.sha256: $(ECO_SYNTH_NETLIST) $(FINAL_DIR)/$(DESIGN_NAME).def FORCE
+	$(call layout_stamp,$(ECO_MAP) flow/eco_spares.py flow/eco_cones.py checks/liberty_functions.py checks/scan_shift.py \
+		$(ECO_SYNTH_NETLIST) $(STAMP_DIR)/final.sha256 $(REPORTS_DIR)/scan_chains.txt)
+$(ECO_RESULTS)/eco_edits.tcl: $(ECO_STAMPS)/eco_map.sha256
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	rm -f $@
-	$(PYTHON_EXE) flow/eco_cones.py --new $(ECO_SYNTH_NETLIST) --old $(FINAL_DIR)/$(DESIGN_NAME).v \
-		--def $(FINAL_DIR)/$(DESIGN_NAME).def --prefix eco_$(ECO_NAME) --ignore 'scan_out*' \
-		--out $@.new --report $(ECO_REPORTS)/eco_cells.txt
+	$(PYTHON_EXE) flow/eco_spares.py --map $(ECO_MAP) --netlist $(FINAL_DIR)/$(DESIGN_NAME).v \
+		--def $(FINAL_DIR)/$(DESIGN_NAME).def --new $(ECO_SYNTH_NETLIST) --chains $(REPORTS_DIR)/scan_chains.txt \
+		--prefix eco_hold --keep-layers $(ECO_KEEP_LAYERS) --tcl $@.new --report $(ECO_REPORTS)/eco_spares.txt \
+		--chains-out $(ECO_REPORTS)/scan_chains.txt > $(ECO_REPORTS)/eco_spares.log 2>&1 \
+		|| { tail -5 $(ECO_REPORTS)/eco_spares.log; exit 1; }
+	tail -3 $(ECO_REPORTS)/eco_spares.txt
 	mv $@.new $@
 
-$(ECO_STAMPS)/eco.sha256: $(ECO_CELLS) $(FINAL_DIR)/$(DESIGN_NAME).def FORCE
-	$(call layout_stamp,flow/eco_change.tcl $(FLOW_COMMON) $(ECO_CELLS) $(STAMP_DIR)/final.sha256)
+$(ECO_STAMPS)/eco_edits.sha256: $(ECO_RESULTS)/eco_edits.tcl FORCE
+	$(call layout_stamp,flow/eco_metal.tcl $(FLOW_COMMON) $(ECO_RESULTS)/eco_edits.tcl $(STAMP_DIR)/final.sha256)
+$(ECO_RESULTS)/eco_edits.def: LOG_DIR := $(ECO_LOGS)
+$(ECO_RESULTS)/eco_edits.def: $(ECO_STAMPS)/eco_edits.sha256
+	$(call run_stage,eco_metal,eco_metal,$(ECO_ENV) ECO_BASE_ODB=$(FINAL_DIR)/$(DESIGN_NAME).odb \
+		ECO_EDITS=$(ECO_RESULTS)/eco_edits.tcl)
 
-# The stage starts from a copy of the released database. The floorplan's database comes along for the views.
-$(ECO_RESULTS)/eco.odb: LOG_DIR := $(ECO_FLOW_DIR)/logs
-$(ECO_RESULTS)/eco.odb: $(ECO_STAMPS)/eco.sha256
-	cp $(FINAL_DIR)/$(DESIGN_NAME).odb $(ECO_RESULTS)/release.odb
+$(ECO_RESULTS)/eco_held.def: $(ECO_RESULTS)/eco_edits.def flow/eco_hold_wires.py
+	rm -f $@
+	$(PYTHON_EXE) flow/eco_hold_wires.py $< $@.new --changed $(ECO_RESULTS)/eco_nets.txt \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+	mv $@.new $@
+
+$(ECO_RESULTS)/eco_routed.def: LOG_DIR := $(ECO_LOGS)
+$(ECO_RESULTS)/eco_routed.def: $(ECO_RESULTS)/eco_held.def flow/eco_route.tcl flow/settings.tcl
+	$(call run_stage,eco_route,eco_route,ECO_HELD_DEF=$< ECO_LAYERS=$(ECO_LAYERS) \
+		ECO_DRC=$(ECO_REPORTS)/eco_route_drc.rpt ECO_ROUTED_DEF=$@)
+	@test ! -s $(ECO_REPORTS)/eco_route_drc.rpt || { echo "eco route: violations in $(ECO_REPORTS)/eco_route_drc.rpt"; \
+		rm -f $@; exit 1; }
+
+# The final stage of the ECO writes the database, netlist and parasitics from the spliced DEF, and stamps it for the
+# views, which the release's rules then build in the ECO's folder.
+$(ECO_FINAL)/$(DESIGN_NAME).def: $(ECO_RESULTS)/eco_routed.def $(ECO_RESULTS)/eco_edits.def flow/eco_splice.py
+	@mkdir -p $(@D)
+	rm -f $@
+	$(PYTHON_EXE) flow/eco_splice.py $(ECO_RESULTS)/eco_edits.def $< $@.new --changed $(ECO_RESULTS)/eco_nets.txt
+	mv $@.new $@
+$(ECO_FINAL)/$(DESIGN_NAME).odb: LOG_DIR := $(ECO_LOGS)
+$(ECO_FINAL)/$(DESIGN_NAME).odb: $(ECO_FINAL)/$(DESIGN_NAME).def flow/eco_final.tcl flow/extract.tcl $(FLOW_COMMON)
+	$(call run_stage,eco_final,eco_final,$(ECO_ENV))
 	cp $(RESULTS_DIR)/power.odb $(ECO_RESULTS)/power.odb
 	cp $(STAMP_DIR)/power.sha256 $(ECO_STAMPS)/power.sha256
-	$(call run_stage,eco_change,eco_change,RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
-		ECO_CELLS=$(ECO_CELLS) ECO_BASE_SPEF=$(FINAL_DIR)/$(DESIGN_NAME)_slow.spef \
-		ECO_CHAINS_IN=$(REPORTS_DIR)/scan_chains.txt)
+	sha256sum $(ECO_FINAL)/$(DESIGN_NAME).def flow/eco_final.tcl > $(ECO_STAMPS)/final.sha256
 
-# The ECO database goes through the release's final stage, GDS, views and routed picture in its own folder.
-ECO_MAKE := $(MAKE) FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) -o $(ECO_RESULTS)/eco.odb \
-	-o $(ECO_STAMPS)/eco.sha256 -o $(ECO_RESULTS)/power.odb -o $(ECO_STAMPS)/power.sha256
-eco-final: $(ECO_RESULTS)/eco.odb
-	$(ECO_MAKE) final gds views $(ECO_FLOW_DIR)/pictures/routed.png
+ECO_MAKE := $(MAKE) FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) -o $(ECO_FINAL)/$(DESIGN_NAME).def \
+	-o $(ECO_FINAL)/$(DESIGN_NAME).odb -o $(ECO_STAMPS)/final.sha256 -o $(ECO_RESULTS)/power.odb \
+	-o $(ECO_STAMPS)/power.sha256
+eco-final: $(ECO_FINAL)/$(DESIGN_NAME).odb
+	$(ECO_MAKE) gds views $(ECO_FLOW_DIR)/pictures/routed.png
+
+# OWN CHECKS ON THE ECO LAYOUT
+# The own checks of the final layout run on the ECO's, with the spare reach in its ECO form, and the GDS is compared
+# with the release's layer by layer: no base layer and none of ECO_KEEP_LAYERS' may differ.
+ECO_OWN_DIR := $(ECO_DIR)/own_checks
+ECO_CHECK_VARS := FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) OWN_DIR=$(ECO_OWN_DIR) SPARE_ECO=1 \
+	GDS_RELEASED=$(FINAL_DIR)/$(DESIGN_NAME).gds GDS_FROZEN="$(ECO_KEEP_LAYERS) M8 M9"
+.PHONY: eco-own
+eco-own:
+	$(MAKE) --no-print-directory signoff-own $(ECO_CHECK_VARS) OWN_CHECKS="$(OWN_CHECKS) gds-layers"
