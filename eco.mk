@@ -83,7 +83,7 @@ $(ECO_FINAL)/$(DESIGN_NAME).def: $(ECO_RESULTS)/eco_routed.def $(ECO_RESULTS)/ec
 	$(PYTHON_EXE) flow/eco_splice.py $(ECO_RESULTS)/eco_edits.def $< $@.new --changed $(ECO_RESULTS)/eco_nets.txt
 	mv $@.new $@
 $(ECO_FINAL)/$(DESIGN_NAME).odb: LOG_DIR := $(ECO_LOGS)
-$(ECO_FINAL)/$(DESIGN_NAME).odb: $(ECO_FINAL)/$(DESIGN_NAME).def flow/eco_final.tcl flow/extract.tcl $(FLOW_COMMON)
+$(ECO_FINAL)/$(DESIGN_NAME).odb: $(ECO_FINAL)/$(DESIGN_NAME).def flow/eco_final.tcl flow/touched.tcl flow/extract.tcl $(FLOW_COMMON)
 	$(call run_stage,eco_final,eco_final,$(ECO_ENV))
 	cp $(RESULTS_DIR)/power.odb $(ECO_RESULTS)/power.odb
 	cp $(STAMP_DIR)/power.sha256 $(ECO_STAMPS)/power.sha256
@@ -94,6 +94,17 @@ ECO_MAKE := $(MAKE) FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) -o $(ECO
 	-o $(ECO_STAMPS)/power.sha256
 eco-final: $(ECO_FINAL)/$(DESIGN_NAME).odb
 	$(ECO_MAKE) gds views $(ECO_FLOW_DIR)/pictures/routed.png
+	$(MAKE) $(ECO_FLOW_DIR)/pictures/eco_change.png
+
+# The picture of the change: the used spares, the changed nets' wires by layer and the old cells that they join, over
+# the whole die and in a window of the drain. It is made from the top, since its inputs are the ECO stage's.
+ECO_PICTURE_WINDOW := 160 145 215 180
+$(ECO_FLOW_DIR)/pictures/eco_change.png: $(ECO_FINAL)/$(DESIGN_NAME).def $(ECO_RESULTS)/eco_nets.txt \
+		$(ECO_REPORTS)/eco_spares.txt flow/picture_eco.py flow/picture_units.py
+	@mkdir -p $(@D) $(ECO_LOGS)
+	$(PYTHON_EXE) flow/picture_eco.py --def $< --lef $(GDS_LEFS) --nets $(ECO_RESULTS)/eco_nets.txt \
+		--spares $(ECO_REPORTS)/eco_spares.txt --out $@ --zoom-out $(@D)/eco_drain.png --zoom $(ECO_PICTURE_WINDOW) \
+		> $(ECO_LOGS)/picture_eco.log 2>&1 || { tail -20 $(ECO_LOGS)/picture_eco.log; exit 1; }
 
 # OWN CHECKS ON THE ECO LAYOUT
 # The own checks of the final layout run on the ECO's, with the spare reach in its ECO form, and the GDS is compared
@@ -104,3 +115,11 @@ ECO_CHECK_VARS := FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) OWN_DIR=$(
 .PHONY: eco-own
 eco-own:
 	$(MAKE) --no-print-directory signoff-own $(ECO_CHECK_VARS) OWN_CHECKS="$(OWN_CHECKS) gds-layers"
+
+# The nets that the ECO changes, timed on the released layout as the ECO stage times its own.
+.PHONY: eco-touched-before
+eco-touched-before: $(ECO_RESULTS)/eco_edits.def
+	$(call run_stage,touched_base,touched_base,RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
+		ECO_NETS=$(ECO_RESULTS)/eco_nets.txt TOUCHED_ODB=$(FINAL_DIR)/$(DESIGN_NAME).odb \
+		TOUCHED_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def TOUCHED_SPEF=$(ECO_RESULTS)/release_slow.spef \
+		TOUCHED_REPORT=$(ECO_REPORTS)/eco_touched_before.txt)

@@ -26,9 +26,12 @@ cell req_rep   buf    95,192                           A=req_n Y=req_far
 cell hold_rst  nor2   u_drain.skid_count[0]$_SDFF_PP0_  A=req_far B=net17840 Y=hold_d
 
 # ISSUE GATE
-# The issue decision (_066695_) reaches the bank requests through remap37316, an inverter, whose place the gate takes.
-cell issue     nand2  remap37316   A=_066695_ B=hold_n Y=net35176
-pin remap37316 Y -
+# The issue decision is an AOI311 (_122955_) of the skid queue's count, the epoch's readiness and pace[1], the last
+# on pin C as ~pace[1]. The hold joins it there: pace[1] arrives early from its register beside the drain, while
+# the decision's critical input comes through B, so the gate adds nothing to the paths to the banks.
+cell pace_t    inv    u_drain.pace[1]$_SDFF_PP1_        A=_021455_ Y=pace_t
+cell issue     nand2  _122955_                          A=pace_t B=hold_n Y=issue_c
+pin _122955_ C issue_c
 
 # DRAIN_HELD
 # The hold, an empty skid queue and an empty port register, sent to the registers through an inverter half way.

@@ -1,5 +1,6 @@
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 source [file join $flow_dir clock_report.tcl]
+source [file join $flow_dir touched.tcl]
 
 # METAL-ONLY ECO: FINAL LAYOUT
 # The spliced DEF is the final layout. The database, netlist and parasitics are written from it, and the layout is
@@ -43,31 +44,7 @@ report_corner_timing final
 report_clock_tree $reports_dir/final_clock.txt
 
 # TOUCHED PATHS
-# Setup at SS and hold at SS and FF through each changed net, with the worst port inputs beside them.
-set channel [open $::env(ECO_NETS)]
-set nets [split [string trim [read $channel]] "\n"]
-close $channel
-set table [open $reports_dir/eco_touched.txt w]
-puts $table [format "%-28s %10s %10s %10s" net "setup SS" "hold SS" "hold FF"]
-foreach net_name $nets {
-  set pins [get_pins -quiet -of_objects [get_nets $net_name]]
-  if {![llength $pins]} {
-    continue
-  }
-  set row [list $net_name]
-  foreach {delay corner} {max slow min slow min fast} {
-    set paths [find_timing_paths -through $pins -path_delay $delay -scene $corner -group_path_count 1]
-    lappend row [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "-"}]
-  }
-  puts $table [format "%-28s %10s %10s %10s" {*}$row]
-}
-puts $table ""
-puts $table "worst port inputs, setup at SS"
-foreach path [find_timing_paths -from [all_inputs] -path_delay max -scene slow -group_path_count 10 -endpoint_path_count 1] {
-  puts $table [format "%-24s %-52s %8.2f" [get_full_name [get_property $path startpoint]] \
-    [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-}
-close $table
+report_touched $::env(ECO_NETS) $reports_dir/eco_touched.txt
 
 set summary [open $reports_dir/final_summary.txt w]
 set cells 0
