@@ -294,13 +294,21 @@ if {[list clk [expr {$scan_chains - $scan_chains_pclk}] pclk $scan_chains_pclk] 
   fail "the flow stitches $scan_chains chains with $scan_chains_pclk on pclk, not $chain_targets"
 }
 
-# Spare flops belong to no chain, so they are counted apart.
+# Unused spare flops belong to no chain, so they are counted apart. A spare flop that a metal-only fix has taken
+# into use (its D off the tie nets) joins a chain like any register.
+proc unused_spare {inst} {
+  if {![string match $::spare_prefix* [$inst getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm D] getNet]
+  return [expr {$net eq "NULL" || [regexp "^$::spare_prefix\\d+_(low|high)\$" [$net getName]]}]
+}
 set ports [dict create]
 set scan_flops 0
 set spare_flops 0
 foreach inst $cells {
   if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
-    if {[string match $spare_prefix* [$inst getName]]} {
+    if {[unused_spare $inst]} {
       incr spare_flops
     } else {
       incr scan_flops
@@ -322,8 +330,8 @@ while {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
     if {[regexp $sync_first_stage [$flop getName]]} {
       fail "chain $chain holds the synchronizer first stage [$flop getName]"
     }
-    if {[string match $spare_prefix* [$flop getName]]} {
-      fail "chain $chain holds the spare flop [$flop getName]"
+    if {[unused_spare $flop]} {
+      fail "chain $chain holds the unused spare flop [$flop getName]"
     }
     lappend clocks [clock_port [[$flop findITerm CLK] getNet]]
     set loads [scan_loads [[$flop findITerm QN] getNet]]
@@ -349,7 +357,7 @@ if {$counts ne $chain_targets} {
 if {$chained != $scan_flops} {
   fail "chains hold $chained of the $scan_flops scan flops"
 }
-puts "scan: $chain chains ($counts), $chained of $scan_flops scan flops, $spare_flops spare flops left out"
+puts "scan: $chain chains ($counts), $chained of $scan_flops scan flops, $spare_flops unused spare flops left out"
 
 # ROUTING LAYERS
 # The flow's signal range must end at or below the target, and no signal pin or wire may lie above it.

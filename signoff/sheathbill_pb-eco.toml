@@ -265,6 +265,14 @@ needs = ["build/eco/flow/final/sheathbill_pb.def"]
 release = true
 
 [[fault]]
+name = "used_spare_flop_tied"
+build = "python3 tests/cases/tie_used_spare_flop.py build/eco/flow/final/sheathbill_pb.def"
+command = "make own-floorplan FLOW_DIR=build/eco/flow SYNTH_DIR=build/eco/synth OWN_DIR=build/eco/own_checks"
+says = "holds the unused spare flop"
+needs = ["build/eco/flow/final/sheathbill_pb.def"]
+release = true
+
+[[fault]]
 name = "base_cell_moved"
 build = "python3 tests/cases/move_base_cell.py build/eco/flow/final/sheathbill_pb.def"
 fails = "frozen"
