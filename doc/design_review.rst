@@ -6,7 +6,11 @@ Rows 1 to 13 are the findings of that review. A second reading of the plan found
 S1 to S5, whose fixes are now in the design plan and the interface document. The changes
 of release 1.2 (the gated membership rows, the scan order along the clock tree, the tree
 built to the clock-path slew limit, and hold repair on global routes with the kit's
-delay cells) were reviewed the same way, and rows R1 to R4 are its findings. Every fault
+delay cells) were reviewed the same way, and rows R1 to R4 are its findings. The drain hold
+of release 1.5 was reviewed from the requirements, the interface specification and the
+plan of the change alone, and rows H1 to H15 are its findings. The hold tests are
+``hold``, ``hold_off``, ``hold_full``, ``hold_edges`` and ``hold_reset`` of the patched
+bench, which run together as one run of the patched design file. Every fault
 is stated with the concrete case that shows it. The runs named below are runs of the
 top-level testbench, by their ``+test`` value, together with the port checks that the
 testbench makes in every run.
@@ -225,3 +229,78 @@ testbench makes in every run.
      - The ECO stage closes hold on extracted wires with 3 ps, as a planned step of every
        run, and the settings say so.
      - the ECO stage's slack report and sign-off's hold at FF
+   * - H1
+     - DRAIN_HELD built from an empty skid queue and port register would miss a line between the bank's grant and the skid queue, and read 1 before its handshake.
+     - serious
+     - The skid entry is taken at the grant edge (the take) and kept until the line moves to the port register, so the queue's count covers the bank read path. The specification says so, and that no handshake follows a read of DRAIN_HELD at 1 until the release.
+     - hold (DRAIN_HELD read against the rejection edge on an idle block, exact); the reference model's check of no handshake after a read of 1
+   * - H2
+     - If the tail cannot retire because an acknowledgment of one of its lines never comes, lines read ahead into the next epoch stay in the drain and DRAIN_HELD stays 0.
+     - serious
+     - Kept as the change defines DRAIN_HELD (every taken line handed over). The specification tells firmware to poll with a time-out and read the state all the same. Listed as open.
+     - not run: the bench acknowledges every line
+   * - H3
+     - The same-edge row of a rejection and a clearing write contradicted the row for writing 0 to bit 2: firmware's usual 0x2 clear also writes bit 2 low.
+     - serious
+     - The rows now separate a write of 0x6 (hold stays) from a write of 0x2 (hold ends at E+1, ACK_ERROR stays set).
+     - hold_edges (writes of 6 and 2 against rejections two edges before to three after)
+   * - H4
+     - The FLUSH-with-bit-2 row gave the hold from E+2 and claimed that every line of the flushed epoch waits in the banks.
+     - minor
+     - The row says no line is taken from E+2, and that only the lines not taken by E+1 wait.
+     - hold_edges (FLUSH with bit 2 while ACK_ERROR is set, at most one line before the release)
+   * - H5
+     - 'No line is taken while the hold is in force' disagreed with the table's edges, and a release followed by a rejection one edge later was missing.
+     - minor
+     - The rule is stated as no take at E+2 to C+1, and a row gives the release at C with a rejection at C+1 (one take at C+2).
+     - hold_edges (rejection at C+1 to C+3 after a write of 6: at most k lines, the first at C+7)
+   * - H6
+     - The take is internal, so the edges could not be checked at the ports.
+     - minor
+     - The specification gives the take-to-offer latency (T+5, exact with the queue empty and the port free), so the first line after a release is offered at C+7 at the earliest.
+     - hold, hold_edges (every release offered its first line at C+7)
+   * - H7
+     - The five-line bound holds only if the skid credit counts lines still in the bank read path.
+     - question
+     - It does: the credit is taken at the grant (H1). The specification states the bound as lines taken and not handed over.
+     - hold (port stalled: exactly five lines after E+1)
+   * - H8
+     - A drain request waiting for its bank, and the age count, were not defined during a hold.
+     - question
+     - The request is withdrawn in the same cycle and the age count stands still; the specification says so.
+     - hold_full (held 400 edges under random traffic, then released: nothing lost, duplicated or out of order)
+   * - H9
+     - Writes and lookups do not simply go on: once the sets fill the block behaves as with dr_ready low, FLUSH stays 1 and the drain gap and throughput figures do not hold.
+     - serious
+     - The specification describes these effects and exempts a hold from the drain gap and throughput figures.
+     - hold_full (a parked write, wr_ready low, lookups answered, EPOCHS epochs in flight)
+   * - H10
+     - CONTROL mixes request and clear bits with a read-write bit: a flush or a clear also writes bit 2.
+     - minor
+     - Kept, as the change defines the bit. The specification and the integration notes say that every CONTROL write must repeat bit 2.
+     - hold (bit 2 after writes to other registers), hold_edges
+   * - H11
+     - Firmware that does not know the bit sees release 1.4 only if it writes 0 there.
+     - question
+     - The specification states it. Equivalence with the enable at 0 is not proved apart; the base runs pass on the patched RTL.
+     - every base run on the patched RTL, hold_off
+   * - H12
+     - DRAIN_HELD freezes only the drain port: acknowledgments still change ACKS, the tail and the epochs in flight.
+     - minor
+     - The specification lists what may still change and gives the read edges after a release.
+     - hold (reads after the release)
+   * - H13
+     - The end of the hold at a core reset, and the first access after each reset, were not planned.
+     - minor
+     - A core reset clears both registers at the edge at which it acts; the specification says so.
+     - hold_reset (core reset, APB reset, both, and the first access after each)
+   * - H14
+     - The plan did not state the rules of a change to a released layout: an ECO patch, its own configuration with a frozen table, scan stitching of the new flops and the model run.
+     - minor
+     - The design plan's section Release 1.5 ECO and the ECO configuration give them; the protocol model has the hold.
+     - sign-off of the ECO configuration (frozen, equivalence); make model; the scan shift check
+   * - H15
+     - The two paths that cross the die have no timing budget in the plan.
+     - question
+     - The ECO stage reports setup and hold through every changed net at SS and FF: the request reaches the hold register with 564.5 ps and DRAIN_HELD the read data with 163.0 ps at SS.
+     - the ECO stage's touched-path report; sign-off's slack

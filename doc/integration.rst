@@ -16,6 +16,12 @@ so the synthesized netlist is the same. The timing models, netlist, SPEF and GDS
 and the order within the scan chains differs from release 1.3. Release 1.3 stays
 available with its own views, and release 1.2 is the 1.0 GHz part.
 
+Release 1.5 is release 1.4 with the drain hold (interface specification, section Drain
+hold on acknowledgment error), made in metal alone on the release 1.4 spare cells: no
+cell was added, removed, moved or resized, and the outline, pins, pin order, macro places
+and power grid are those of release 1.4. Its changes to these notes are in Release 1.5
+below; the rest holds for both releases.
+
 The hand-off views of release 1.4, and every figure below, come from run ``release-7``,
 whose layout is that of run ``r14-5``; its sign-off results are given in the sign-off
 results (Sheathbill-PB sign-off results). Figures that rest on the typical-only SRAM
@@ -164,8 +170,10 @@ no edge: a rejection at the edge at which a clearing write acts stays in ACK_ERR
 in ACK_ERRORS. The count of ``clk`` edges in a ``pclk`` period is not fixed at 909 ps,
 so a model of the block in a system simulation must not assume one.
 
-Release 1.1 added ACK_ERROR in bit 1 of CONTROL, and releases 1.2 and 1.3 keep it. The rest of
+Release 1.1 added ACK_ERROR in bit 1 of CONTROL, and releases 1.2 to 1.4 keep it. The rest of
 the register map is that of release 1.0, in which bit 1 reads 0 and ignores a write.
+Release 1.5 adds HOLD_ON_ERROR in bit 2 of CONTROL and DRAIN_HELD in bit 16 of STATUS
+(Release 1.5 below).
 
 Scan
 ----
@@ -236,11 +244,58 @@ A metal-only fix uses them as follows:
 - Cut the spare's used inputs off the tie net, connect them to the driving nets, and
   connect its output to the loads. Unused inputs stay on their tie net, and an input that
   must be held at the other level takes the cluster's other tie net.
-- A spare flop keeps its clock leaf. Its D input is cut from the tie net, and SE and SI
-  stay tied low, so the fix changes no chain. The fix then names the flop as outside the
-  scan chains.
+- A spare flop keeps its clock leaf. Its D input is cut from the tie net, and it joins the
+  nearest scan chain in metal: SI from the chain's previous flop, its QN to the next
+  flop's SI and SE from the chain's enable net. The chain gains one flop and one
+  inversion.
 - No cell is added, moved or removed and the fill stays, so only the metal and via
   layers change, which sign-off's frozen base layers then check.
+
+Release 1.5
+-----------
+
+Release 1.5 changes the register map in two bits, both 0 after reset, so firmware written
+for release 1.4 sees release 1.4's block as long as it writes 0 to CONTROL bit 2:
+
+============  ======  =============  ====================================================
+Register      Bit     Name           Use
+============  ======  =============  ====================================================
+CONTROL       2       HOLD_ON_ERROR  read-write; while it and ACK_ERROR are 1 the drain
+                                     takes no new line
+STATUS        16      DRAIN_HELD     read-only; the hold is in force and every line taken
+                                     from the banks has been handed over
+============  ======  =============  ====================================================
+
+Every CONTROL write sets HOLD_ON_ERROR to its bit 2, so a write that requests a flush or
+clears ACK_ERROR must repeat the bit. During a hold, acknowledgments are still counted and
+the host's writes and lookups go on until the sets fill; the controller sees no handshake
+from the read of DRAIN_HELD at 1 until the release. The edges are in the interface
+specification.
+
+The change uses 26 spare cells of clusters 6, 8, 26, 30, 53 and 60 (the design plan,
+section Release 1.5 ECO), which now count as used and serve no later fix. The unused
+spares leave 168 registers beyond 40 um of a spare of some kind, the farthest 46.4 um
+from an inverter. Chains 34 and 62 hold 352 flops each, one more than in release 1.4,
+and invert once more from scan input to scan output.
+
+The masks below V0 are those of release 1.4. Compared layer by layer, the release 1.5 GDS
+differs from release 1.4's on M1, V1, M2, V2, M3, V3, M4, V4 and M5 only, and V5 to M9
+are unchanged, so a release 1.5 part needs nine new metal and via masks:
+
+=======  ======================  =======  ======================
+Layer    Shapes that differ      Layer    Shapes that differ
+=======  ======================  =======  ======================
+M1       276                     V1       276
+M2       1,349                   V2       509
+M3       1,486                   V3       341
+M4       1,327                   V4       463
+M5       720                     V5 to M9 0
+=======  ======================  =======  ======================
+
+The M1 and V1 shapes are the via landings on the cells' M1 pins where a connection now
+reaches a spare or leaves a tie net. The views are rebuilt from the release 1.5 database:
+the timing models, netlist, SPEF and GDS change, and the abstract's pins and the
+pin-order file are those of release 1.4.
 
 Power
 -----

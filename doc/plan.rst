@@ -901,6 +901,93 @@ No later stage may move, size, remove or reuse a spare:
   before it saves its database, and checks the flops' clock pins, and fails on any
   change (``make spare-guards`` plants seven bad edits, and each is caught).
 
+Release 1.5 ECO
+~~~~~~~~~~~~~~~
+
+Release 1.5 adds the drain hold (interface specification, section Drain hold on
+acknowledgment error) in metal alone on the release 1.4 database. The release 1.4 RTL,
+constraints and scripts stay as they are, and the RTL and bench change is
+``eco/hold_on_error.patch``. The change needs two registers and 24 gates, which
+``eco/hold_on_error.map`` writes out in the spare kinds and ``flow/eco_spares.py`` maps
+onto the nearest unused spare of each kind. The script simulates the mapped netlist
+against the patched synthesis on 8,192 random vectors of every input, register and
+macro output, and all 23,934 end points agree. Sign-off's equivalence check then proves
+the routed layout against the patched synthesis.
+
+The APB registers stand in the north-west corner and the drain's issue logic some 160 um
+east of them, beside the skid queue. We register the hold in a spare flop beside the
+drain, so that the request crosses the die in a full cycle from two registers and the
+gate at the issue decision sees a local register. The specification's edges follow from
+that register: no line is taken from the second edge after the event. DRAIN_HELD is
+formed beside the drain and crosses back into the read data, which the APB response
+register takes a cycle later.
+
+===========================  ============================  =========  =====================
+Logic                        Spares (cluster)              Kinds      Joins
+===========================  ============================  =========  =====================
+HOLD_ON_ERROR and its        flop 0, nand2 0 and 1,        6          CONTROL write enable,
+next state                   inv 0 and 1, aoi22 1 (30)                write data bit 2,
+                                                                      core reset
+hold request and driver      nor2 0, inv 2 (30)            2          ACK_ERROR
+repeater on the request      buf 0 (60)                    1          half way, 113 um on
+hold register and its reset  flop 1, nor2 3 (26)           2          core reset
+issue gate                   inv 1, nand2 0 (26)           2          pace[1], AOI311 pin C
+DRAIN_HELD                   nand2 1 and 2, nor2 1, inv 0  5          skid count, port full
+                             (26), nand2 2 (8)
+repeater on DRAIN_HELD       inv 1 (53)                    1          half way, 99 um on
+read data of bits 2 and 16   nor2 0 and 1, inv 0 to 2,     7          acc_valid, the CONTROL
+                             aoi22 0 and 1 (6)                        and STATUS decodes
+===========================  ============================  =========  =====================
+
+The 26 spares are 9 inverters, 6 NAND2, 5 NOR2, 3 AOI22, 1 buffer and 2 flops from
+clusters 6, 8, 26, 30, 53 and 60, each within 27 um of its anchor. The choices, places
+and distances are in the ECO stage's report ``eco_spares.txt``.
+
+The hold gates the issue decision, an AOI311 of the skid count, the epoch's readiness and
+pace[1], which reaches the bank requests and the age count through one chain of three
+cells. We read three candidate points on the release 1.4 layout at SS, on the parasitics
+that sign-off extracts (``make eco-touched-before``):
+
+===============================================  ==============  ==============
+Gate at                                          Before (ps)     After (ps)
+===============================================  ==============  ==============
+inverter after the decision (``remap37316``)     147.7           51.3
+inverter after the OR3 (``remap37324``)          147.7           66.6
+pace input of the decision (AOI311 pin C)        237.0           198.6
+===============================================  ==============  ==============
+
+The first two left the weak AOI311 or the OR3 driving the 20 um detour to the nearest
+cluster. At pin C the gate takes ~pace[1], which arrives early from its register beside
+the drain, while the decision's critical input comes through pin B, so the paths to the
+banks keep release 1.4's slack and the new net has 198.6 ps.
+
+Each new flop joins the chain link whose two flops lie nearest to it, a neighbour on
+another clock leaf counting 20 um farther, and takes its scan enable from the chain's
+nearest enable net whose wires keep off M6 and M7. HOLD_ON_ERROR joins chain 62 between
+``u_ingress.idle_count[12]`` and ``[14]``, the hold register chain 34 between
+``u_epoch.alloc_count[37]`` and ``u_epoch.sent_count[37]``. Both chains grow to 352 flops,
+and each gains one inversion, since the spare flop has only QN.
+
+The 55 nets whose pins change lose their wires and are routed again on M2 to M5 alone, in
+a scratch session where every other net is special wiring with its exact shapes
+(``flow/eco_hold_wires.py``), and their wires are spliced into the edited DEF. No changed
+net had wires on M6 or above, which the mapping script checks, so V5 and everything above
+it stay as in release 1.4. The cells' pins are on M1, so M1 and V1 change where a
+connection lands on a spare or leaves a tie net.
+
+Open items kept from release 1.4, which a metal-only release cannot change:
+
+- Bank logic stands partly outside its slice: 35.8%, 53.0%, 41.5% and 29.4% of the
+  registers of banks 0 to 3 are inside their slices, and bank 3 keeps 1,844 of its 3,010
+  registers in the gap west of its slice, about 100 um from its last data macro. The tag
+  compare lost 16 to 61 ps by bank against release 1.3 and the return hop up to 85 ps,
+  though every path of both classes keeps more than 80 ps.
+- The flow times on the router's extraction, which read the worst port input 6 ps above
+  sign-off on release 1.4 (8.3 ps against 14.6 ps): the clock tree 2% fast and single port
+  nets up to 10% light. The ECO stage times on OpenROAD's extraction as sign-off does
+  (``flow/extract.tcl``); the next base layout should do the same in ``read_extracted``,
+  and its closing margins can then be set again.
+
 Timing
 ------
 
