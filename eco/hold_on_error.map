@@ -34,13 +34,15 @@ cell issue     nand2  _122955_                          A=pace_t B=hold_n Y=issu
 pin _122955_ C issue_c
 
 # DRAIN_HELD
-# The hold, an empty skid queue and an empty port register, sent to the registers through an inverter half way.
+# The hold, an empty skid queue and an empty port register, sent to the registers by a buffer beside the drain and
+# an inverter half way. The NAND2 alone gave 400 ps at the inverter's pin at SS, over the 320 ps limit.
 cell skid01    nand2  u_drain.skid_count[0]$_SDFF_PP0_  A=_022038_ B=_022039_ Y=skid01
 cell skid2pf   nand2  u_drain.port_full$_SDFF_PP0_      A=_022040_ B=_022090_ Y=skid2pf
 cell empty     nor2   u_drain.skid_count[0]$_SDFF_PP0_  A=skid01 B=skid2pf Y=empty
 cell hold_t    inv    u_drain.skid_count[0]$_SDFF_PP0_  A=hold_n Y=hold_t
 cell held_n    nand2  u_drain.skid_count[0]$_SDFF_PP0_  A=empty B=hold_t Y=held_n
-cell held_rep  inv    100,175                           A=held_n Y=held
+cell held_drv  buf    u_drain.skid_count[0]$_SDFF_PP0_  A=held_n Y=held_near
+cell held_rep  inv    100,175                           A=held_near Y=held
 
 # READ DATA
 # A CONTROL read returns the enable in bit 2 and a STATUS read DRAIN_HELD in bit 16. Each term joins the data that

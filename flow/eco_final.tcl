@@ -43,6 +43,16 @@ read_corner_spef $final_dir/${name}_slow.spef
 report_corner_timing final
 report_clock_tree $reports_dir/final_clock.txt
 
+# SLEW AND CAPACITANCE
+# The Liberty limits at every corner, as sign-off's electrical check reads them on the same parasitics. A spare of
+# the smallest size driving a net across the die is the case to catch.
+report_check_types -max_slew -max_capacitance -violators > $reports_dir/eco_electrical.txt
+set slews [sta::max_slew_violation_count]
+set loads [sta::max_capacitance_violation_count]
+if {$slews || $loads} {
+  error "eco: $slews pins over their slew limit and $loads over their capacitance limit ($reports_dir/eco_electrical.txt)"
+}
+
 # TOUCHED PATHS
 report_touched $::env(ECO_NETS) $reports_dir/eco_touched.txt
 

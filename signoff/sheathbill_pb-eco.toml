@@ -19,7 +19,7 @@ gds = "$eco_dir/flow/final/sheathbill_pb.gds"
 start = "build/flow/final/sheathbill_pb.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = """release 1.5 changes release 1.4 by the connections of 26 spare cells and the wires of the nets that they join. \
+reason = """release 1.5 changes release 1.4 by the connections of 27 spare cells and the wires of the nets that they join. \
 No cell is added, removed, moved or resized, and no changed net had wires on M6 or above (flow/eco_spares.py \
 refuses one that had)."""
 
@@ -44,7 +44,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 55
+max = 56
 
 # MODES
 [[mode]]
