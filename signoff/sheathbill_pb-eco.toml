@@ -295,16 +295,16 @@ says = "is floating, planned on spare_"
 needs = ["build/eco/flow/final/sheathbill_pb.def"]
 release = true
 
-# Planted in a copy of the RTL for the bench's ACK_ERROR sweeps (testbench, APB edge rule): the run test=apb must fail
-# on each. They are not design changes.
+# Planted in the patched copy of the RTL in the build folder, which this configuration reads, for the bench's
+# ACK_ERROR sweeps (testbench, APB edge rule): the run test=apb must fail on each. They are not design changes.
 [[fault]]
 name = "ack_error_clear_wins"
-patch = "tests/faults/ack_clear_wins.patch"
+patch = "tests/faults/eco_ack_clear_wins.patch"
 fails = "bench:run/test=apb,seed=1"
 release = true
 
 [[fault]]
 name = "apb_request_extra_stage"
-patch = "tests/faults/request_extra_stage.patch"
+patch = "tests/faults/eco_request_extra_stage.patch"
 fails = "bench:run/test=apb,seed=1"
 release = true
