@@ -302,5 +302,5 @@ testbench makes in every run.
    * - H15
      - The two paths that cross the die have no timing budget in the plan.
      - question
-     - The ECO stage reports setup and hold through every changed net at SS and FF: the request reaches the hold register with 564.5 ps and DRAIN_HELD the read data with 163.0 ps at SS.
+     - The ECO stage reports setup and hold through every changed net at SS and FF: the request reaches the hold register with 564.5 ps and DRAIN_HELD the read data with 256.3 ps at SS, after a buffer that the first layout lacked (400 ps of slew, found by sign-off's electrical check).
      - the ECO stage's touched-path report; sign-off's slack

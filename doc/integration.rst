@@ -272,7 +272,7 @@ the host's writes and lookups go on until the sets fill; the controller sees no 
 from the read of DRAIN_HELD at 1 until the release. The edges are in the interface
 specification.
 
-The change uses 26 spare cells of clusters 6, 8, 26, 30, 53 and 60 (the design plan,
+The change uses 27 spare cells of clusters 6, 8, 26, 30, 53 and 60 (the design plan,
 section Release 1.5 ECO), which now count as used and serve no later fix. The unused
 spares leave 168 registers beyond 40 um of a spare of some kind, the farthest 46.4 um
 from an inverter. Chains 34 and 62 hold 352 flops each, one more than in release 1.4,
@@ -285,11 +285,11 @@ are unchanged, so a release 1.5 part needs nine new metal and via masks:
 =======  ======================  =======  ======================
 Layer    Shapes that differ      Layer    Shapes that differ
 =======  ======================  =======  ======================
-M1       276                     V1       276
-M2       1,349                   V2       509
-M3       1,486                   V3       341
-M4       1,327                   V4       463
-M5       720                     V5 to M9 0
+M1       270                     V1       270
+M2       1,355                   V2       516
+M3       1,525                   V3       357
+M4       1,344                   V4       459
+M5       713                     V5 to M9 0
 =======  ======================  =======  ======================
 
 The M1 and V1 shapes are the via landings on the cells' M1 pins where a connection now

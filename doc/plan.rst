@@ -934,12 +934,13 @@ hold register and its reset  flop 1, nor2 3 (26)           2          core reset
 issue gate                   inv 1, nand2 0 (26)           2          pace[1], AOI311 pin C
 DRAIN_HELD                   nand2 1 and 2, nor2 1, inv 0  5          skid count, port full
                              (26), nand2 2 (8)
-repeater on DRAIN_HELD       inv 1 (53)                    1          half way, 99 um on
+driver and repeater on       buf 0 (26), inv 1 (53)        2          126 um, then 99 um on
+DRAIN_HELD
 read data of bits 2 and 16   nor2 0 and 1, inv 0 to 2,     7          acc_valid, the CONTROL
                              aoi22 0 and 1 (6)                        and STATUS decodes
 ===========================  ============================  =========  =====================
 
-The 26 spares are 9 inverters, 6 NAND2, 5 NOR2, 3 AOI22, 1 buffer and 2 flops from
+The 27 spares are 9 inverters, 6 NAND2, 5 NOR2, 3 AOI22, 2 buffers and 2 flops from
 clusters 6, 8, 26, 30, 53 and 60, each within 27 um of its anchor. The choices, places
 and distances are in the ECO stage's report ``eco_spares.txt``.
 
@@ -968,7 +969,7 @@ nearest enable net whose wires keep off M6 and M7. HOLD_ON_ERROR joins chain 62 
 ``u_epoch.alloc_count[37]`` and ``u_epoch.sent_count[37]``. Both chains grow to 352 flops,
 and each gains one inversion, since the spare flop has only QN.
 
-The 55 nets whose pins change lose their wires and are routed again on M2 to M5 alone, in
+The 56 nets whose pins change lose their wires and are routed again on M2 to M5 alone, in
 a scratch session where every other net is special wiring with its exact shapes
 (``flow/eco_hold_wires.py``), and their wires are spliced into the edited DEF. No changed
 net had wires on M6 or above, which the mapping script checks, so V5 and everything above

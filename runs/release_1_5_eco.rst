@@ -3,10 +3,10 @@ Release 1.5 ECO: the drain hold on spare cells
 
 Release 1.5 adds the drain hold (interface specification, section Drain hold on
 acknowledgment error) as a metal-only ECO on the release 1.4 database, the final layout
-of run ``release-7``. The ECO stage (``make eco-layout``, ``make eco-final``) ran three
+of run ``release-7``. The ECO stage (``make eco-layout``, ``make eco-final``) ran four
 times in the development build, a copy of the ``release-7`` build whose final DEF and
-netlist carry the sums in ``eco/release_1_4.sha256``. The runs differ only in where the
-hold joins the drain's issue decision. Timing below is the ECO stage's own, on
+netlist carry the sums in ``eco/release_1_4.sha256``. The first three differ only in where the
+hold joins the drain's issue decision, and the fourth adds a driver to DRAIN_HELD. Timing below is the ECO stage's own, on
 parasitics from OpenROAD's extractor as sign-off runs it; on the release 1.4 layout it
 reads setup +8.5 ps and hold +10.1 ps, where sign-off read +8.3 ps and +10.1 ps.
 
@@ -67,10 +67,39 @@ edge into the AND3 still cost 81 ps. In ``e15-3`` the gate takes ~pace[1], which
 from its register about 100 ps before the decision's critical input on pin B, so the
 decision keeps its wire and its paths to the four banks keep release 1.4's slack.
 
-Layout of ``e15-3``
+Record run and the driver of DRAIN_HELD
+---------------------------------------
+
+Run ``record-2`` (``signoff run signoff/sheathbill_pb-eco.toml --record --only
+design,bench,size,placement,routing,parasitics,slack,power,sdc,constrained,exceptions,clocks,electrical``
+on ``e15-3``, 41 min) passed 12 checks and failed the electrical check at SS in both
+modes:
+
+.. code-block:: text
+
+   slew/func/SS   1 pins over; worst spare_53_inv_1/A 0.4004 ns (at most 0.32)
+
+The NAND2x1 that forms DRAIN_HELD in cluster 8 drove the 126 um to the repeater in
+cluster 53. The ECO stage had timed that net with +163 ps and read no slew, so its final
+stage now reads the Liberty slew and capacitance limits at every corner on the same
+parasitics and stops on any pin over. On ``e15-3`` it stopped with that one pin
+(``eco: 1 pins over their slew limit``). In ``e15-4`` the spare buffer of cluster 26 drives
+the wire, and no pin is over. ``record-2`` renewed the ECO configuration's figures in
+``runs/signoff.csv``; the buffer moves none of them by more than a tenth of a percent.
+
+The same run put setup at SS at +7.8 ps, against +8.3 ps for release 1.4, on the same
+path (``wr_data[141]`` into ``u_ingress.g_entry[1].data[141]``) with the same cells,
+loads and delays. Sign-off's port delays count from the register nearest the mean clock
+arrival, which moved from ``u_ingress.g_entry[1].data[343]`` (507.2 ps) to
+``g_bank[3].u_bank.ret_data[27]`` (507.7 ps) once the two used spare flops count among
+the timed registers. The ECO stage times the path at +8.48 ps on sign-off's parasitics
+(its SPEF equals sign-off's but for the date line); its reference register is chosen
+over both corners.
+
+Layout of ``e15-4``
 -------------------
 
-- 26 spares: 9 inverters, 6 NAND2, 5 NOR2, 3 AOI22, 1 buffer and 2 flops, from clusters
+- 27 spares: 9 inverters, 6 NAND2, 5 NOR2, 3 AOI22, 2 buffers and 2 flops, from clusters
   6, 8, 26, 30, 53 and 60, each within 27 um of its anchor.
 - Scan: HOLD_ON_ERROR joins chain 62 between ``u_ingress.idle_count[12]`` and ``[14]``
   (scan enable ``net568``), the hold register chain 34 between
@@ -78,13 +107,13 @@ Layout of ``e15-3``
   choice, by distance alone, put HOLD_ON_ERROR after a flop on another clock leaf, whose
   link then missed hold by 6.0 ps at FF; a neighbour on another leaf now counts 20 um
   farther.
-- 55 nets changed: 26 new, 21 that gained or lost a pin, and 8 tie nets of the used
-  clusters. The router laid them in 15 s with no violation: M2 24 um, M3 25 um, M4 714 um,
-  M5 419 um. The request crosses the die in 84 um and 113 um on either side of its
-  repeater, DRAIN_HELD in 126 um and 99 um.
+- 56 nets changed: 27 new, 20 that gained or lost a pin, and the 9 tie nets of the used
+  clusters. The router laid them in 15 s with no violation: M2 25 um, M3 28 um, M4 709 um,
+  M5 430 um. The request crosses the die in 84 um and 113 um on either side of its
+  repeater, DRAIN_HELD in 126 um and 99 um after its driver.
 
 ================================  ================  ================
-Figure (ECO stage, SS and FF)     release 1.4       ``e15-3``
+Figure (ECO stage, SS and FF)     release 1.4       ``e15-4``
 ================================  ================  ================
 setup, SS                         +8.5 ps           +8.5 ps
 hold, SS                          +22.8 ps          +22.7 ps
@@ -93,25 +122,24 @@ worst port input, setup at SS     +8.48 ps          +8.48 ps
 ================================  ================  ================
 
 Every changed net keeps more than 50 ps of setup at SS and more than 18 ps of hold at
-FF (``eco_touched.txt`` against ``eco_touched_before.txt``). The largest losses are on
-nets that gained a load: the acc_valid register's QN (``_022053_``) 93.2 -> 54.2 ps,
-which now also drives two NOR2s in cluster 6, and the skid count bits and the
-port-full register, whose worst paths are now the DRAIN_HELD path to the read data
-(163.0 ps). The request reaches the hold register with 564.5 ps. The worst paths of the
-layout are those of release 1.4.
+FF (``eco_touched.txt`` against ``eco_touched_before.txt``). The largest loss is on a net
+that gained a load: the acc_valid register's QN (``_022053_``) 93.2 -> 54.6 ps, which
+now also drives two NOR2s in cluster 6. The request reaches the hold register with
+564.5 ps and DRAIN_HELD the read data with 256.3 ps. The worst paths of the layout are
+those of release 1.4.
 
 Masks
 -----
 
-``make gds-layers`` compared the ``e15-3`` GDS with release 1.4's: no base layer differs,
-V5 to M9 are unchanged, and M1, V1, M2, V2, M3, V3, M4, V4 and M5 differ (276, 276,
-1,349, 509, 1,486, 341, 1,327, 463 and 720 shapes). The M1 and V1 shapes are via
+``make gds-layers`` compared the ``e15-4`` GDS with release 1.4's: no base layer differs,
+V5 to M9 are unchanged, and M1, V1, M2, V2, M3, V3, M4, V4 and M5 differ (270, 270,
+1,355, 516, 1,525, 357, 1,344, 459 and 713 shapes). The M1 and V1 shapes are via
 landings on the spares' and the reconnected cells' pins.
 
-The spare reach check in its ECO form passed on ``e15-3``: 26 spares used, every input of
+The spare reach check in its ECO form passed on ``e15-4``: 27 spares used, every input of
 them on a driven net; the unused spares reach every register within 46.4 um, and 168
 registers are now beyond 40 um of an unused spare of some kind (151 of them for the
-inverter, around cluster 30 and 6), listed in the check's ``spare_beyond.txt``.
+inverter, around clusters 30 and 6), listed in the check's ``spare_beyond.txt``.
 
 Not run here
 ------------
