@@ -20,7 +20,8 @@ Release 1.5 is release 1.4 with the drain hold (interface specification, section
 hold on acknowledgment error), made in metal alone on the release 1.4 spare cells: no
 cell was added, removed, moved or resized, and the outline, pins, pin order, macro places
 and power grid are those of release 1.4. Its changes to these notes are in Release 1.5
-below; the rest holds for both releases.
+below; the rest holds for both releases. The hand-off views of release 1.5 come from run
+``release-8`` (commit ``fdd93ce``), and so do its figures there.
 
 The hand-off views of release 1.4, and every figure below, come from run ``release-7``,
 whose layout is that of run ``r14-5``; its sign-off results are given in the sign-off
@@ -282,15 +283,15 @@ The masks below V0 are those of release 1.4. Compared layer by layer, the releas
 differs from release 1.4's on M1, V1, M2, V2, M3, V3, M4, V4 and M5 only, and V5 to M9
 are unchanged, so a release 1.5 part needs nine new metal and via masks:
 
-=======  ======================  =======  ======================
-Layer    Shapes that differ      Layer    Shapes that differ
-=======  ======================  =======  ======================
-M1       270                     V1       270
-M2       1,355                   V2       516
-M3       1,525                   V3       357
-M4       1,344                   V4       459
-M5       713                     V5 to M9 0
-=======  ======================  =======  ======================
+=====  ==================  ==========  ==================
+Layer  Shapes that differ  Layer       Shapes that differ
+=====  ==================  ==========  ==================
+M1     270                 V1          270
+M2     1,355               V2          516
+M3     1,525               V3          357
+M4     1,344               V4          459
+M5     713                 V5 to M9 0
+=====  ==================  ==========  ==================
 
 The M1 and V1 shapes are the via landings on the cells' M1 pins where a connection now
 reaches a spare or leaves a tie net. The views are rebuilt from the release 1.5 database:

@@ -438,9 +438,69 @@ database. Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - 14,818
+   * - ``e15-1``
+     - ECO on the ``release-7`` database, patched synthesis of ``d6a75f7``
+     - ECO stage to final: hold gate in place of the inverter after the issue decision
+     - +8.5 (issue path 51.3, was 147.7)
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 14,818
+   * - ``e15-2``
+     - same
+     - ECO stage to final: hold gate in place of the inverter after the OR3
+     - +8.5 (issue path 66.6)
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 14,818
+   * - ``e15-3``
+     - same
+     - ECO stage to views: hold gate on the decision's pace input, 26 spares, 55 nets
+     - +8.5 (pace input 198.6)
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 14,818
+   * - ``record-2``
+     - ``848962b``, ECO layout of ``e15-3``
+     - sign-off with --record on 13 checks of the ECO configuration: electrical failed
+       (spare_53_inv_1/A 400 ps at SS), the others passed; renewed ``runs/signoff.csv``
+     - sign-off +7.8
+     - 0
+     - sign-off +10.1
+     - 0
+     - 0
+     - 14,818
+   * - ``e15-4``
+     - ``d1ea9df``
+     - ECO stage to views, a buffer driving DRAIN_HELD: 27 spares, 56 nets, no slew over;
+       release layout
+     - +8.5
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 14,818
+   * - ``release-8``
+     - ``fdd93ce``, release 1.5
+     - make signoff from a fresh clone with --release: base DEF and netlist equal to
+       ``release-7``'s, ECO configuration SIGNOFF PASS (31 checks, faults 16 of 16, record 20
+       of 20, 89 min); every own check passed; ECO DEF equal to ``e15-4``
+     - sign-off +7.8
+     - 0
+     - sign-off +10.1
+     - 0
+     - 0
+     - 14,818
 
 Records of the runs that decided something:
 
+- ``release_1_5_signoff.rst``: the run with the release bars of release 1.5 and the timing against release 1.4
+- ``release_1_5_eco.rst``: runs ``e15-1`` to ``e15-4`` and ``record-2``, the metal-only ECO of release 1.5
 - ``release_1_4_layout.rst``: runs ``r14-1`` to ``r14-5``, spare cells, bank fences and the bank figures
 - ``release_1_4_signoff.rst``: the record run and the run with the release bars of release 1.4, the margins and the four-state bench
 - ``release_1_3_baseline.rst``: the release 1.2 layout timed at 909 ps, by path class, with power and IR drop

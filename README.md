@@ -8,8 +8,9 @@ returns the newest buffered bytes of a line so that the controller can merge rea
 APB holds configuration, status and counters. The block is one flat level,
 `sheathbill_pb`, in ASAP7, with 24 SRAM macros placed among the standard cells, on a
 447.12 x 223.56 um die. The core runs at 1.1 GHz (909 ps) for the DDR5-4400 grade.
-Release 1.4 is a new base layout of release 1.3 that carries spare cells, so that a later
-functional fix can be made in metal alone; release 1.2 is the 1.0 GHz part.
+Release 1.5 adds a drain hold on an acknowledgment error, made in metal alone on the spare
+cells of release 1.4, which is a new base layout of release 1.3; release 1.2 is the
+1.0 GHz part.
 
 ![Cells by unit](doc/images/placed.png)
 
@@ -30,6 +31,63 @@ as a diamond and one cluster enlarged.
 A 24 by 16 um window of the routed north strip, M2 to M7. The congestion map of the same
 run is `doc/images/congestion.png`. The pictures are drawn by `flow/picture_units.py`,
 `flow/picture_spares.py`, `flow/picture_routed.py` and the report stage (`make pictures`).
+
+## Release 1.5
+
+Release 1.5 adds HOLD_ON_ERROR, bit 2 of CONTROL: while it and ACK_ERROR are both 1 the
+drain takes no new line from the banks, the lines already taken are handed over, and
+DRAIN_HELD, bit 16 of STATUS, tells firmware when every taken line is out (interface
+specification, section Drain hold on acknowledgment error). It is a metal-only ECO on
+the release 1.4 database: the change is mapped onto 27 of the 1,541 spare cells, the 56
+nets whose pins change are routed again with every other wire held, and no cell is added,
+removed, moved or resized. The RTL and bench change is `eco/hold_on_error.patch`, which
+make applies to a copy, so the release 1.4 sources rebuild release 1.4 exactly. The plan
+(section Release 1.5 ECO) gives the spare choices, the insertion point and the scan
+links; the integration notes give the two bits and the changed masks; the records are
+`runs/release_1_5_eco.rst` and `runs/release_1_5_signoff.rst`; the release note is
+Sheathbill-PB release 1.5, in `doc/`.
+
+Release 1.5 is signed off by run release-8, `make signoff SIGNOFF_FLAGS=--release` in a
+fresh clone of commit fdd93ce with an empty build folder (89 min). The rebuilt release
+1.4 final DEF and netlist equalled release-7's byte for byte, so the base was not signed
+off again, and the ECO configuration gave **SIGNOFF PASS** with the release bars and an
+empty pending list: 31 checks passed, among them lock, frozen (ports, pins, pin order,
+outline, base layers, clock tree and the wires of V5 to Pad unchanged), equivalence with
+the patched synthesis, goals 16 of 16, bench 16 of 16, coverage 100% lines and
+branches, mutants 26 of 30 and 19 of 20, gate simulation 24 of 24, DRC, LVS, faults 16
+of 16 and record 20 of 20; antenna, rebuilt and levels had nothing to judge. Every own
+check passed on the ECO layout, the GDS layer comparison with release 1.4's among them.
+The sign-off results (in `doc/`) are release-8's, and release 1.4's are kept as
+Sheathbill-PB release 1.4 sign-off results.
+
+![The change](doc/images/eco_change.png)
+
+The change on the release 1.4 die (layout of release-8, drawn by `flow/picture_eco.py`):
+the used spares by group, the APB side in the north-west and the drain side above bank
+1's slice, with the two repeaters between them, the changed nets' wires by layer, and
+the old cells they join. `doc/images/eco_drain.png` enlarges the drain side.
+
+| Target | Limit | Release 1.4, run release-7 (be3b11c) | Release 1.5, run release-8 (fdd93ce) |
+|---|---|---|---|
+| `clk` period, functional mode | at most 0.909 ns (goal) | 0.909 ns | 0.909 ns |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | +8.3 ps (shift +838.8 ps) | +7.8 ps (shift +838.9 ps), the same path, its port delay counted from another reference register |
+| hold at FF, TT, SS | slack at least 0 | +10.1, +16.0, +26.6 ps | +10.1, +16.0, +26.6 ps |
+| port registers around the mean arrival | 50 ps (sign-off), 30 ps (plan) | 18.0 ps | 18.0 ps; -15.8 to +11.4 ps at SS (own) |
+| clock-tree pin slew at SS, own clock report | 75 ps | 64.9 ps (flow parasitics) | 70.1 ps (sign-off's parasitics, the same tree) |
+| ingress, drain, epoch gap, lookup latency | 990, 480, 45, 7 | 996, 500, 42, 6 | 996, 500, 42, 6 |
+| static IR drop | 2.5% | 2.42% VDD, 2.26% VSS (estimate) | 2.42% VDD, 2.26% VSS (estimate) |
+| power on the workload at TT | at most 185 mW (goal) | 181.6 mW (estimate) | 181.6 mW (estimate) |
+| standard cell area, spares included | at most 15,000 um2 (goal) | 14,817.5 um2 | 14,817.5 um2 |
+| cells added, removed, moved, resized | 0 (goals) | - | 0, 0, 0, 0 |
+| nets rerouted | at most 56, the changed nets (goal) | - | 56 |
+| spares used | nearest of each kind | - | 27 (9 INV, 6 NAND2, 5 NOR2, 3 AOI22, 2 BUF, 2 flops) from clusters 6, 8, 26, 30, 53, 60 |
+| changed layers (GDS against release 1.4) | no base layer | - | M1, V1, M2, V2, M3, V3, M4, V4, M5; base layers and V5 to M9 unchanged |
+| spare reach of the unused spares | listed | 31.2 um worst | 46.4 um worst, 168 registers beyond 40 um |
+| bench, coverage | every run, 90% | 16 of 16, 100% / 100% | 16 of 16, 100% / 100% |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 (no survivor in the new logic) |
+| gate simulation, faults | every run, every fault | 24 of 24, 13 of 13 | 24 of 24, 16 of 16 |
+| scan chains | at most 450 flops each | 64, at most 351 | 64, at most 352; both new flops in chains |
+| outline, pins, pin order, macros, power grid | those of release 1.4 | unchanged from release 1.3 | unchanged (frozen, own base check) |
 
 ## Release 1.4
 
@@ -160,8 +218,9 @@ check passed, and the run with the release bars (30 checks, faults 8 of 8) passe
 ## Rebuilding a release
 
 Each release is rebuilt from its own commit, in a fresh clone with an empty build folder.
-Release 1.4 is built by the head of the repository; releases 1.0 to 1.3 only from their
-own commits, since head has changed their sources (release 1.3 has no spares there).
+Release 1.5 is built by the head of the repository, which rebuilds release 1.4 as its
+base and applies the ECO; releases 1.0 to 1.3 only from their own commits, since head has
+changed their sources (release 1.3 has no spares there).
 
 | Release | Commit | Command |
 |---|---|---|
@@ -169,39 +228,41 @@ own commits, since head has changed their sources (release 1.3 has no spares the
 | 1.1 | a36f848 (design files), 88aa55b (notes) | `make signoff` at a36f848 or 88aa55b |
 | 1.2 | 9541d41 (design files), 274c85b (notes) | `make signoff SIGNOFF_FLAGS=--release` at 9541d41 or 274c85b |
 | 1.3 | 142a879 (design files), 72b1d50 (design files and bench, run release-6), 5a425ea (notes) | `make signoff SIGNOFF_FLAGS=--release` at 72b1d50 or 5a425ea |
-| 1.4 | be3b11c (design files, run release-7), later commits (notes) | `make signoff SIGNOFF_FLAGS=--release` at be3b11c or head, as run release-7 did (`SIGNOFF_FLAGS=--record` renews the record in a run of its own) |
+| 1.4 | be3b11c (design files, run release-7), 2aa3229 (notes) | `make signoff SIGNOFF_FLAGS=--release` at be3b11c or 2aa3229, as run release-7 did; at head, `make signoff-base SIGNOFF_FLAGS=--release` (head's `make signoff` rebuilds it as the ECO's base and checks it against `eco/release_1_4.sha256`) |
+| 1.5 | fdd93ce (design files and ECO, run release-8), later commits (notes) | `make signoff SIGNOFF_FLAGS=--release` at fdd93ce or head, as run release-8 did (`SIGNOFF_FLAGS=--record` renews the record in a run of its own) |
 
 ## What is closed and what is open
 
-Closed: release 1.4 is signed off at 909 ps by run release-7 (SIGNOFF PASS with the
-release bars and an empty pending list). Every own check passed on the final layout (floorplan and scan
-targets, the base layout of release 1.3, reset X, SLVT share, scan shift through all 64
-chains, the clock report with its 75 ps slew limit and 30 ps port register limit in both
-modes at SS, TT and FF, utilization, the routed lookup latency and the spare reach). Every
-bench run of the design passes in the four-state simulator (`make bench-sim-all`, 12 of
-12), and a planted X on the membership rows after reset fails the member-gate assertions
-(`make bench-sim-fault`). The flow's spare guards catch each of seven planted bad edits
-(`make spare-guards`). Release 1.3 stays signed off at 909 ps by run release-6. The
-bench's APB test passes over four `clk` periods and eight seeds each, and fails in every
-run on each of two planted RTL faults (`make apb-runs`, `make apb-faults`; run on
-release 1.3's RTL and bench, which only the member-gate assertions have changed since).
+Closed: release 1.5 is signed off at 909 ps by run release-8 (SIGNOFF PASS of the ECO
+configuration with the release bars and an empty pending list), on a release 1.4 base
+rebuilt equal to release-7's. Every own check passed on the ECO layout (floorplan and
+scan targets, the base layout of release 1.3, reset X, SLVT share, scan shift through
+all 64 chains, the clock report in both modes at SS, TT and FF, utilization, the routed
+lookup latency, the spare reach in its ECO form and the GDS layers against release
+1.4's). The protocol model with the hold passes, and each of its two hold fixes taken out
+gives a counterexample (`make model`). Every bench run of the patched design passes in
+the four-state simulator (12 of 12, in the bench's own folder). Release 1.4 stays signed
+off by run release-7 and release 1.3 by run release-6.
 
-Open, not sign-off items: the setup margin at SS, +8.3 ps against release 1.3's +8.8 ps,
-on a write data input into an ingress entry register, whose flop's setup time grew with a
-slower data edge (`runs/release_1_4_signoff.rst`); the four mutant survivors listed in
-`tb/README.rst`; the APB edge rule, which the bench checks only through ACK_ERRORS and
-ACK_ERROR and only as simulation gives it; the drain's guard against issuing while a
-write of its epoch is in a bank pipeline, which no bench run reaches (the epoch model
-shows it is needed); the SRAM views, which are typical-only, so timing through the
-macros, power, IR drop and the timing models are estimates; the bank state and return
-registers, which still stand partly in the gaps beside their slices, and the tag compare,
-which lost 16 to 61 ps by bank to the write register fences (all above +80 ps); the
-longest scan links (504 um) and the scan wire after routing, not measured net by net; the
-spare flops, which are clocked but not in scan, so a fix that uses one leaves it outside
-the chains; and the ECO stage's change detection, which rests on simulation signatures
-outside the fan-out of new registers, with sign-off's equivalence check behind it
-(`runs/eco_ack_error.rst`). No metal-only fix has been made with the spares yet, so the
-frozen base layers check has not been run.
+Open, not sign-off items: DRAIN_HELD stays 0 if the tail cannot retire during a hold with
+lines read ahead in the drain, and every CONTROL write sets bit 2, so firmware must repeat
+it (design review rows H2 and H10); the unused spares now leave 168 registers beyond 40 um
+of a spare of some kind (46.4 um at worst); setup at SS is +7.8 ps against release 1.4's
++8.3 ps on the same path, whose port delay now counts from another reference register;
+the flow's own extraction, which reads port inputs up to 9 ps off sign-off's, is kept in
+the release 1.4 base and is to give way to OpenROAD's, as the ECO stage uses, in the next
+base layout; the five mutant survivors (none in the new logic) listed in `tb/README.rst`
+and the release 1.5 record; the APB edge rule, which the bench checks only through
+ACK_ERRORS and ACK_ERROR and only as simulation gives it; the drain's guard against
+issuing while a write of its epoch is in a bank pipeline, which no bench run reaches; the
+SRAM views, which are typical-only, so timing through the macros, power, IR drop and the
+timing models are estimates; the bank state and return registers, which still stand
+partly in the gaps beside their slices (29% to 53% of each bank's registers inside its
+slice), and the tag compare and return hop, which lost up to 61 and 85 ps to the write
+register fences of release 1.4 (all above +80 ps), which a metal-only release cannot move;
+the longest scan links (504 um) and the scan wire after routing, not measured net by net.
+`make apb-runs`, `make apb-faults` and `make mutants-proof` were not rerun on the patched
+design.
 
 The closure of release 1.0 from the baseline run on the freeze layout is recorded in
 `runs/`: the baseline sign-off (`runs/baseline_signoff.rst`), the port register feeds
@@ -217,10 +278,11 @@ runs table (`runs/runs.rst`). The ECO stage's guards were seen to fail on bad in
 | `rtl/` | SystemVerilog RTL, one module per file; `sheathbill_pb.sv` is the top |
 | `tb/` | testbench, reference model, scoreboard and the macro and cell simulation models |
 | `constraints/` | SDC for the functional and scan shift modes, and the views' constraints |
-| `flow/` | layout stages as OpenROAD Tcl scripts, one per stage, and the functional ECO stage |
+| `flow/` | layout stages as OpenROAD Tcl scripts, one per stage, and the metal-only ECO stage |
 | `tools/` | synthesis script and the make includes of the team's tools (see `tools/README.rst`) |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `checks/` | the project's own checks: floorplan and scan targets, base layout against release 1.3, reset X, SLVT share, scan shift, clock report, utilization, routed lookup latency, spare reach, pin order and view read-back |
+| `signoff/` | sign-off configurations (release 1.4 base, release 1.5 ECO), the locked limits and the pending list |
+| `eco/` | the release 1.5 change: RTL and bench patch, its map onto the spare cells, and the release 1.4 base's sums |
+| `checks/` | the project's own checks: floorplan and scan targets, base layout against release 1.3, reset X, SLVT share, scan shift, clock report, utilization, routed lookup latency, spare reach, GDS layers against a release, pin order and view read-back |
 | `tests/cases/` | bad inputs that each own check must fail on, planted by sign-off at a release, and the flow's spare guard cases |
 | `tests/faults/` | planted RTL faults that the bench's APB test and the four-state member-gate assertions must fail on (patches, not design changes) |
 | `model/` | Murphi models of the epoch protocol and the bank pipeline |
