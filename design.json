@@ -61,14 +61,14 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=fullset +seed=1",
+      "+test=fullset,ordering +seed=1",
       "+test=epochs +seed=1",
-      "+test=ordering +seed=1",
       "+test=flood +seed=1",
       "+test=fill +seed=1",
       "+test=apb +seed=1",
       "+test=reset_core +seed=1",
-      "+test=reset_apb +seed=1"
+      "+test=reset_apb +seed=1",
+      "+test=hold,hold_off,hold_full,hold_edges,hold_reset +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

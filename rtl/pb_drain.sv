@@ -52,6 +52,10 @@ module pb_drain
   output logic [SLOT_W-1:0]               sent_slot,
   output logic [EPOCHS-1:0]               lines_pending,
 
+  // DRAIN HOLD
+  input  logic                            hold_request,
+  output logic                            drain_held,
+
   output logic                            ev_drained
 );
 
@@ -87,6 +91,18 @@ module pb_drain
 
   assign pick_slot = pick_epoch[SLOT_W-1:0];
 
+  // HOLD
+  // The request from the registers is taken again here, beside the issue logic.
+  logic hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= hold_request;
+    end
+  end
+
   // ISSUE
   logic [SKID_W:0]    skid_count;
   logic [1:0]         pace;
@@ -103,7 +119,7 @@ module pb_drain
   logic [LINE_W-1:0]  issued_line;
 
   assign epoch_ready = (cand_epoch == drain_epoch) & (drain_epoch != head) & ~write_inflight[drain_slot];
-  assign can_issue = epoch_ready & (skid_count != (SKID_W + 1)'(SKID_DEPTH)) & pace[1];
+  assign can_issue = epoch_ready & (skid_count != (SKID_W + 1)'(SKID_DEPTH)) & pace[1] & ~hold;
 
   // A bank's candidate is stale in the cycle after a grant there. The drain
   // keeps off banks that a write or lookup wants now, unless it has aged.
@@ -334,6 +350,7 @@ module pb_drain
   end
 
   assign ev_drained = sent_valid;
+  assign drain_held = hold & (skid_count == '0) & ~port_full;
 
   // LINES HELD
   always_comb begin

@@ -23,6 +23,8 @@ module pb_regs
   input  logic [4:0]  in_flight,
   input  logic        parked,
   input  logic        empty,
+  input  logic        drain_held,
+  output logic        hold_request,
 
   input  logic        ev_write,
   input  logic        ev_lookup,
@@ -101,6 +103,19 @@ module pb_regs
     end
   end
 
+  // DRAIN HOLD ENABLE
+  logic hold_on_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_on_error <= 1'b0;
+    end else if (write_accepted && hit_control) begin
+      hold_on_error <= acc_wdata[2];
+    end
+  end
+
+  assign hold_request = hold_on_error & ack_error;
+
   // EVENT COUNTERS
   logic [COUNTERS-1:0]       events;
   logic [COUNTERS-1:0][31:0] counters;
@@ -125,7 +140,7 @@ module pb_regs
   // READ MUX
   logic [31:0] status;
 
-  assign status = {16'd0, empty, parked, flush_pending, in_flight, tail, head};
+  assign status = {15'd0, drain_held, empty, parked, flush_pending, in_flight, tail, head};
 
   always_comb begin
     acc_rdata = '0;
@@ -134,7 +149,7 @@ module pb_regs
         acc_rdata = ID_VALUE;
       end
       if (hit_control) begin
-        acc_rdata = {30'd0, ack_error, flush_pending};
+        acc_rdata = {29'd0, hold_on_error, ack_error, flush_pending};
       end
       if (hit_idle_cycles) begin
         acc_rdata = {16'd0, idle_cycles};

@@ -341,6 +341,8 @@ module sheathbill_pb
   // DRAIN
   logic dr_valid_reg;
   logic ev_drained;
+  logic hold_request;
+  logic drain_held;
 
   pb_drain #(
     .EPOCHS (EPOCHS)
@@ -379,6 +381,8 @@ module sheathbill_pb
     .sent_valid     (sent_valid),
     .sent_slot      (sent_slot),
     .lines_pending  (lines_pending),
+    .hold_request   (hold_request),
+    .drain_held     (drain_held),
     .ev_drained     (ev_drained)
   );
 
@@ -437,6 +441,8 @@ module sheathbill_pb
     .in_flight       (in_flight),
     .parked          (parked),
     .empty           (buffer_empty),
+    .drain_held      (drain_held),
+    .hold_request    (hold_request),
     .ev_write        (ev_write),
     .ev_lookup       (ev_lookup),
     .ev_lookup_hit   (ev_lookup_hit),

@@ -5,6 +5,9 @@ package pb_reference;
   typedef logic [63:0]  mask_t;
   typedef logic [3:0]   epoch_t;
 
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+  localparam int     HOLD_LINES = 5;      // four skid queue entries and the port register
+
   // RECORDS
   typedef struct {
     longint cycle;
@@ -30,6 +33,13 @@ package pb_reference;
   typedef struct {
     int index[64];
   } writers_t;
+
+  // A register event is numbered by the edge that samples an acknowledgment counted at the same
+  // edge: a rejection by its own sampling edge, a CONTROL write by the edge that meets it.
+  typedef struct {
+    longint      step;
+    logic [31:0] value;
+  } control_write_t;
 
   typedef struct {
     addr_t  address;
@@ -88,6 +98,19 @@ package pb_reference;
     addr_t    recent_address[$];    // newest writes with enables, oldest first
     int       recent_index[$];
 
+    // DRAIN HOLD STATE
+    control_write_t control_writes[$];
+    longint   rejections[$];
+    bit       hold_on_error;        // CONTROL.HOLD_ON_ERROR
+    int       control_in_flight;    // CONTROL writes whose acting edge is not known yet
+    bit       control_unknown;      // a CONTROL write of unknown effect since the last core reset
+    longint   handshake_edges[$];
+    longint   held_reads[$];        // edges that meet STATUS reads with DRAIN_HELD high
+    longint   hold_start[$];
+    longint   hold_end[$];
+    bit       holds_dirty;
+    longint   core_reset_edge;
+
     function new();
       cycle = 0;
       failures = 0;
@@ -97,6 +120,8 @@ package pb_reference;
       open_flushes = 0;
       dropped_lookups = 0;
       checked_lookups = 0;
+      control_in_flight = 0;
+      core_reset_edge = -1;
       clear_core();
     endfunction
 
@@ -537,6 +562,8 @@ package pb_reference;
       mark_seen(address, found - 1);
       outstanding++;
       resolve_deferred(address);
+      handshake_edges.push_back(cycle);
+      check_holds();
       return number;
     endfunction
 
@@ -550,14 +577,148 @@ package pb_reference;
         count_ack_errors++;
         ack_error = 1;
         last_rejection = cycle;
+        rejections.push_back(cycle);
+        holds_dirty = 1;
       end
       return accepted;
     endfunction
 
-    // A write of CONTROL with bit 1 high clears the flag at an edge inside its APB access, which
-    // the ports do not show. A rejection at that edge or later keeps the flag set.
-    function void ack_error_cleared(longint effect);
-      ack_error = last_rejection >= effect;
+    // REGISTER WRITES
+    // A CONTROL write acts at an edge inside its APB access, which the ports do not show, so the
+    // bench reports it afterwards with the edge that the APB edge rule gives.
+    function void control_written(longint step, logic [31:0] value);
+      control_write_t entry;
+      if (step <= core_reset_edge)
+        return;
+      entry.step = step;
+      entry.value = value;
+      control_writes.push_back(entry);
+      hold_on_error = value[2];
+      ack_error = ack_error_after(NEVER);
+      holds_dirty = 1;
+    endfunction
+
+    // ACK_ERROR after the events up to a step. A rejection at the step of a clearing write wins.
+    function bit ack_error_after(longint step);
+      longint rejected = -1;
+      longint cleared = -1;
+      foreach (rejections[i])
+        if (rejections[i] <= step)
+          rejected = rejections[i];
+      foreach (control_writes[i])
+        if (control_writes[i].step <= step && control_writes[i].value[1])
+          cleared = control_writes[i].step;
+      return rejected >= 0 && rejected >= cleared;
+    endfunction
+
+    function bit hold_bit_after(longint step);
+      bit value = 0;
+      foreach (control_writes[i])
+        if (control_writes[i].step <= step)
+          value = control_writes[i].value[2];
+      return value;
+    endfunction
+
+    function bit both_after(longint step);
+      return ack_error_after(step) && hold_bit_after(step);
+    endfunction
+
+    // DRAIN HOLD
+    // Both bits high after step S puts the hold in force from the next edge, so no line is taken
+    // from S+3 in acknowledgment numbering. A release at step R lets lines be taken from R+3. A line
+    // taken at edge T raises dr_valid at T+5 at the earliest, so its handshake is seen from T+6, and
+    // lines taken after the release are handed over from R+9.
+    function void find_holds();
+      longint steps[$];
+      bit     held = 0;
+      bit     enabled = 0;
+      hold_start.delete();
+      hold_end.delete();
+      foreach (control_writes[i])
+        enabled |= control_writes[i].value[2];
+      if (!enabled)
+        return;
+      foreach (rejections[i])
+        steps.push_back(rejections[i]);
+      foreach (control_writes[i])
+        steps.push_back(control_writes[i].step);
+      steps.sort();
+      foreach (steps[i]) begin
+        bit both;
+        if (i > 0 && steps[i] == steps[i-1])
+          continue;
+        both = both_after(steps[i]);
+        if (both && !held)
+          hold_start.push_back(steps[i]);
+        if (!both && held)
+          hold_end.push_back(steps[i]);
+        held = both;
+      end
+      if (held)
+        hold_end.push_back(NEVER);
+    endfunction
+
+    function longint hold_window_end(int k);
+      return (hold_end[k] == NEVER) ? NEVER : hold_end[k] + 8;
+    endfunction
+
+    // Every hold hands over at most HOLD_LINES lines that it found taken, and none after a STATUS
+    // read has shown DRAIN_HELD, until lines taken after the release can reach the port.
+    function void check_holds();
+      if (control_in_flight > 0 || control_unknown)
+        return;
+      if (holds_dirty) begin
+        find_holds();
+        holds_dirty = 0;
+      end
+      foreach (hold_start[k]) begin
+        longint first = hold_start[k] + 3;
+        longint last = hold_window_end(k);
+        int     count = 0;
+        for (int i = handshake_edges.size() - 1; i >= 0 && handshake_edges[i] >= first; i--)
+          if (handshake_edges[i] <= last)
+            count++;
+        if (count > HOLD_LINES)
+          fail($sformatf("a drain hold from a rejection or write met at edge %0d handed over %0d lines from edge %0d on, more than %0d",
+                         hold_start[k], count, first, HOLD_LINES));
+        foreach (held_reads[j]) begin
+          if (held_reads[j] - 2 < hold_start[k] || held_reads[j] - 2 >= hold_end[k])
+            continue;
+          for (int i = handshake_edges.size() - 1; i >= 0 && handshake_edges[i] > held_reads[j]; i--)
+            if (handshake_edges[i] <= last)
+              fail($sformatf("line handed over at edge %0d, after a STATUS read met at edge %0d showed DRAIN_HELD, in a hold from edge %0d",
+                             handshake_edges[i], held_reads[j], hold_start[k]));
+        end
+      end
+    endfunction
+
+    function bit hold_in_force_at(longint step);
+      return both_after(step - 2);
+    endfunction
+
+    // A STATUS read takes the values held up to the edge after the one that meets it, so DRAIN_HELD
+    // shows the hold decided by the events up to two steps before that edge.
+    function void status_read(longint step, logic [31:0] status);
+      bit in_force;
+      if (control_unknown)
+        return;
+      in_force = hold_in_force_at(step);
+      if (status[16] === 1'b1 && !in_force)
+        fail($sformatf("STATUS reads %h with DRAIN_HELD high at an edge that meets %0d, with no drain hold in force", status, step));
+      if (status[16] !== 1'b1 && in_force && lines_pending() == 0 && (handshake_edges.size() == 0 || handshake_edges[$] <= step))
+        fail($sformatf("STATUS reads %h with DRAIN_HELD low at an edge that meets %0d, with a drain hold in force and no line buffered",
+                       status, step));
+      if (status[16] === 1'b1) begin
+        held_reads.push_back(step);
+        check_holds();
+      end
+    endfunction
+
+    function int handed_over_since(longint from_edge);
+      int count = 0;
+      for (int i = handshake_edges.size() - 1; i >= 0 && handshake_edges[i] >= from_edge; i--)
+        count++;
+      return count;
     endfunction
 
     // RESET
@@ -581,9 +742,20 @@ package pb_reference;
       last_rejection = -1;
       recent_address.delete();
       recent_index.delete();
+      control_writes.delete();
+      rejections.delete();
+      hold_on_error = 0;
+      control_unknown = 0;
+      handshake_edges.delete();
+      held_reads.delete();
+      hold_start.delete();
+      hold_end.delete();
+      holds_dirty = 0;
     endfunction
 
     function void core_reset();
+      check_holds();
+      core_reset_edge = cycle;
       foreach (next_write[address]) begin
         base_write[address] = writes[address].size();
         next_write[address] = writes[address].size();
@@ -608,6 +780,7 @@ package pb_reference;
     endfunction
 
     function void finish();
+      check_holds();
       foreach (next_write[address]) begin
         if (next_write[address] < writes[address].size())
           fail($sformatf("line %h: %0d writes were never handed over", address, writes[address].size() - next_write[address]));

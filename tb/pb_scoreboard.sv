@@ -94,6 +94,11 @@ package pb_scoreboard;
     addr_t  drain_address[$];
     longint ready_low_edges;
 
+    // FIRST TRANSFERS AFTER A CORE RESET
+    // Index 0 is the write port, 1 the lookup port and 2 the drain port, whose ready is dr_valid.
+    longint ready_edge[3];
+    longint transfer_edge[3];
+
     function new(reference_model reference);
       model = reference;
       cycle = 0;
@@ -111,6 +116,25 @@ package pb_scoreboard;
       ready_low_edges = 0;
       for (int b = 0; b < 4; b++)
         latency_count[b] = 0;
+      clear_first_transfers();
+    endfunction
+
+    function void clear_first_transfers();
+      for (int i = 0; i < 3; i++) begin
+        ready_edge[i] = -1;
+        transfer_edge[i] = -1;
+      end
+    endfunction
+
+    function void note_first_transfers(core_sample_t s);
+      logic ready[3] = '{s.wr_ready, s.lk_req_ready, s.dr_valid};
+      logic valid[3] = '{s.wr_valid, s.lk_req_valid, s.dr_ready};
+      for (int i = 0; i < 3; i++) begin
+        if (ready_edge[i] < 0 && ready[i] === 1'b1)
+          ready_edge[i] = cycle;
+        if (transfer_edge[i] < 0 && ready[i] === 1'b1 && valid[i] === 1'b1)
+          transfer_edge[i] = cycle;
+      end
     endfunction
 
     function void fail(string text);
@@ -124,6 +148,19 @@ package pb_scoreboard;
       entry.address = address;
       entry.value = value;
       entry.mask = mask;
+      trace.push_back(entry);
+      if (trace.size() > 40)
+        void'(trace.pop_front());
+    endfunction
+
+    // A CONTROL write is logged once its access has completed, at the edge at which it acted.
+    function void note_control(longint acted, logic [31:0] value);
+      event_t entry;
+      entry.cycle = acted;
+      entry.kind = "C";
+      entry.address = '0;
+      entry.value = value;
+      entry.mask = '0;
       trace.push_back(entry);
       if (trace.size() > 40)
         void'(trace.pop_front());
@@ -144,6 +181,7 @@ package pb_scoreboard;
           "D": what = $sformatf("drain    epoch=%2d  ", trace[i].value);
           "A": what = $sformatf("ack      epoch=%2d  ", trace[i].value);
           "X": what = "core reset acts  ";
+          "C": what = $sformatf("CONTROL  write=%h  ", trace[i].value);
           default: what = "?";
         endcase
         $display("  %8d %s %012h %h", trace[i].cycle, what, trace[i].address, trace[i].mask);
@@ -187,9 +225,12 @@ package pb_scoreboard;
         if (have_previous && !forced)
           check_drain_hold(s);
         take_events(s, forced);
+        if (!forced)
+          note_first_transfers(s);
       end
       if (low_edges == acting) begin
         model.core_reset();
+        clear_first_transfers();
         pending.delete();
         answered.delete();
         contended_unanswered = 0;

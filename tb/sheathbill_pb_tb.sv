@@ -15,6 +15,9 @@ module sheathbill_pb_tb;
   localparam logic [11:0] REG_CLOSED      = 12'h038;
   localparam logic [11:0] REG_PARKS       = 12'h03C;
   localparam logic [31:0] ID_VALUE        = 32'h5342_5042;
+  localparam logic [31:0] CONTROL_FLUSH   = 32'h1;
+  localparam logic [31:0] CONTROL_CLEAR   = 32'h2;
+  localparam logic [31:0] CONTROL_HOLD    = 32'h4;
   localparam logic [31:0] STATUS_AT_RESET = 32'h0000_8100;
 
   localparam int READY_LOW    = 0;
@@ -428,15 +431,52 @@ module sheathbill_pb_tb;
   endtask
 
   // APB MASTER
-  // The master reads the APB outputs from the sample taken at the pclk edge, because the simulator
-  // may resume a task after the edge's register updates. With align low the access starts at once,
-  // which the caller uses right after a pclk edge.
+  // One process makes every access, so that the access code exists once in the compiled bench. A
+  // caller posts its request and waits for the result, both within the time step, so the access
+  // starts as it would in the caller. The master reads the APB outputs from the sample taken at the
+  // pclk edge, because the simulator may resume a process after the edge's register updates. With
+  // align low the access starts at once, which the caller uses right after a pclk edge.
+  bit          apb_pending;
+  bit          request_write;
+  logic [11:0] request_address;
+  logic [31:0] request_value;
+  bit          request_align;
+  logic [31:0] result_data;
+  logic        result_error;
+  bit          result_done;
+  longint      apb_last_edge;     // edge that meets the last access, -1 if unknown
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] value,
                             output logic [31:0] data, output logic error, output bit done, input bit align = 1);
+    request_write = write;
+    request_address = address;
+    request_value = value;
+    request_align = align;
+    apb_pending = 1;
+    wait (apb_pending == 0);
+    data = result_data;
+    error = result_error;
+    done = result_done;
+  endtask
+
+  initial begin : apb_master
+    apb_pending = 0;
+    forever begin
+      wait (apb_pending == 1);
+      serve_access(request_write, request_address, request_value, request_align);
+      apb_pending = 0;
+    end
+  end
+
+  task automatic serve_access(bit write, logic [11:0] address, logic [31:0] value, bit align);
     int waited = 0;
-    done = 0;
-    data = '0;
-    error = 1'b0;
+    bit control_write = write && address == REG_CONTROL;
+    result_done = 0;
+    result_data = '0;
+    result_error = 1'b0;
+    apb_last_edge = -1;
+    if (control_write)
+      model.control_in_flight++;
     apb_previous_done_time = apb_done_time;
     if (align)
       @(apb_sampled);
@@ -453,9 +493,9 @@ module sheathbill_pb_tb;
       if (apb_now.presetn !== 1'b1)
         break;
       if (apb_now.pready === 1'b1) begin
-        done = 1;
-        data = apb_now.prdata;
-        error = apb_now.pslverr;
+        result_done = 1;
+        result_data = apb_now.prdata;
+        result_error = apb_now.pslverr;
         break;
       end
       if (++waited > 64) begin
@@ -470,6 +510,36 @@ module sheathbill_pb_tb;
     apb_pwrite <= 1'b0;
     apb_paddr <= '0;
     apb_pwdata <= '0;
+    if (result_done && result_error === 1'b0)
+      apb_last_edge = access_edge();
+    if (control_write)
+      model.control_in_flight--;
+    if (result_done && result_error === 1'b0)
+      access_to_model(write, address, value, result_data);
+    else if (control_write && !result_done)
+      model.control_unknown = 1;
+    else if (control_write)
+      model.check_holds();
+  endtask
+
+  // The model is told every CONTROL write, every STATUS read and every CONTROL read, each at the
+  // edge at which it acted. An APB reset that cuts a CONTROL write short leaves its effect unknown.
+  task automatic access_to_model(bit write, logic [11:0] address, logic [31:0] value, logic [31:0] data);
+    longint step = apb_last_edge;
+    if (write && address == REG_CONTROL) begin
+      if (step < 0) begin
+        model.fail("the clock edges of a CONTROL write are no longer in the bench's log");
+        model.control_unknown = 1;
+        return;
+      end
+      model.control_written(step, value);
+      board.note_control(step + 1, value);
+      model.check_holds();
+    end
+    if (!write && address == REG_STATUS && step >= 0)
+      model.status_read(step, data);
+    if (!write && address == REG_CONTROL && !model.control_unknown && data[2] !== model.hold_on_error)
+      model.fail($sformatf("CONTROL reads %h, HOLD_ON_ERROR expected %b", data, model.hold_on_error));
   endtask
 
   task automatic apb_write(logic [11:0] address, logic [31:0] value);
@@ -578,7 +648,7 @@ module sheathbill_pb_tb;
     apb_read(REG_CLOSED, closed);
     if (!closed_cleared && (closed[3:0] != status[3:0] || closed < model.barriers))
       model.fail($sformatf("EPOCHS_CLOSED %0d against head %0d and %0d barriers", closed, status[3:0], model.barriers));
-    apb_expect(REG_CONTROL, {30'd0, model.ack_error, 1'b0}, 32'h3);
+    apb_expect(REG_CONTROL, {29'd0, model.hold_on_error, model.ack_error, 1'b0}, 32'h7);
   endtask
 
   task automatic check_reset_registers();
@@ -1427,17 +1497,22 @@ module sheathbill_pb_tb;
   endfunction
 
   // The edge for the last access, from the pclk and clk edges seen during it.
+  function automatic longint access_edge();
+    return meeting_edge(request_edge_ps($rtoi(apb_setup_time * 1000.0 + 0.5), $rtoi(apb_previous_done_time * 1000.0 + 0.5)));
+  endfunction
+
   task automatic last_access_edge(output longint acting);
-    acting = meeting_edge(request_edge_ps($rtoi(apb_setup_time * 1000.0 + 0.5), $rtoi(apb_previous_done_time * 1000.0 + 0.5)));
+    acting = apb_last_edge;
     if (acting < 0)
       bench_fail("the clock edges of the last APB access are no longer in the bench's log");
   endtask
 
-  task automatic write_control(logic [31:0] value);
+  // The model takes the write's effect on ACK_ERROR and HOLD_ON_ERROR at the edge at which it acted.
+  task automatic control_write(logic [31:0] value, output longint acting);
     logic [31:0] data;
     logic        error;
     bit          done;
-    longint      acting;
+    acting = -1;
     if (value[0])
       model.flush_requested();
     apb_access(1, REG_CONTROL, value, data, error, done);
@@ -1449,10 +1524,12 @@ module sheathbill_pb_tb;
     end
     if (value[0])
       model.flush_delivered();
-    if (value[1]) begin
-      last_access_edge(acting);
-      model.ack_error_cleared(acting);
-    end
+    last_access_edge(acting);
+  endtask
+
+  task automatic write_control(logic [31:0] value);
+    longint acting;
+    control_write(value, acting);
   endtask
 
   task automatic expect_ack_error(bit expected, string when);
@@ -1480,48 +1557,49 @@ module sheathbill_pb_tb;
     expect_ack_error(0, {"after the clearing write that followed a rejection: ", kind});
   endtask
 
-  // Starts an APB write right after a pclk edge and rejects an acknowledgment sampled offset edges
-  // from the edge that meets the write (negative: before it). The offset is aimed from the clock
-  // periods, the edge is then taken from the edges seen during the write, and both must agree. With
-  // back_to_back the write follows the access that has just completed; otherwise four pclk edges
-  // pass first.
-  task automatic timed_write(logic [11:0] address, logic [31:0] value, int offset, bit back_to_back,
-                             output longint acting, output longint rejected);
-    logic [31:0] data;
+  // Starts an APB access right after a pclk edge and rejects an acknowledgment sampled offset edges
+  // from the edge that meets the access (negative: before it). The offset is aimed from the clock
+  // periods, the edge is then taken from the edges seen during the access, and both must agree. With
+  // back_to_back the access follows the one that has just completed; otherwise lead pclk edges pass
+  // first (none right after wait_apb_released, for the first access after an APB reset). The
+  // rejected acknowledgment names the tail's epoch plus epoch_step.
+  task automatic timed_access(bit write, logic [11:0] address, logic [31:0] value, int offset, bit back_to_back,
+                              output longint acting, output longint rejected, output logic [31:0] data,
+                              input int lead = 4, input epoch_t epoch_step = 4'd0);
     logic        error;
     bit          done;
     longint      errors = model.count_ack_errors;
     longint      aimed;
     if (!back_to_back)
-      repeat (4)
+      repeat (lead)
         @(apb_sampled);
     fork
-      apb_access(1, address, value, data, error, done, 0);
+      apb_access(write, address, value, data, error, done, 0);
       begin
         longint setup_ps = time_ps() + pclk_period_ps;
         longint request_ps;
         longint last_ps;
         longint target;
-        // The setup phase is sampled at the next pclk edge, one period from this one, and a write that
-        // follows an access back to back raises its request one period later.
+        // The setup phase is sampled at the next pclk edge, one period from this one, and an access that
+        // follows another back to back raises its request one period later.
         request_ps = back_to_back ? setup_ps + pclk_period_ps : setup_ps;
         @(negedge clk);
         last_ps = clk_edge_ps[$];
         aimed = clk_edge_cycle[$] + (request_ps - last_ps) / clk_period_ps + 1 + 2;
         target = aimed + offset;
         if (board.cycle > target - 2)
-          bench_fail($sformatf("a rejection %0d edges from the edge of a timed write cannot be sent any more", offset));
+          bench_fail($sformatf("a rejection %0d edges from the edge of a timed access cannot be sent any more", offset));
         while (board.cycle < target - 2)
           @(negedge clk);
-        inject_ack(model.tail_epoch[3:0]);
+        inject_ack(model.tail_epoch[3:0] + epoch_step);
       end
     join
     wait_cycles(4);
     rejected = model.last_rejection;
     if (!done || error !== 1'b0)
-      model.fail($sformatf("APB write of %h to %h ended with apb_pslverr=%b", value, address, error));
+      model.fail($sformatf("APB %s of %h at %h ended with apb_pslverr=%b", write ? "write" : "read", value, address, error));
     if (model.count_ack_errors != errors + 1)
-      model.fail("the acknowledgment sent during a timed write was not rejected");
+      model.fail("the acknowledgment sent during a timed access was not rejected");
     last_access_edge(acting);
     begin
       longint request_ps = request_edge_ps($rtoi(apb_setup_time * 1000.0 + 0.5), $rtoi(apb_previous_done_time * 1000.0 + 0.5));
@@ -1530,8 +1608,14 @@ module sheathbill_pb_tb;
           sweep_coincident++;
     end
     if (acting != aimed || rejected != acting + offset)
-      bench_fail($sformatf("a timed write aimed at edge %0d with a rejection at %0d met edge %0d with the rejection at %0d",
+      bench_fail($sformatf("a timed access aimed at edge %0d with a rejection at %0d met edge %0d with the rejection at %0d",
                            aimed, aimed + offset, acting, rejected));
+  endtask
+
+  task automatic timed_write(logic [11:0] address, logic [31:0] value, int offset, bit back_to_back,
+                             output longint acting, output longint rejected);
+    logic [31:0] data;
+    timed_access(1, address, value, offset, back_to_back, acting, rejected, data);
   endtask
 
   // A sweep of rejections around the edge of a write must fall on both sides of it and on it.
@@ -1664,7 +1748,6 @@ module sheathbill_pb_tb;
       for (int k = SWEEP_FIRST; k <= SWEEP_LAST; k++) begin
         bit expected;
         timed_write(REG_CONTROL, 32'h2, k, 0, acting, rejected);
-        model.ack_error_cleared(acting);
         expected = rejected >= acting;
         expect_ack_error(expected, $sformatf("after a clearing write with a rejection %0d edges from the edge at which the write acts",
                                              rejected - acting));
@@ -1982,6 +2065,741 @@ module sheathbill_pb_tb;
     check_counters();
   endtask
 
+  // DRAIN HOLD HELPERS
+  // An acknowledgment eight epochs from the tail names no epoch in flight, so it is rejected
+  // whatever lines are outstanding.
+  localparam epoch_t FOREIGN = 4'd8;
+
+  task automatic reject_foreign(output longint sampled);
+    longint errors = model.count_ack_errors;
+    int     waited = 0;
+    inject_ack(model.tail_epoch[3:0] + FOREIGN);
+    while (model.count_ack_errors == errors) begin
+      @(negedge clk);
+      if (++waited > 8)
+        bench_fail("an acknowledgment of an epoch not in flight was not rejected");
+    end
+    sampled = model.last_rejection;
+  endtask
+
+  task automatic expect_control(logic [31:0] expected, string when);
+    logic [31:0] value;
+    apb_read(REG_CONTROL, value);
+    if (value[2:0] !== expected[2:0])
+      model.fail($sformatf("CONTROL reads %h %s, bits 2:0 expected %b", value, when, expected[2:0]));
+  endtask
+
+  task automatic expect_drain_held(bit expected, string when);
+    logic [31:0] status;
+    read_status(status);
+    if (status[16] !== expected)
+      model.fail($sformatf("STATUS reads %h %s, DRAIN_HELD expected %b", status, when, expected));
+  endtask
+
+  // With dr_ready high the lines taken before the hold are out within a few edges, so DRAIN_HELD
+  // must show by the second read.
+  task automatic wait_drain_held(string when);
+    logic [31:0] status;
+    for (int i = 0; i < 2; i++) begin
+      read_status(status);
+      if (status[16] === 1'b1)
+        return;
+    end
+    model.fail($sformatf("DRAIN_HELD still low after two STATUS reads %s", when));
+  endtask
+
+  task automatic wait_handshakes(int count, int limit = 4000);
+    int target = board.drain_cycle.size() + count;
+    int waited = 0;
+    while (board.drain_cycle.size() < target) begin
+      @(negedge clk);
+      if (++waited > limit)
+        bench_fail($sformatf("%0d lines not handed over within %0d edges", count, limit));
+    end
+  endtask
+
+  // A rejection while lines stream to the port. The last handshake must be at most four edges old.
+  task automatic reject_streaming(output longint sampled, input string when);
+    reject_foreign(sampled);
+    if (board.drain_cycle.size() == 0 || board.drain_cycle[$] < sampled - 4 || model.lines_pending() < 16)
+      model.fail($sformatf("the drain was not streaming at the rejection %s", when));
+  endtask
+
+  // A hold that the model dates at step (acknowledgment numbering): no line is taken from step + 3,
+  // so with dr_ready high at most five lines reach the port from that edge on. Then DRAIN_HELD shows,
+  // CONTROL holds both bits, and nothing more leaves while lines wait in the banks.
+  task automatic check_hold_began(longint step, string when);
+    int handed;
+    int count;
+    wait_cycles(40);
+    handed = model.handed_over_since(step + 3);
+    if (handed > HOLD_LINES)
+      model.fail($sformatf("%0d lines handed over from edge %0d, two edges after the hold edge, %s", handed, step + 3, when));
+    if (model.lines_pending() == 0)
+      model.fail($sformatf("no line left in the banks %s", when));
+    wait_drain_held(when);
+    expect_control(CONTROL_CLEAR | CONTROL_HOLD, when);
+    count = board.drain_cycle.size();
+    wait_cycles(200);
+    if (board.drain_cycle.size() != count)
+      model.fail($sformatf("lines handed over while DRAIN_HELD showed %s", when));
+    $display("%s: %0d lines handed over from edge E+2 on, the last at E+%0d", when, handed,
+             (handed > 0) ? board.drain_cycle[$] - step - 1 : 0);
+  endtask
+
+  // After a release by a CONTROL write that acts at edge C = step + 1, lines are taken from C+2 and
+  // dr_valid rises from C+7, so the first handshake is seen at C+8 at the earliest. The
+  // specification gives only that bound. The bench also requires the first line within 64 edges,
+  // with lines waiting and no competing write.
+  task automatic check_release(longint step, int count_before, string when);
+    int     waited = 0;
+    longint first;
+    while (board.drain_cycle.size() <= count_before) begin
+      @(negedge clk);
+      if (++waited > 200)
+        bench_fail($sformatf("no line handed over within 200 edges of the release %s", when));
+    end
+    first = board.drain_cycle[count_before];
+    if (first < step + 9)
+      model.fail($sformatf("first line after the release offered at edge C+%0d %s, before C+7", first - step - 2, when));
+    if (first > step + 1 + 64)
+      model.fail($sformatf("first line after the release handed over at edge C+%0d %s, later than C+64", first - step - 1, when));
+    $display("%s: first line offered at C+%0d", when, first - step - 2);
+  endtask
+
+  task automatic put_epoch(longint tag, int count, int first_set = 0, int delay = 0);
+    for (int i = 0; i < count; i++)
+      put_write(line_address(i % 4, (first_set + i / 4) % 64, tag), '1, i == count - 1, delay);
+  endtask
+
+  // From an idle block with HOLD_ON_ERROR set, a rejection puts the hold in force, and then an epoch
+  // is written and closed, so that every line of it waits in the banks.
+  task automatic hold_with_lines(int count, string when);
+    longint sampled;
+    int     lines_before = board.drain_cycle.size();
+    reject_foreign(sampled);
+    put_epoch(fresh_tag(), count, 20);
+    wait_writes();
+    wait_cycles(30);
+    expect_drain_held(1, when);
+    if (board.drain_cycle.size() != lines_before)
+      model.fail($sformatf("a line left the banks although the hold was in force before it was written %s", when));
+  endtask
+
+  // TEST: DRAIN HOLD IN MID-TRAFFIC
+  task automatic test_hold();
+    longint tag;
+    longint sampled;
+    longint step;
+    int     lines_before;
+    int     n_held = 0;
+    int     n_free = 0;
+
+    apb_write(REG_IDLE, 0);
+    ready_mode = READY_HIGH;
+    set_ack_latency(40, 40);
+
+    // Set, read back, and kept by writes to other registers
+    expect_control(32'h0, "at the start");
+    write_control(CONTROL_HOLD);
+    expect_control(CONTROL_HOLD, "after a CONTROL write of 4");
+    apb_write(REG_IDLE, 0);
+    apb_write(REG_PARKS, 0);
+    expect_control(CONTROL_HOLD, "after writes of 0 to other registers");
+
+    // A rejection in mid-traffic, with writes and lookups going on, released by clearing ACK_ERROR
+    tag = fresh_tag();
+    put_epoch(tag, 192);
+    for (int i = 0; i < 48; i++)
+      put_write(line_address(i % 4, i, tag + 1), random_enables(0), 0, 4);
+    wait_handshakes(16);
+    expect_drain_held(0, "while lines stream with HOLD_ON_ERROR set and no error");
+    reject_streaming(sampled, "of the first hold");
+    for (int i = 0; i < 12; i++)
+      put_lookup(line_address(i % 4, 40 + i / 4, tag), 3);
+    check_hold_began(sampled, "hold after a rejection in mid-traffic");
+    wait_writes();
+    wait_lookups();
+    lines_before = board.drain_cycle.size();
+    control_write(CONTROL_CLEAR | CONTROL_HOLD, step);
+    check_release(step, lines_before, "release by a CONTROL write of 6");
+    expect_control(CONTROL_HOLD, "after the release by a CONTROL write of 6");
+    expect_drain_held(0, "after the release by a CONTROL write of 6");
+
+    // A second rejection in the same epoch, released by writing 0 to bit 2
+    wait_handshakes(12);
+    reject_streaming(sampled, "of the second hold");
+    check_hold_began(sampled, "second hold in the same epoch");
+    lines_before = board.drain_cycle.size();
+    control_write(32'h0, step);
+    check_release(step, lines_before, "release by a CONTROL write of 0");
+    expect_control(CONTROL_CLEAR, "after the release by a CONTROL write of 0");
+    expect_drain_held(0, "after the release by a CONTROL write of 0");
+    drain_all();
+
+    // Setting the bit while ACK_ERROR is set holds from the write's own edge
+    put_epoch(fresh_tag(), 160);
+    wait_handshakes(8);
+    control_write(CONTROL_HOLD, step);
+    check_hold_began(step, "hold by a CONTROL write of 4 with ACK_ERROR set");
+    lines_before = board.drain_cycle.size();
+    control_write(CONTROL_CLEAR, step);
+    check_release(step, lines_before, "release by a CONTROL write of 2");
+    expect_control(32'h0, "after the release by a CONTROL write of 2");
+    wait_drained();
+
+    // The port stalled at the rejection, with the skid queue and the port register full
+    write_control(CONTROL_HOLD);
+    ready_mode = READY_LOW;
+    put_epoch(fresh_tag(), 40);
+    wait_writes();
+    wait_cycles(60);
+    reject_foreign(sampled);
+    wait_cycles(20);
+    ready_mode = READY_HIGH;
+    check_hold_began(sampled, "hold with the drain port stalled");
+    lines_before = board.drain_cycle.size();
+    control_write(CONTROL_CLEAR | CONTROL_HOLD, step);
+    check_release(step, lines_before, "release of the hold with the port stalled");
+    wait_drained();
+
+    // DRAIN_HELD against the rejection edge, with nothing buffered: a read that acts at E+2 or
+    // later shows the hold, one that acts at E+1 or earlier does not.
+    wait_cycles(20);
+    for (int k = -4; k <= 1; k++) begin
+      longint      acting;
+      longint      rejected;
+      logic [31:0] status;
+      bit          expected;
+      timed_access(0, REG_STATUS, 0, k, 0, acting, rejected, status, 4, FOREIGN);
+      expected = rejected <= acting - 2;
+      if (status[16] !== expected)
+        model.fail($sformatf("STATUS reads %h with a rejection %0d edges from the edge that meets it, DRAIN_HELD expected %b",
+                             status, rejected - acting, expected));
+      n_held += expected;
+      n_free += !expected;
+      write_control(CONTROL_CLEAR | CONTROL_HOLD);
+      expect_drain_held(0, "after ACK_ERROR was cleared with nothing buffered");
+    end
+    $display("the sweep of STATUS reads over the hold edge: %0d showed DRAIN_HELD, %0d did not", n_held, n_free);
+    if (n_held == 0 || n_free == 0)
+      bench_fail("the sweep of STATUS reads did not cross the hold edge");
+    write_control(32'h0);
+  endtask
+
+  // TEST: THE SAME REJECTION WITH HOLD_ON_ERROR CLEAR
+  task automatic test_hold_off();
+    longint sampled;
+    int     handed;
+    int     gap;
+
+    apb_write(REG_IDLE, 0);
+    ready_mode = READY_HIGH;
+    set_ack_latency(40, 40);
+    apb_write(REG_PARKS, 32'hFFFF_FFFF);
+    apb_write(REG_IDLE, 32'h0000_0004);
+    apb_write(REG_IDLE, 0);
+    expect_control(32'h0, "after writes of bit 2 to other registers");
+
+    // Never set, then set and cleared again before the rejection, then with ACK_ERROR already set
+    for (int round = 0; round < 3; round++) begin
+      if (round == 1) begin
+        write_control(CONTROL_CLEAR | CONTROL_HOLD);
+        write_control(32'h0);
+      end
+      put_epoch(fresh_tag(), 160);
+      wait_handshakes(16);
+      reject_streaming(sampled, "with HOLD_ON_ERROR clear");
+      wait_cycles(20);
+      expect_drain_held(0, "after a rejection with HOLD_ON_ERROR clear");
+      wait_drained();
+      handed = model.handed_over_since(sampled + 3);
+      gap = 0;
+      for (int i = board.drain_cycle.size() - handed + 1; i < board.drain_cycle.size(); i++)
+        if (board.drain_cycle[i] - board.drain_cycle[i-1] > gap)
+          gap = board.drain_cycle[i] - board.drain_cycle[i-1];
+      $display("rejection with HOLD_ON_ERROR clear, round %0d: %0d lines handed over from E+2 on, largest gap %0d edges",
+               round, handed, gap);
+      if (handed <= HOLD_LINES)
+        model.fail("the drain stopped after a rejection with HOLD_ON_ERROR clear");
+      if (gap > 16)
+        model.fail($sformatf("the drain paused for %0d edges after a rejection with HOLD_ON_ERROR clear", gap));
+      expect_control(CONTROL_CLEAR, "after a rejection with HOLD_ON_ERROR clear");
+      expect_drain_held(0, "with the epoch drained and HOLD_ON_ERROR clear");
+      if (round == 0)
+        write_control(CONTROL_CLEAR);
+    end
+    write_control(CONTROL_CLEAR);
+  endtask
+
+  // TEST: A HOLD UNTIL INGRESS BACK-PRESSURES
+  task automatic wait_wr_ready_low(longint tag, string when);
+    int low_run = 0;
+    int accepted = 0;
+    while (accepted < 256 && low_run < 64) begin
+      put_write(line_address(accepted % 4, 32 + (accepted / 4) % 32, tag), random_enables(0));
+      accepted++;
+      low_run = 0;
+      while ((write_queue.size() > 0 || wr_valid === 1'b1) && low_run < 64) begin
+        wait_cycles(1);
+        low_run = (wr_ready !== 1'b1) ? low_run + 1 : 0;
+      end
+    end
+    if (low_run < 64)
+      model.fail($sformatf("wr_ready stays high for 256 writes %s", when));
+  endtask
+
+  task automatic test_hold_full();
+    int          bank = 1;
+    int          set = 9;
+    longint      tag = fresh_tag() * 8;
+    addr_t       parked = line_address(bank, set, tag + 4);
+    addr_t       fill[4];
+    addr_t       pool[$];
+    longint      sampled;
+    longint      step;
+    longint      fill_epoch = -1;
+    longint      parked_epoch = -1;
+    logic [31:0] parks;
+    logic [31:0] status;
+    int          lines_before;
+
+    apb_write(REG_IDLE, 0);
+    ready_mode = READY_HIGH;
+    set_ack_latency(40, 40);
+    apb_read(REG_PARKS, parks);
+
+    // Held with nothing buffered, then a full set and a write that parks on it
+    write_control(CONTROL_HOLD);
+    reject_foreign(sampled);
+    wait_cycles(4);
+    expect_drain_held(1, "with the hold in force and nothing buffered");
+    lines_before = board.drain_cycle.size();
+    for (int w = 0; w < 4; w++) begin
+      fill[w] = line_address(bank, set, tag + w);
+      put_write(fill[w], random_enables(0));
+      put_write(line_address(bank ^ 2, set + w, tag), '1, w == 3);
+    end
+    put_write(parked, random_enables(0));
+    wait_wr_ready_low(tag + 5, "behind a write parked on a set that the hold keeps full");
+    read_status(status);
+    if (status[14] !== 1'b1 || status[16] !== 1'b1)
+      model.fail($sformatf("STATUS reads %h with a write parked on a held set, parked and DRAIN_HELD expected", status));
+    apb_expect(REG_PARKS, parks + 1);
+    for (int w = 0; w < 4; w++)
+      put_lookup(fill[w], 2);
+    put_lookup(line_address(bank, (set + 7) % 64, tag), 2);
+    wait_lookups(400);
+    if (board.drain_cycle.size() != lines_before)
+      model.fail("lines handed over with the hold in force before they were written");
+
+    // Released, everything drains in order
+    control_write(CONTROL_CLEAR | CONTROL_HOLD, step);
+    check_release(step, lines_before, "release of a hold with a parked write");
+    wait_writes();
+    write_control(CONTROL_FLUSH | CONTROL_HOLD);
+    wait_drained();
+    foreach (board.drain_address[i]) begin
+      if (board.drain_address[i] == fill[0])
+        fill_epoch = board.drain_epoch[i];
+      if (board.drain_address[i] == parked)
+        parked_epoch = board.drain_epoch[i];
+    end
+    if (parked_epoch <= fill_epoch)
+      model.fail($sformatf("parked write landed in epoch %0d, not after its full set's epoch %0d", parked_epoch, fill_epoch));
+    apb_expect(REG_PARKS, parks + 1);
+
+    // Held with EPOCHS epochs in flight, so that a close waits and the queue fills
+    reject_foreign(sampled);
+    wait_cycles(4);
+    tag = fresh_tag() * 8;
+    lines_before = board.drain_cycle.size();
+    for (int e = 0; e < epochs; e++)
+      put_write(line_address(e % 4, e, tag), '1, 1);
+    wait_wr_ready_low(tag + 1, "with EPOCHS epochs held in flight");
+    read_status(status);
+    if (status[12:8] != epochs || status[16] !== 1'b1)
+      model.fail($sformatf("STATUS reads %h with EPOCHS epochs held, %0d in flight and DRAIN_HELD expected", status, epochs));
+    control_write(CONTROL_CLEAR, step);
+    check_release(step, lines_before, "release of a hold with EPOCHS epochs in flight");
+    drain_all();
+
+    // Random traffic over few sets, held for a while in each round with random backpressure
+    write_control(CONTROL_HOLD);
+    make_pool(pool, 32, 2, 8);
+    for (int round = 0; round < 3; round++) begin
+      random_drain_behaviour();
+      fill_traffic(pool, 160, 60, 6, 5);
+      wait_cycles($urandom_range(20, 120));
+      reject_foreign(sampled);
+      wait_cycles(400);
+      ready_mode = READY_HIGH;
+      while (ack_queue.size() > 0)
+        wait_cycles(1);
+      wait_cycles(40);
+      wait_drain_held($sformatf("in round %0d of random traffic", round));
+      lines_before = board.drain_cycle.size();
+      if (model.lines_pending() > 0) begin
+        control_write(CONTROL_CLEAR | CONTROL_HOLD, step);
+        check_release(step, lines_before, $sformatf("in round %0d of random traffic", round));
+      end else begin
+        write_control(CONTROL_CLEAR | CONTROL_HOLD);
+      end
+      wait_writes();
+      wait_lookups();
+    end
+    write_control(32'h0);
+  endtask
+
+  // TEST: REQUESTS THAT MEET ON ONE EDGE
+  task automatic test_hold_edges();
+    longint      acting;
+    longint      rejected;
+    longint      step;
+    longint      sampled;
+    logic [31:0] data;
+    logic [31:0] closed;
+    logic [31:0] status;
+    longint      tag;
+    int          lines_before;
+    int          handed;
+    int          n_kept = 0;
+    int          n_freed = 0;
+
+    apb_write(REG_IDLE, 0);
+    ready_mode = READY_HIGH;
+    set_ack_latency(40, 40);
+
+    // A rejection at the edge of a CONTROL write of 6 during a hold keeps the hold. One before it is
+    // cleared with the rest. One k edges after it holds again, so lines can be taken only at C+2 to
+    // C+k+1, one an edge. With the skid queue empty and the port free a line taken at C+2 is offered
+    // at C+7 exactly, so its handshake is seen at C+8.
+    write_control(CONTROL_HOLD);
+    for (int k = -2; k <= 3; k++) begin
+      hold_with_lines(16, $sformatf("before a clearing write with a rejection at offset %0d", k));
+      lines_before = board.drain_cycle.size();
+      timed_access(1, REG_CONTROL, CONTROL_CLEAR | CONTROL_HOLD, k, 0, acting, rejected, data, 4, FOREIGN);
+      wait_cycles(100);
+      handed = board.drain_cycle.size() - lines_before;
+      for (int i = lines_before; i < board.drain_cycle.size(); i++)
+        if (board.drain_cycle[i] < acting + 9)
+          model.fail($sformatf("line offered at C+%0d after a clearing write, before C+7", board.drain_cycle[i] - acting - 2));
+      $display("clearing write with a rejection %0d edges from its edge: %0d lines in 100 edges", rejected - acting, handed);
+      if (rejected < acting) begin
+        n_freed++;
+        expect_control(CONTROL_HOLD, "after a clearing write that followed a rejection");
+        wait_drained();
+        expect_drain_held(0, "after a released hold drained");
+      end else begin
+        n_kept++;
+        expect_control(CONTROL_CLEAR | CONTROL_HOLD, $sformatf("after a clearing write with a rejection %0d edges after it", rejected - acting));
+        if (rejected == acting && handed != 0)
+          model.fail($sformatf("%0d lines handed over after a rejection at the edge of the clearing write", handed));
+        if (handed > rejected - acting || handed > HOLD_LINES)
+          model.fail($sformatf("%0d lines handed over between a release and a rejection %0d edges later", handed, rejected - acting));
+        if (rejected == acting + 1 && handed == 1 && board.drain_cycle[lines_before] != acting + 9)
+          model.fail($sformatf("the one line taken at C+2 was offered at C+%0d, not C+7", board.drain_cycle[lines_before] - acting - 2));
+        wait_drain_held("after a rejection that followed a clearing write");
+        write_control(CONTROL_CLEAR | CONTROL_HOLD);
+        wait_drained();
+      end
+    end
+    if (n_kept == 0 || n_freed == 0)
+      bench_fail("the clearing writes did not cross the rejection edge");
+
+    // A CONTROL write of 2 ends the hold whether or not a rejection meets it, and the rejection at
+    // or after its edge leaves ACK_ERROR set.
+    for (int k = -1; k <= 1; k++) begin
+      hold_with_lines(16, $sformatf("before a CONTROL write of 2 with a rejection at offset %0d", k));
+      lines_before = board.drain_cycle.size();
+      timed_access(1, REG_CONTROL, CONTROL_CLEAR, k, 0, acting, rejected, data, 4, FOREIGN);
+      check_release(acting, lines_before, $sformatf("by a CONTROL write of 2 with a rejection %0d edges from its edge", rejected - acting));
+      wait_drained();
+      expect_control((rejected >= acting) ? CONTROL_CLEAR : 32'h0,
+                     $sformatf("after a CONTROL write of 2 during a hold, with a rejection %0d edges from its edge", rejected - acting));
+      expect_drain_held(0, "after a CONTROL write of 2 ended the hold");
+      write_control(CONTROL_CLEAR | CONTROL_HOLD);
+    end
+
+    // A write that sets bit 2 at a rejection's edge holds, as do its neighbours
+    write_control(32'h0);
+    for (int k = -1; k <= 1; k++) begin
+      put_epoch(fresh_tag(), 112);
+      wait_handshakes(4);
+      timed_access(1, REG_CONTROL, CONTROL_HOLD, k, 0, acting, rejected, data, 1, FOREIGN);
+      check_hold_began((rejected > acting) ? rejected : acting, $sformatf("write of bit 2 with a rejection at offset %0d", k));
+      lines_before = board.drain_cycle.size();
+      control_write(CONTROL_CLEAR, step);
+      check_release(step, lines_before, $sformatf("after the write of bit 2 at offset %0d", k));
+      wait_drained();
+    end
+
+    // A write of 0 to bit 2 at a rejection's edge leaves no hold
+    for (int k = -1; k <= 1; k++) begin
+      write_control(CONTROL_HOLD);
+      put_epoch(fresh_tag(), 112);
+      wait_handshakes(4);
+      timed_access(1, REG_CONTROL, 32'h0, k, 0, acting, rejected, data, 1, FOREIGN);
+      wait_drained(2000);
+      handed = model.handed_over_since(acting + 3);
+      if (handed <= HOLD_LINES)
+        model.fail($sformatf("only %0d lines handed over after a write of 0 to bit 2 at a rejection's edge", handed));
+      expect_control(CONTROL_CLEAR, $sformatf("after a write of 0 to bit 2 with a rejection at offset %0d", k));
+      expect_drain_held(0, "after a write of 0 to bit 2 at a rejection's edge");
+      write_control(CONTROL_CLEAR);
+    end
+
+    // FLUSH and bit 2 together with ACK_ERROR set: the flushed epoch closes after the write's edge E
+    // and no line is taken from E+2, so one line at most can leave.
+    reject_foreign(sampled);
+    tag = fresh_tag();
+    for (int i = 0; i < 12; i++)
+      put_write(line_address(i % 4, 24 + i / 4, tag), random_enables(0));
+    wait_writes();
+    wait_cycles(20);
+    apb_read(REG_CLOSED, closed);
+    lines_before = board.drain_cycle.size();
+    write_control(CONTROL_FLUSH | CONTROL_HOLD);
+    wait_cycles(200);
+    apb_expect(REG_CLOSED, closed + 1);
+    expect_control(CONTROL_CLEAR | CONTROL_HOLD, "after a CONTROL write of 5 with ACK_ERROR set");
+    read_status(status);
+    if (status[16] !== 1'b1 || status[12:8] != 2)
+      model.fail($sformatf("STATUS reads %h after a flush with the hold in force, DRAIN_HELD and two epochs in flight expected", status));
+    if (board.drain_cycle.size() > lines_before + 1)
+      model.fail($sformatf("%0d lines of the flushed epoch left the banks with the hold in force", board.drain_cycle.size() - lines_before));
+    $display("flush with bit 2 and ACK_ERROR set: %0d lines of the flushed epoch handed over", board.drain_cycle.size() - lines_before);
+    lines_before = board.drain_cycle.size();
+    control_write(CONTROL_CLEAR | CONTROL_HOLD, step);
+    check_release(step, lines_before, "after the flush with the hold in force");
+    wait_drained();
+    write_control(CONTROL_CLEAR);
+
+    // FLUSH and bit 2 at a rejection's edge: with the rejection before the write or at its edge no
+    // line is taken from E+2, and with the rejection at E+1 none from E+3. The flushed epoch closes
+    // no earlier than E, so one or two lines can leave.
+    for (int k = -1; k <= 1; k++) begin
+      put_write(line_address(1, 30, fresh_tag()), '1);
+      put_write(line_address(2, 30, fresh_tag()), '1);
+      put_write(line_address(3, 30, fresh_tag()), '1);
+      wait_writes();
+      wait_cycles(20);
+      lines_before = board.drain_cycle.size();
+      model.flush_requested();
+      timed_access(1, REG_CONTROL, CONTROL_FLUSH | CONTROL_HOLD, k, 0, acting, rejected, data, 4, FOREIGN);
+      model.flush_delivered();
+      wait_cycles(100);
+      handed = board.drain_cycle.size() - lines_before;
+      $display("flush with bit 2 and a rejection %0d edges from its edge: %0d lines of the flushed epoch handed over", rejected - acting, handed);
+      if (handed > ((rejected > acting) ? 2 : 1))
+        model.fail($sformatf("%0d lines of an epoch flushed with bit 2 left the banks, with a rejection %0d edges from the write's edge",
+                             handed, rejected - acting));
+      wait_drain_held("after a flush with bit 2 at a rejection's edge");
+      lines_before = board.drain_cycle.size();
+      if (model.lines_pending() > 0) begin
+        control_write(CONTROL_CLEAR, step);
+        check_release(step, lines_before, $sformatf("after the flush at offset %0d", k));
+      end else begin
+        write_control(CONTROL_CLEAR);
+      end
+      wait_drained();
+    end
+
+    // FLUSH and bit 2 with ACK_ERROR clear: the flush drains as any other
+    put_epoch(fresh_tag(), 12);
+    put_write(line_address(0, 1, fresh_tag()), '1);
+    wait_writes();
+    wait_cycles(20);
+    write_control(CONTROL_FLUSH | CONTROL_HOLD);
+    wait_drained(1000);
+    expect_control(CONTROL_HOLD, "after a CONTROL write of 5 with ACK_ERROR clear");
+    write_control(32'h0);
+
+    // Bits 1 and 2 together while ACK_ERROR is set and no hold is in force: none begins
+    reject_foreign(sampled);
+    put_epoch(fresh_tag(), 112);
+    wait_handshakes(4);
+    control_write(CONTROL_CLEAR | CONTROL_HOLD, step);
+    wait_drained(2000);
+    if (model.handed_over_since(step + 3) <= HOLD_LINES)
+      model.fail("the drain stopped after a CONTROL write of 6 with ACK_ERROR set and no hold");
+    expect_control(CONTROL_HOLD, "after a CONTROL write of 6 with ACK_ERROR set");
+    expect_drain_held(0, "after a CONTROL write of 6 with ACK_ERROR set");
+    hold_with_lines(8, "after bit 2 was set by a CONTROL write of 6");
+    lines_before = board.drain_cycle.size();
+    control_write(CONTROL_CLEAR, step);
+    check_release(step, lines_before, "of the hold after a CONTROL write of 6");
+    wait_drained();
+  endtask
+
+  // TEST: RESETS DURING A HOLD AND THE FIRST ACCESSES AFTER THEM
+  task automatic test_hold_reset();
+    longint      sampled;
+    longint      step;
+    longint      acting;
+    longint      rejected;
+    longint      tag;
+    logic [31:0] data;
+    logic        error;
+    bit          done;
+    int          lines_before;
+
+    apb_write(REG_IDLE, 0);
+    set_ack_latency(40, 40);
+
+    // APB reset alone during a hold, with lines taken and lines left in the banks
+    write_control(CONTROL_HOLD);
+    ready_mode = READY_LOW;
+    put_epoch(fresh_tag(), 24);
+    wait_writes();
+    wait_cycles(60);
+    reject_foreign(sampled);
+    ready_mode = READY_HIGH;
+    check_hold_began(sampled, "hold before an APB reset");
+    lines_before = board.drain_cycle.size();
+    apb_reset(minimum_reset_ns());
+    wait_apb_released();
+    apb_access(0, REG_CONTROL, 0, data, error, done, 0);
+    if (!done || error !== 1'b0 || data[2:0] !== 3'b110)
+      model.fail($sformatf("the first access after an APB reset during a hold read CONTROL %h (done %b, apb_pslverr %b), 6 expected",
+                           data, done, error));
+    expect_drain_held(1, "after an APB reset during a hold");
+    wait_cycles(100);
+    if (board.drain_cycle.size() != lines_before)
+      model.fail("lines handed over after an APB reset during a hold");
+    control_write(CONTROL_CLEAR | CONTROL_HOLD, step);
+    check_release(step, lines_before, "after an APB reset during a hold");
+    wait_drained();
+
+    // The first access after an APB reset is a STATUS read timed against a rejection
+    for (int k = -2; k <= -1; k++) begin
+      wait_cycles(20);
+      apb_reset(minimum_reset_ns());
+      wait_apb_released();
+      timed_access(0, REG_STATUS, 0, k, 0, acting, rejected, data, 0, FOREIGN);
+      if (data[16] !== (k <= -2))
+        model.fail($sformatf("the first access after an APB reset read STATUS %h with a rejection %0d edges from its edge, DRAIN_HELD expected %b",
+                             data, k, k <= -2));
+      write_control(CONTROL_CLEAR | CONTROL_HOLD);
+    end
+
+    // Core reset during a hold, with lines at the port and in the banks, and a write and a lookup
+    // waiting through it
+    ready_mode = READY_LOW;
+    tag = fresh_tag();
+    put_epoch(tag, 24);
+    wait_writes();
+    wait_cycles(60);
+    reject_foreign(sampled);
+    wait_cycles(20);
+    expect_control(CONTROL_CLEAR | CONTROL_HOLD, "before a core reset during a hold");
+    fork
+      core_reset(minimum_reset_ns());
+      begin
+        wait (rst_n === 1'b0);
+        @(negedge clk);
+        ready_mode = READY_HIGH;
+        for (int i = 0; i < 8; i++) begin
+          put_write(line_address(i % 4, 50 + i / 4, tag + 1), '1, i == 7);
+          put_lookup(line_address(i % 4, i / 4, tag));
+        end
+      end
+    join
+    wait_core_ready();
+    wait_writes();
+    wait_lookups();
+    apb_expect(REG_CONTROL, 32'h0);
+    expect_drain_held(0, "after a core reset during a hold");
+    wait_drained();
+    for (int i = 0; i < 3; i++)
+      if (board.ready_edge[i] < 0 || board.transfer_edge[i] != board.ready_edge[i])
+        model.fail($sformatf("first %s after a core reset during a hold at edge %0d, its ready first high at %0d",
+                             (i == 0) ? "write" : (i == 1) ? "lookup" : "handshake", board.transfer_edge[i], board.ready_edge[i]));
+    if (model.count_drained != 8)
+      model.fail($sformatf("%0d lines drained after a core reset during a hold, 8 written after it", model.count_drained));
+
+    // After the core reset a rejection does not hold
+    reject_foreign(sampled);
+    put_epoch(fresh_tag(), 40);
+    wait_drained(2000);
+    expect_control(CONTROL_CLEAR, "after a rejection that followed a core reset");
+
+    // The first access after a core reset is a CONTROL write of 6 timed against a rejection: one at
+    // its edge keeps ACK_ERROR, so the hold is in force, and one an edge earlier is cleared.
+    for (int k = -1; k <= 0; k++) begin
+      core_reset(minimum_reset_ns());
+      wait_core_ready();
+      wait_cycles(40);
+      timed_access(1, REG_CONTROL, CONTROL_CLEAR | CONTROL_HOLD, k, 0, acting, rejected, data, 4, FOREIGN);
+      expect_control((k == 0) ? (CONTROL_CLEAR | CONTROL_HOLD) : CONTROL_HOLD,
+                     $sformatf("after the first access after a core reset, with a rejection %0d edges from its edge", k));
+      expect_drain_held(k == 0, "after the first access after a core reset");
+    end
+
+    // Both resets together during a hold
+    apb_reset(minimum_reset_ns());
+    wait_apb_released();
+    expect_control(CONTROL_CLEAR | CONTROL_HOLD, "after an APB reset alone with the hold in force and nothing buffered");
+    fork
+      core_reset(minimum_reset_ns());
+      apb_reset(minimum_reset_ns());
+    join
+    wait_apb_released();
+    wait_core_ready();
+    wait_cycles(40);
+    check_reset_registers();
+  endtask
+
+  // TEST PROCESSES
+  // Each drain-hold test runs in a process of its own, which the main process starts and waits for.
+  // The simulator then compiles each test apart from the others, which keeps its build short.
+  int test_started;
+
+  task automatic run_apart(int number);
+    test_started = number;
+    wait (test_started == 0);
+  endtask
+
+  initial begin : hold_process
+    forever begin
+      wait (test_started == 1);
+      test_hold();
+      test_started = 0;
+    end
+  end
+
+  initial begin : hold_off_process
+    forever begin
+      wait (test_started == 2);
+      test_hold_off();
+      test_started = 0;
+    end
+  end
+
+  initial begin : hold_full_process
+    forever begin
+      wait (test_started == 3);
+      test_hold_full();
+      test_started = 0;
+    end
+  end
+
+  initial begin : hold_edges_process
+    forever begin
+      wait (test_started == 4);
+      test_hold_edges();
+      test_started = 0;
+    end
+  end
+
+  initial begin : hold_reset_process
+    forever begin
+      wait (test_started == 5);
+      test_hold_reset();
+      test_started = 0;
+    end
+  end
+
   // MAIN
   initial begin : main
     logic [31:0] value;
@@ -2047,6 +2865,7 @@ module sheathbill_pb_tb;
     for (int i = 0; i < 6; i++)
       counter_base[i] = 0;
 
+    test_started = 0;
     model = new();
     board = new(model);
 
@@ -2082,20 +2901,37 @@ module sheathbill_pb_tb;
     check_reset_registers();
     probe_banks(8, fresh_tag());
 
-    case (test_name)
-      "workload":   test_workload();
-      "random":     test_random();
-      "fullset":    test_fullset();
-      "epochs":     test_epochs();
-      "ordering":   test_ordering();
-      "flood":      test_flood();
-      "fill":       test_fill();
-      "apb":        test_apb();
-      "reset_core": test_reset_core();
-      "reset_apb":  test_reset_apb();
-      default:      bench_fail($sformatf("unknown test %s", test_name));
-    endcase
-    final_probe();
+    // A run may name several tests, separated by commas, which run one after another.
+    begin
+      string tests[$];
+      int    start = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          tests.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      foreach (tests[i]) begin
+        case (tests[i])
+          "workload":   test_workload();
+          "random":     test_random();
+          "fullset":    test_fullset();
+          "epochs":     test_epochs();
+          "ordering":   test_ordering();
+          "flood":      test_flood();
+          "fill":       test_fill();
+          "apb":        test_apb();
+          "reset_core": test_reset_core();
+          "reset_apb":  test_reset_apb();
+          "hold":       run_apart(1);
+          "hold_off":   run_apart(2);
+          "hold_full":  run_apart(3);
+          "hold_edges": run_apart(4);
+          "hold_reset": run_apart(5);
+          default:      bench_fail($sformatf("unknown test %s", tests[i]));
+        endcase
+        final_probe();
+      end
+    end
 
     wait_cycles(16);
     model.finish();
