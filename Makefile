@@ -351,29 +351,18 @@ signoff-results:
 	python3 doc/signoff_results.py $(SIGNOFF_REPORT) --run $(RUN) --commit $(COMMIT) > doc/signoff.rst
 
 # SIGN-OFF
-# Rebuilds release 1.4 from its sources and compares its final DEF and netlist with those of its sign-off run,
-# release-7 (eco/release_1_4.sha256). The base configuration is signed off again only if they differ. The ECO is
-# then applied to that database and its configuration signed off, with the own checks on the ECO layout. The
-# verdicts and the own checks decide the exit status. SIGNOFF_FLAGS passes further options, such as --record after
-# a change that moves the main figures, or --release for the release bars.
+# Rebuilds the layout from the RTL, signs off the base configuration and then runs the own checks on the final
+# layout, whatever the verdict. The verdict and the own checks decide the exit status. SIGNOFF_FLAGS passes further
+# options, such as --record after a change that moves the main figures, or --release for the release bars. A
+# metal-only fix is signed off by make eco-signoff (eco.mk).
+# The sign-off run stands on a line without the sub-make, because make -n runs every line that calls $(MAKE).
 SIGNOFF_FLAGS ?=
-BASE_SUMS := eco/release_1_4.sha256
-.PHONY: signoff signoff-base
-signoff: synth final gds views pin-order eco-synth eco-final
-	@status=0; \
-	if sha256sum --quiet -c $(BASE_SUMS); then \
-	  echo "base: final DEF and netlist equal release 1.4's (run release-7), byte for byte"; \
-	else \
-	  echo "base: the final DEF or netlist differs from release 1.4's, so the base is signed off too"; \
-	  $(MAKE) signoff-base || status=1; \
-	fi; \
-	signoff run signoff/sheathbill_pb-eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
-		--out build/signoff/sheathbill_pb-eco || status=1; \
-	$(MAKE) eco-own || status=1; \
-	exit $$status
-
-signoff-base: synth final gds views pin-order
+SIGNOFF_FAILED := build/signoff/sheathbill_pb.failed
+.PHONY: signoff
+signoff: synth final gds views pin-order
+	@mkdir -p $(dir $(SIGNOFF_FAILED))
+	@rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/sheathbill_pb.toml -j $(SIGNOFF_CORES) -D synth_dir=$(SYNTH_DIR) $(SIGNOFF_FLAGS) \
-		--out build/signoff/sheathbill_pb; status=$$?; \
-	$(MAKE) signoff-own || status=1; \
-	exit $$status
+		--out build/signoff/sheathbill_pb || touch $(SIGNOFF_FAILED)
+	$(MAKE) signoff-own || touch $(SIGNOFF_FAILED)
+	@test ! -f $(SIGNOFF_FAILED)

@@ -4,8 +4,8 @@
 SIGNOFF_CONFIG := signoff/sheathbill_pb.toml
 SIGNOFF_CORES ?= 4
 
-.PHONY: ci ci-function ci-implementation ci-apb ci-eco
-ci: ci-function ci-implementation ci-apb ci-eco
+.PHONY: ci ci-function ci-implementation ci-apb
+ci: ci-function ci-implementation ci-apb
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
@@ -23,8 +23,3 @@ ci-implementation:
 # The bench's APB test over four clk periods, two seeds each (tb/apb_runs.py).
 ci-apb:
 	$(MAKE) apb-runs APB_SEEDS=1-2 APB_JOBS=2
-
-# The release 1.5 change: the patched copy's design checks and bench, beside the base's.
-ci-eco:
-	$(MAKE) eco-src
-	signoff run signoff/sheathbill_pb-eco.toml --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_eco

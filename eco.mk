@@ -2,16 +2,36 @@
 # A change to a released layout is made on its routed database. The release's sources, constraints and flow stay as
 # they are, so that the base stages rebuild that database exactly. The RTL and testbench change is a patch,
 # eco/NAME.patch, applied to a copy of the sources, which synthesis and the bench read from there, and the change has
-# a sign-off configuration of its own with a [frozen] table. Release 1.5's change, the drain hold, is open.
-ECO_NAME ?= hold_on_error
+# a sign-off configuration of its own with a [frozen] table. No change is open, so ECO_NAME has no default.
+# make eco-signoff ECO_NAME=NAME ECO_BASE=eco/release_X_Y.sha256
+ECO_NAME ?=
+ECO_BASE ?=
 ECO_PATCH := eco/$(ECO_NAME).patch
+ECO_MAP := eco/$(ECO_NAME).map
+ECO_CONFIG ?= signoff/$(DESIGN_NAME)-$(ECO_NAME).toml
 ECO_SOURCES := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.rst tb/models/*.sv constraints/*.sdc))
 
-.PHONY: eco-src
+# INPUTS OF THE CHANGE
+# The layout targets also need ECO_BASE, the sums of the released final DEF and netlist that the change is made on.
+.PHONY: eco-name eco-base eco-base-sums eco-src
+eco-name:
+	@test -n "$(ECO_NAME)" || { echo "eco: give ECO_NAME, the change in eco/ (eco/NAME.patch and eco/NAME.map)"; exit 1; }
+	@test -f "$(ECO_PATCH)" || { echo "eco: no $(ECO_PATCH) for ECO_NAME=$(ECO_NAME)"; exit 1; }
+
+eco-base: eco-name
+	@test -n "$(ECO_BASE)" || { echo "eco: give ECO_BASE, the sums of the base release's final DEF and netlist"; exit 1; }
+	@test -f "$(ECO_BASE)" || { echo "eco: no base sums $(ECO_BASE)"; exit 1; }
+	@test -f "$(ECO_MAP)" || { echo "eco: no spare map $(ECO_MAP) for ECO_NAME=$(ECO_NAME)"; exit 1; }
+
+# Written once, from the final layout of the release's own sign-off run.
+eco-base-sums:
+	@test -n "$(ECO_BASE)" || { echo "eco: give ECO_BASE, the file for the sums (eco/release_X_Y.sha256)"; exit 1; }
+	@mkdir -p $(dir $(ECO_BASE))
+	sha256sum $(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/$(DESIGN_NAME).v > $(ECO_BASE)
+
 eco-src: $(ECO_SRC)/design.json
 
-$(ECO_DIR)/src.sha256: FORCE
-	@test -n "$(ECO_NAME)" -a -f "$(ECO_PATCH)" || { echo "no ECO change: give ECO_NAME of a patch in eco/"; exit 1; }
+$(ECO_DIR)/src.sha256: eco-name FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(ECO_SOURCES) $(ECO_PATCH) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -27,8 +47,8 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/src.sha256
 # METAL-ONLY ECO STAGE
 # The change is mapped onto the released layout's spare cells (eco/NAME.map), the edits are made on a copy of the
 # released database, and the changed nets alone are laid again by the router, with every other wire held as it is.
-# Nets with wires on ECO_KEEP_LAYERS may not change, and the router keeps to ECO_LAYERS.
-ECO_MAP := eco/$(ECO_NAME).map
+# Nets with wires on ECO_KEEP_LAYERS may not change, and the router keeps to ECO_LAYERS. The new nets are named
+# with ECO_PREFIX.
 ECO_RESULTS := $(ECO_FLOW_DIR)/results
 ECO_REPORTS := $(ECO_FLOW_DIR)/reports
 ECO_STAMPS := $(ECO_FLOW_DIR)/stamps
@@ -36,12 +56,15 @@ ECO_LOGS := $(ECO_FLOW_DIR)/logs
 ECO_FINAL := $(ECO_FLOW_DIR)/final
 ECO_LAYERS ?= M2-M5
 ECO_KEEP_LAYERS ?= M6 M7
+ECO_PREFIX ?= eco_$(ECO_NAME)
 ECO_ENV := RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) FINAL_DIR=$(ECO_FINAL) ECO_NETS=$(ECO_RESULTS)/eco_nets.txt
 
 .PHONY: eco-layout eco-final
-eco-layout: $(ECO_FINAL)/$(DESIGN_NAME).odb
+eco-layout: eco-base $(ECO_FINAL)/$(DESIGN_NAME).odb
 
-$(ECO_STAMPS)/eco_map.sha256: $(ECO_SYNTH_NETLIST) $(FINAL_DIR)/$(DESIGN_NAME).def FORCE
+# The rebuilt base must equal the release, or the change would not fit the released masks.
+$(ECO_STAMPS)/eco_map.sha256: eco-base $(ECO_SYNTH_NETLIST) $(FINAL_DIR)/$(DESIGN_NAME).def FORCE
+	@sha256sum --quiet -c $(ECO_BASE) || { echo "eco: the rebuilt final DEF or netlist differs from $(ECO_BASE)"; exit 1; }
 	$(call layout_stamp,$(ECO_MAP) flow/eco_spares.py flow/eco_cones.py checks/liberty_functions.py checks/scan_shift.py \
 		$(ECO_SYNTH_NETLIST) $(STAMP_DIR)/final.sha256 $(REPORTS_DIR)/scan_chains.txt)
 $(ECO_RESULTS)/eco_edits.tcl: $(ECO_STAMPS)/eco_map.sha256
@@ -49,7 +72,7 @@ $(ECO_RESULTS)/eco_edits.tcl: $(ECO_STAMPS)/eco_map.sha256
 	rm -f $@
 	$(PYTHON_EXE) flow/eco_spares.py --map $(ECO_MAP) --netlist $(FINAL_DIR)/$(DESIGN_NAME).v \
 		--def $(FINAL_DIR)/$(DESIGN_NAME).def --new $(ECO_SYNTH_NETLIST) --chains $(REPORTS_DIR)/scan_chains.txt \
-		--prefix eco_hold --keep-layers $(ECO_KEEP_LAYERS) --tcl $@.new --report $(ECO_REPORTS)/eco_spares.txt \
+		--prefix $(ECO_PREFIX) --keep-layers $(ECO_KEEP_LAYERS) --tcl $@.new --report $(ECO_REPORTS)/eco_spares.txt \
 		--chains-out $(ECO_REPORTS)/scan_chains.txt > $(ECO_REPORTS)/eco_spares.log 2>&1 \
 		|| { tail -5 $(ECO_REPORTS)/eco_spares.log; exit 1; }
 	tail -3 $(ECO_REPORTS)/eco_spares.txt
@@ -92,18 +115,20 @@ $(ECO_FINAL)/$(DESIGN_NAME).odb: $(ECO_FINAL)/$(DESIGN_NAME).def flow/eco_final.
 ECO_MAKE := $(MAKE) FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) -o $(ECO_FINAL)/$(DESIGN_NAME).def \
 	-o $(ECO_FINAL)/$(DESIGN_NAME).odb -o $(ECO_STAMPS)/final.sha256 -o $(ECO_RESULTS)/power.odb \
 	-o $(ECO_STAMPS)/power.sha256
-eco-final: $(ECO_FINAL)/$(DESIGN_NAME).odb
+eco-final: eco-base $(ECO_FINAL)/$(DESIGN_NAME).odb
 	$(ECO_MAKE) gds views $(ECO_FLOW_DIR)/pictures/routed.png
 	$(MAKE) $(ECO_FLOW_DIR)/pictures/eco_change.png
 
-# The picture of the change: the used spares, the changed nets' wires by layer and the old cells that they join, over
-# the whole die and in a window of the drain. It is made from the top, since its inputs are the ECO stage's.
-ECO_PICTURE_WINDOW := 160 145 215 180
+# The picture of the change: the used spares and the changed nets' wires by layer with the old cells that they join,
+# over the whole die, and in ECO_PICTURE_WINDOW (x0 y0 x1 y1 in um) when one is given. It is made from the top,
+# since its inputs are the ECO stage's.
+ECO_PICTURE_WINDOW ?=
 $(ECO_FLOW_DIR)/pictures/eco_change.png: $(ECO_FINAL)/$(DESIGN_NAME).def $(ECO_RESULTS)/eco_nets.txt \
 		$(ECO_REPORTS)/eco_spares.txt flow/picture_eco.py flow/picture_units.py
 	@mkdir -p $(@D) $(ECO_LOGS)
 	$(PYTHON_EXE) flow/picture_eco.py --def $< --lef $(GDS_LEFS) --nets $(ECO_RESULTS)/eco_nets.txt \
-		--spares $(ECO_REPORTS)/eco_spares.txt --out $@ --zoom-out $(@D)/eco_drain.png --zoom $(ECO_PICTURE_WINDOW) \
+		--spares $(ECO_REPORTS)/eco_spares.txt --out $@ \
+		$(if $(ECO_PICTURE_WINDOW),--zoom-out $(@D)/eco_window.png --zoom $(ECO_PICTURE_WINDOW)) \
 		> $(ECO_LOGS)/picture_eco.log 2>&1 || { tail -20 $(ECO_LOGS)/picture_eco.log; exit 1; }
 
 # OWN CHECKS ON THE ECO LAYOUT
@@ -113,13 +138,27 @@ ECO_OWN_DIR := $(ECO_DIR)/own_checks
 ECO_CHECK_VARS := FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) OWN_DIR=$(ECO_OWN_DIR) SPARE_ECO=1 \
 	GDS_RELEASED=$(FINAL_DIR)/$(DESIGN_NAME).gds GDS_FROZEN="$(ECO_KEEP_LAYERS) M8 M9"
 .PHONY: eco-own
-eco-own:
+eco-own: eco-base
 	$(MAKE) --no-print-directory signoff-own $(ECO_CHECK_VARS) OWN_CHECKS="$(OWN_CHECKS) gds-layers"
 
 # The nets that the ECO changes, timed on the released layout as the ECO stage times its own.
 .PHONY: eco-touched-before
-eco-touched-before: $(ECO_RESULTS)/eco_edits.def
+eco-touched-before: eco-base $(ECO_RESULTS)/eco_edits.def
 	$(call run_stage,touched_base,touched_base,RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
 		ECO_NETS=$(ECO_RESULTS)/eco_nets.txt TOUCHED_ODB=$(FINAL_DIR)/$(DESIGN_NAME).odb \
 		TOUCHED_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def TOUCHED_SPEF=$(ECO_RESULTS)/release_slow.spef \
 		TOUCHED_REPORT=$(ECO_REPORTS)/eco_touched_before.txt)
+
+# ECO SIGN-OFF
+# The change's own configuration, ECO_CONFIG, on the ECO layout, then the own checks on that layout. The base is
+# signed off by make signoff.
+.PHONY: eco-signoff
+ECO_FAILED := build/signoff/$(DESIGN_NAME)-$(ECO_NAME).failed
+eco-signoff: eco-base eco-synth eco-final
+	@test -f "$(ECO_CONFIG)" || { echo "eco: no sign-off configuration $(ECO_CONFIG)"; exit 1; }
+	@mkdir -p $(dir $(ECO_FAILED))
+	@rm -f $(ECO_FAILED)
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_NAME)-$(ECO_NAME) \
+		|| touch $(ECO_FAILED)
+	$(MAKE) eco-own || touch $(ECO_FAILED)
+	@test ! -f $(ECO_FAILED)

@@ -298,6 +298,142 @@ reaches a spare or leaves a tie net. The views are rebuilt from the release 1.5 
 the timing models, netlist, SPEF and GDS change, and the abstract's pins and the
 pin-order file are those of release 1.4.
 
+Metal-only fixes on the release 1.6 base (draft)
+------------------------------------------------
+
+Release 1.6 is a new base layout with the drain hold in its RTL, and it carries spare
+cells from the same spare stage as release 1.4. A later function fix can therefore be
+made in metal alone on the release 1.6 database, as release 1.5 was made on release
+1.4's. No such fix is open. These notes say how one would be made with the ECO stage of
+``eco.mk``.
+
+The fix keeps the release 1.6 RTL, testbench, constraints and layout scripts as they
+are, so that the base stages rebuild the release 1.6 database exactly. It adds these
+files, where NAME is the fix's name:
+
+===================================  =====================================================
+File                                 Contents
+===================================  =====================================================
+``eco/NAME.patch``                   the RTL and testbench change against the release 1.6
+                                     sources, which make applies to a copy
+``eco/NAME.map``                     the change written in spare cells, on the nets of the
+                                     release 1.6 final netlist
+``eco/release_1_6.sha256``           the sums of the release 1.6 final DEF and netlist
+``signoff/sheathbill_pb-NAME.toml``  the ECO sign-off configuration
+===================================  =====================================================
+
+Spare map
+~~~~~~~~~
+
+The map has the format of ``eco/hold_on_error.map`` at commit ``fdd93ce``. Each line is
+one of three kinds, and ``#`` starts a comment. We group the cells by function under
+comments in capitals, as that map does.
+
+=====================================  =====================================================
+Line                                   Meaning
+=====================================  =====================================================
+``register REG CELL``                  the register REG of the patched synthesis is the
+                                       map's flop CELL
+``cell CELL KIND ANCHOR PIN=NET ...``  one spare of KIND (``inv``, ``nand2``, ``nor2``,
+                                       ``aoi22``, ``oai22``, ``xor2``, ``buf`` or ``flop``),
+                                       the unused one nearest to ANCHOR, with a net on each
+                                       pin named
+``pin INST PIN NET``                   a pin of an existing cell moves to NET, or is left
+                                       open with ``-``
+=====================================  =====================================================
+
+An anchor is a list of instances, whose mean place is taken, or a place ``x,y`` in um.
+Net names are those of the release 1.6 netlist, and a name that a map cell drives (on
+``Y`` or ``QN``) and that the netlist lacks is a new net, named with ``ECO_PREFIX``
+(``eco_NAME`` by default). A net that already has wires on ``ECO_KEEP_LAYERS`` (M6 and M7)
+is refused. The mapping script shows by simulation that the mapped netlist gives every
+register's next state and every output of the patched synthesis. A used flop joins the
+nearest scan chain link with room under the 450-flop limit, and the new chain report is
+written beside the spare report.
+
+Base sums
+~~~~~~~~~
+
+The sums are written once, from the final layout of the release 1.6 sign-off run, in
+that run's build folder:
+
+.. code-block:: text
+
+   make eco-base-sums ECO_BASE=eco/release_1_6.sha256
+
+Every ECO layout target rebuilds the base and compares its final DEF and netlist with
+these sums first. It stops when either differs, because the change would then not fit
+the released masks.
+
+Make targets
+~~~~~~~~~~~~
+
+Every target below needs ``ECO_NAME=NAME``, and every one from ``eco-layout`` on also
+needs ``ECO_BASE=eco/release_1_6.sha256``. Each fails with a message when one is
+missing. They run in this order:
+
+========================  ===============================================================
+Target                    Result
+========================  ===============================================================
+``eco-src``               the patched copy of the sources in ``build/eco/src``, with a
+                          design file that names the copy
+``eco-synth``             the copy synthesized by the unchanged script, the reference of
+                          the equivalence check
+``eco-layout``            the spare choice (``eco_spares.txt``), the edits on a copy of
+                          the release database, the changed nets routed on
+                          ``ECO_LAYERS`` (M2 to M5) with every other wire held, and the
+                          final database, netlist and parasitics in
+                          ``build/eco/flow/final``
+``eco-touched-before``    the changed nets timed on the release layout, beside the final
+                          stage's own report of them (``eco_touched.txt``)
+``eco-final``             the GDS, views and pictures of the ECO layout, with an enlarged
+                          window when ``ECO_PICTURE_WINDOW`` is given
+``eco-own``               the own checks on the ECO layout, with the spare reach in its
+                          ECO form and the GDS layer comparison
+``eco-signoff``           ``eco-synth`` and ``eco-final``, then the ECO sign-off
+                          configuration and ``eco-own``
+========================  ===============================================================
+
+The final stage stops on any pin over its slew or capacitance limit, because a small
+spare that drives a net across the die can exceed both. At the fix's commit,
+``make signoff`` must run ``eco-signoff`` after the base sign-off, so that one run signs
+off both.
+
+ECO sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration is a copy of ``signoff/sheathbill_pb.toml`` with the same limits, and
+release 1.5's ``signoff/sheathbill_pb-eco.toml`` at ``fdd93ce`` is the example. The copy
+differs in these entries:
+
+- ``design`` names ``$eco_dir/src/design.json``, and ``[files]`` the ECO synthesis,
+  final DEF and GDS in ``build/eco``.
+- ``[frozen]`` starts from ``build/flow/final/sheathbill_pb.def``, keeps ``ports``,
+  ``pins``, ``pin_order``, ``outline``, ``base_layers`` and ``clock_tree``, and holds the
+  ``layers`` V5 to Pad, which must follow ``ECO_LAYERS`` if the fix routes higher. Its
+  reason states that only spare connections and the changed nets' wires differ. The clock
+  tree can be kept because every spare flop is already on a clock leaf.
+- The goals ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` have
+  a maximum of 0, and ``nets_rerouted`` a maximum of the count of changed nets in
+  ``build/eco/flow/results/eco_nets.txt``. No other net can be rerouted, because every
+  other net is held while the router lays the changed ones.
+- Each own check fault runs its command with ``FLOW_DIR=build/eco/flow``,
+  ``SYNTH_DIR=build/eco/synth`` and ``OWN_DIR=build/eco/own_checks``. The RTL fault
+  patches are written again against the patched copy. Release 1.5 also planted a used
+  spare flop put back on its tie net (floorplan check) and a moved base cell (frozen),
+  whose generators are at ``fdd93ce`` and must be given the fix's own cell names.
+
+GDS layer comparison
+~~~~~~~~~~~~~~~~~~~~
+
+``eco-own`` compares the ECO GDS with the rebuilt release 1.6 GDS layer by layer
+(``make gds-layers``). Every base layer (below M1, with the local interconnect and V0)
+and every layer of ``ECO_KEEP_LAYERS``, M8 and M9 must be unchanged. The table of shapes
+that differ on each layer is written to ``build/eco/own_checks/gds_layers.txt``. It gives
+the new masks that a part with the fix needs, as the release 1.5 table above does. The spare
+reach in its ECO form and this comparison are also planted as faults in the base
+sign-off, so both stay tested while no fix is open.
+
 Power
 -----
 

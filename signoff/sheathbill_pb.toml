@@ -235,6 +235,24 @@ says = "is floating, planned on spare_"
 needs = ["build/flow/final/sheathbill_pb.def"]
 release = true
 
+# The spare reach in its ECO form and the GDS layer comparison serve a metal-only fix. They are planted on the base
+# layout, so that both checks stay tested while no fix is open.
+[[fault]]
+name = "used_spare_input_floating"
+build = "python3 tests/cases/use_spare.py build/flow/final/sheathbill_pb.def --float B --out build/flow/final/sheathbill_pb.def"
+command = "make own-spare-reach SPARE_ECO=1"
+says = "of a used spare is floating"
+needs = ["build/flow/final/sheathbill_pb.def"]
+release = true
+
+[[fault]]
+name = "gate_shape_added"
+build = "$PYTHON_EXE tests/cases/gds_add_shape.py build/flow/final/sheathbill_pb.gds --out build/flow/final/sheathbill_pb_planted.gds"
+command = "make gds-layers GDS_RELEASED=build/flow/final/sheathbill_pb.gds GDS_CHANGED=build/flow/final/sheathbill_pb_planted.gds"
+says = "gds layers: FAIL"
+needs = ["build/flow/final/sheathbill_pb.gds"]
+release = true
+
 # Planted in a copy of the RTL for the bench's ACK_ERROR sweeps (testbench, APB edge rule): the run test=apb must fail
 # on each. They are not design changes.
 [[fault]]

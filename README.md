@@ -40,8 +40,9 @@ DRAIN_HELD, bit 16 of STATUS, tells firmware when every taken line is out (inter
 specification, section Drain hold on acknowledgment error). It is a metal-only ECO on
 the release 1.4 database: the change is mapped onto 27 of the 1,541 spare cells, the 56
 nets whose pins change are routed again with every other wire held, and no cell is added,
-removed, moved or resized. The RTL and bench change is `eco/hold_on_error.patch`, which
-make applies to a copy, so the release 1.4 sources rebuild release 1.4 exactly. The plan
+removed, moved or resized. At fdd93ce the RTL and bench change is
+`eco/hold_on_error.patch`, which make applies to a copy, so the release 1.4 sources
+rebuild release 1.4 exactly. Head has the change folded into `rtl/` and `tb/`. The plan
 (section Release 1.5 ECO) gives the spare choices, the insertion point and the scan
 links; the integration notes give the two bits and the changed masks; the records are
 `runs/release_1_5_eco.rst` and `runs/release_1_5_signoff.rst`; the release note is
@@ -218,9 +219,8 @@ check passed, and the run with the release bars (30 checks, faults 8 of 8) passe
 ## Rebuilding a release
 
 Each release is rebuilt from its own commit, in a fresh clone with an empty build folder.
-Release 1.5 is built by the head of the repository, which rebuilds release 1.4 as its
-base and applies the ECO; releases 1.0 to 1.3 only from their own commits, since head has
-changed their sources (release 1.3 has no spares there).
+Head has changed the sources of every earlier release, so none of them can be rebuilt
+there. Head's `make signoff` signs off its own layout, which becomes release 1.6.
 
 | Release | Commit | Command |
 |---|---|---|
@@ -228,8 +228,9 @@ changed their sources (release 1.3 has no spares there).
 | 1.1 | a36f848 (design files), 88aa55b (notes) | `make signoff` at a36f848 or 88aa55b |
 | 1.2 | 9541d41 (design files), 274c85b (notes) | `make signoff SIGNOFF_FLAGS=--release` at 9541d41 or 274c85b |
 | 1.3 | 142a879 (design files), 72b1d50 (design files and bench, run release-6), 5a425ea (notes) | `make signoff SIGNOFF_FLAGS=--release` at 72b1d50 or 5a425ea |
-| 1.4 | be3b11c (design files, run release-7), 2aa3229 (notes) | `make signoff SIGNOFF_FLAGS=--release` at be3b11c or 2aa3229, as run release-7 did; at head, `make signoff-base SIGNOFF_FLAGS=--release` (head's `make signoff` rebuilds it as the ECO's base and checks it against `eco/release_1_4.sha256`) |
-| 1.5 | fdd93ce (design files and ECO, run release-8), later commits (notes) | `make signoff SIGNOFF_FLAGS=--release` at fdd93ce or head, as run release-8 did (`SIGNOFF_FLAGS=--record` renews the record in a run of its own) |
+| 1.4 | be3b11c (design files, run release-7), 2aa3229 (notes) | `make signoff SIGNOFF_FLAGS=--release` at be3b11c or 2aa3229, as run release-7 did, or `make signoff-base SIGNOFF_FLAGS=--release` at fdd93ce |
+| 1.5 | fdd93ce (design files, run release-8), 330be2e (notes) | `make signoff SIGNOFF_FLAGS=--release` at fdd93ce, as run release-8 did (`SIGNOFF_FLAGS=--record` renews the record in a run of its own) |
+| 1.6 | head | `make signoff SIGNOFF_FLAGS=--release` |
 
 ## What is closed and what is open
 
@@ -280,8 +281,7 @@ runs table (`runs/runs.rst`). The ECO stage's guards were seen to fail on bad in
 | `constraints/` | SDC for the functional and scan shift modes, and the views' constraints |
 | `flow/` | layout stages as OpenROAD Tcl scripts, one per stage, and the metal-only ECO stage |
 | `tools/` | synthesis script and the make includes of the team's tools (see `tools/README.rst`) |
-| `signoff/` | sign-off configurations (release 1.4 base, release 1.5 ECO), the locked limits and the pending list |
-| `eco/` | the release 1.5 change: RTL and bench patch, its map onto the spare cells, and the release 1.4 base's sums |
+| `signoff/` | sign-off configurations (the layout and the mutant proofs), the locked limits and the pending list |
 | `checks/` | the project's own checks: floorplan and scan targets, base layout against release 1.3, reset X, SLVT share, scan shift, clock report, utilization, routed lookup latency, spare reach, GDS layers against a release, pin order and view read-back |
 | `tests/cases/` | bad inputs that each own check must fail on, planted by sign-off at a release, and the flow's spare guard cases |
 | `tests/faults/` | planted RTL faults that the bench's APB test and the four-state member-gate assertions must fail on (patches, not design changes) |
@@ -311,8 +311,10 @@ ECO stage, GDS, views and the pin-order file), runs the whole sign-off and then 
 project's own checks on the final layout; `SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv` and `SIGNOFF_FLAGS=--release` applies the release bars (the command
 takes the two only in separate runs). The functional
-ECO stage (`eco.mk`) is kept for the next change to a released layout and runs only when
-`ECO_NAME` names a patch in `eco/`. Other targets: `make synth`,
+ECO stage (`eco.mk`) is kept for the next metal-only change to a released layout. It
+runs only when `ECO_NAME` names a patch and a spare map in `eco/` and `ECO_BASE` the sums
+of the base layout (integration notes, section Metal-only fixes on the release 1.6 base);
+no change is open at head. Other targets: `make synth`,
 `make place`, `make final`, `make gds`, `make retime` (a routed layout timed at another
 `clk` period, by path class), `make views` (GDS, abstract, SS/TT/FF timing
 models, netlist, SPEF, mode constraints and floorplan DEF, checked against the pin-order
