@@ -237,8 +237,8 @@ testbench makes in every run.
    * - H2
      - If the tail cannot retire because an acknowledgment of one of its lines never comes, lines read ahead into the next epoch stay in the drain and DRAIN_HELD stays 0.
      - serious
-     - Kept as the change defines DRAIN_HELD (every taken line handed over). The specification tells firmware to poll with a time-out and read the state all the same. Listed as open.
-     - not run: the bench acknowledges every line
+     - Kept as the change defines DRAIN_HELD (every taken line handed over), and still listed as open. Run ``epoch_hold_lost_ack`` of the protocol model withholds the acknowledgment of one tail line. The tail then never retires, a kept hold ends with DRAIN_HELD at 0 while a line read ahead waits and at 1 only if nothing was read ahead, and the block waits for that acknowledgment alone. No line is taken while held, and none is lost, sent twice or sent out of order. The specification tells firmware to poll with a time-out and read the state all the same.
+     - make model (``epoch_hold_lost_ack`` passes, and ``epoch_hold_lost_ack_tail_only``, with DRAIN_HELD built from the tail's lines alone, ends in a counterexample); no bench run, because the bench acknowledges every line
    * - H3
      - The same-edge row of a rejection and a clearing write contradicted the row for writing 0 to bit 2: firmware's usual 0x2 clear also writes bit 2 low.
      - serious

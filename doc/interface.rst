@@ -531,10 +531,13 @@ have been handed over, a read returns 1, up to one that acts at C+1; a read that
 at C+2 or later returns 0.
 
 The drain reads ahead into the next epoch only once every line of the tail has been
-taken. Those lines are handed over after the tail retires. If the tail cannot retire
-during the hold, because an acknowledgment of one of its lines never comes, the lines
-read ahead stay in the drain and DRAIN_HELD stays 0: firmware polls it with a time-out,
-and then reads the state all the same.
+taken. Those lines are handed over after the tail retires. If an acknowledgment of a
+tail line never comes, the tail never retires and no later line is handed over, with or
+without a hold. During a hold DRAIN_HELD then stays 0 while a line read ahead waits in
+the drain, and it becomes 1 only if no line had been read ahead. No line is lost, sent
+twice or sent out of order, and the block waits for the missing acknowledgment without a
+time-out, so firmware polls DRAIN_HELD with a time-out and then reads the state all the
+same (protocol model, run ``epoch_hold_lost_ack``).
 
 CONTROL reads 0 and STATUS 0x0000_8100 after reset, as in release 1.4. Release 1.4 reads
 0 in CONTROL bit 2 and STATUS bit 16, and ignores a write to CONTROL bit 2.

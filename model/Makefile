@@ -1,4 +1,4 @@
-BUILD_DIR := /var/cache/sheathbill/build/model
+BUILD_DIR := $(abspath ../build/model)
 RUMUR := rumur
 CC := gcc
 CFLAGS := -O2 -mcx16
@@ -12,6 +12,7 @@ TIME_LIMIT := 300
 
 RUNS := epoch epoch_lookup_after_dispatch epoch_drain_before_writes epoch_idle_timer_off \
 	epoch_hold epoch_hold_takes_line epoch_hold_stops_handover \
+	epoch_hold_lost_ack epoch_hold_lost_ack_tail_only \
 	bank_contention bank_park bank_lookup_after_dispatch bank_lookups_first
 
 epoch.model := epoch_protocol
@@ -41,6 +42,15 @@ epoch_hold_takes_line.expect := line taken from the banks while the drain is hel
 epoch_hold_stops_handover.model := epoch_protocol
 epoch_hold_stops_handover.set := HOLD_ON_ERROR=true WRITES=4 FIX_HOLD_KEEPS_HANDOVER=false
 epoch_hold_stops_handover.expect := DRAIN_HELD reached while the hold is kept
+
+# The controller keeps back the acknowledgment of one tail line, so the tail never retires.
+epoch_hold_lost_ack.model := epoch_protocol
+epoch_hold_lost_ack.set := HOLD_ON_ERROR=true WRITES=4 LOST_ACKS=1
+epoch_hold_lost_ack.expect := pass
+
+epoch_hold_lost_ack_tail_only.model := epoch_protocol
+epoch_hold_lost_ack_tail_only.set := HOLD_ON_ERROR=true WRITES=4 LOST_ACKS=1 FIX_HELD_COUNTS_READ_AHEAD=false
+epoch_hold_lost_ack_tail_only.expect := DRAIN_HELD stays 0 while a line read ahead waits
 
 bank_contention.model := bank_pipeline
 bank_contention.expect := pass

@@ -4,10 +4,12 @@ const
   FIX_DRAIN_WAITS_FOR_WRITES : true;     -- no drain issue while a write of that epoch is in a bank pipeline
   FIX_HOLD_STOPS_ISSUE : true;           -- the hold gates drain issue
   FIX_HOLD_KEEPS_HANDOVER : true;        -- lines taken before the hold still go out on dr_
+  FIX_HELD_COUNTS_READ_AHEAD : true;     -- DRAIN_HELD also waits for lines read ahead into the next epoch
 
   -- SETTINGS
   IDLE_TIMER : true;                     -- IDLE_CYCLES not zero
   HOLD_ON_ERROR : false;                 -- CONTROL bit 2
+  LOST_ACKS : 0;                         -- tail lines whose acknowledgment the controller never returns
 
   -- SIZES
   EPOCHS : 3;
@@ -110,6 +112,7 @@ var
   controller : array[line_index_t] of drained_line_t;
   controller_count : line_count_t;
   media : array[addr_t] of bytes_t;
+  lost_count : line_count_t;             -- acknowledgments of the tail that never come
 
   -- LOOKUP PORT
   lookup_state : enum {LOOKUP_IDLE, LOOKUP_IN_BANK};
@@ -224,6 +227,39 @@ begin
   return queue_count = 0 & skid_count = 0 & controller_count = 0 & lookup_state = LOOKUP_IDLE
     & forall b : bank_t do pipe[b].count = 0 end
     & forall b : bank_t do forall w : way_t do !line[b][w].valid end end;
+end;
+
+-- DRAIN_HELD is built as in the RTL, from the hold, an empty skid queue and a free port register.
+function drain_held() : boolean;
+begin
+  if FIX_HELD_COUNTS_READ_AHEAD then
+    return hold & skid_count = 0;
+  endif;
+  return hold & !exists k : skid_index_t do k < skid_count & skid[k].epoch = TAIL end;
+end;
+
+function read_ahead_waiting() : boolean;
+begin
+  return exists k : skid_index_t do k < skid_count & skid[k].epoch != TAIL end;
+end;
+
+-- The newest write of a byte is still in the queue, a bank, the drain, the controller or the media.
+function newest_kept(a : addr_t; k : byte_t) : boolean;
+var value : id_t;
+begin
+  value := newest[a][k];
+  return value = 0 | media[a][k] = value
+    | exists i : queue_index_t do
+        i < queue_count & queue[i].state != SECURED & queue[i].be[k] & queue[i].addr = a
+        & queue[i].id = value end
+    | exists w : way_t do
+        line[bank_of(a)][w].valid & line[bank_of(a)][w].tag = a & line[bank_of(a)][w].mask[k]
+        & line[bank_of(a)][w].data[k] = value end
+    | exists j : skid_index_t do
+        j < skid_count & skid[j].addr = a & skid[j].mask[k] & skid[j].data[k] = value end
+    | exists j : line_index_t do
+        j < controller_count & controller[j].addr = a & controller[j].mask[k]
+        & controller[j].data[k] = value end;
 end;
 
 procedure free_line(b : bank_t; w : way_t);
@@ -466,6 +502,9 @@ begin
   if controller_count != 0 then
     error "epoch retired before every line was acknowledged";
   endif;
+  if lost_count != 0 then
+    error "epoch retired with an acknowledgment that never came";
+  endif;
 
   for e : epoch_t do
     if e + 1 < EPOCHS then
@@ -638,6 +677,7 @@ begin
   hold := false;
   undefine controller;
   controller_count := 0;
+  lost_count := 0;
 
   for a : addr_t do
     for k : byte_t do
@@ -845,14 +885,8 @@ end;
 
 -- CONTROLLER
 
--- Only lines of the tail are ever at the controller, and the design counts their
--- acknowledgments without telling them apart, so they are taken in arrival order.
-rule "controller writes media and acknowledges"
-  controller_count > 0
-==>
-var d : drained_line_t;
+procedure write_media_and_pop(d : drained_line_t);
 begin
-  d := controller[0];
   for b : byte_t do
     if d.mask[b] then
       if d.data[b] < media[d.addr][b] then
@@ -869,6 +903,17 @@ begin
   end;
   undefine controller[controller_count - 1];
   controller_count := controller_count - 1;
+end;
+
+-- Only lines of the tail are ever at the controller, and the design counts their
+-- acknowledgments without telling them apart, so they are taken in arrival order.
+rule "controller writes media and acknowledges"
+  controller_count > 0
+==>
+var d : drained_line_t;
+begin
+  d := controller[0];
+  write_media_and_pop(d);
 
   if ack_accepted(d.epoch) then
     if alloc_count[TAIL] = 0 then
@@ -882,11 +927,25 @@ begin
   settle();
 end;
 
+-- The line reaches the media but its acknowledgment is never returned, so the tail keeps its
+-- counts for it. This is a fault of the controller, and the block has no time-out for it.
+rule "controller writes media and loses the acknowledgment"
+  controller_count > 0 & lost_count < LOST_ACKS
+==>
+begin
+  write_media_and_pop(controller[0]);
+  lost_count := lost_count + 1;
+  settle();
+end;
+
 -- Spurious and stale acknowledgments name an epoch with no line at the controller. They must be
--- counted as errors and leave the state alone, apart from ACK_ERROR.
+-- counted as errors and leave the state alone, apart from ACK_ERROR. After a lost acknowledgment
+-- the block still counts a tail line at the controller, and one more acknowledgment for the tail
+-- would be the lost one arriving late, which this model excludes.
 ruleset e : epoch_t do
   rule "spurious acknowledgment"
     !exists k : line_index_t do k < controller_count & controller[k].epoch = e end
+    & (lost_count != 0 -> e != TAIL)
   ==>
   begin
     if ack_accepted(e) then
@@ -927,9 +986,34 @@ end;
 -- an entry or a line on. Once the host stops the buffer therefore drains if some such step is
 -- possible in every state short of it, with the hold as it stands or after its release.
 invariant "buffer drains once the host stops"
-  drained() | progress_possible(hold) | (hold & progress_possible(false));
+  lost_count != 0 | drained() | progress_possible(hold) | (hold & progress_possible(false));
 
 -- With the hold kept, the steps that remain end in a state with none possible, and there every
 -- line taken from the banks must have been handed over (DRAIN_HELD).
 invariant "DRAIN_HELD reached while the hold is kept"
-  hold & !progress_possible(true) -> skid_count = 0;
+  hold & !progress_possible(true) & lost_count = 0 -> skid_count = 0;
+
+-- LOST ACKNOWLEDGMENT
+
+-- The tail lacks only its lost acknowledgments. Lines of later epochs wait in the banks, or in
+-- the drain once read ahead, and the block has nothing else left to do.
+function waiting_for_lost_ack() : boolean;
+begin
+  return lost_count != 0 & controller_count = 0
+    & sent_count[TAIL] = lost_count & alloc_count[TAIL] = lost_count
+    & head != TAIL & !write_in_flight(TAIL) & !member_in_epoch(TAIL)
+    & !exists k : skid_index_t do k < skid_count & skid[k].epoch = TAIL end;
+end;
+
+invariant "block stops only for the lost acknowledgment"
+  lost_count = 0 | drained() | progress_possible(hold) | (hold & progress_possible(false))
+  | waiting_for_lost_ack();
+
+invariant "DRAIN_HELD stays 0 while a line read ahead waits for the tail"
+  hold & lost_count != 0 & read_ahead_waiting() -> !drain_held();
+
+invariant "kept hold after a lost acknowledgment ends in DRAIN_HELD or with a line read ahead"
+  hold & lost_count != 0 & !progress_possible(true) -> drain_held() | read_ahead_waiting();
+
+invariant "no write lost after a lost acknowledgment"
+  LOST_ACKS = 0 | forall a : addr_t do forall k : byte_t do newest_kept(a, k) end end;
