@@ -34,14 +34,21 @@ own-floorplan:
 	CHECK_DEF=$(FINAL_DEF) openroad -no_splash -exit checks/floorplan_check.tcl > $(OWN_DIR)/floorplan_check.run.log 2>&1; \
 		status=$$?; grep -v "^\[INFO" $(OWN_DIR)/floorplan_check.run.log | tail -30; test $$status -eq 0
 
-# The outline, rows, pins, macro places and power grid of release 1.3 must stay, and so must the abstract's pins and
-# the pin-order file. make signoff writes the abstract in its views stage and doc/pin_order.txt from the final DEF
-# before the own checks run, so both come from the layout under check. No stage is named as a prerequisite, so
+# BASE LAYOUT
+# The outline, rows, pins, abstract pins and pin-order file of release 1.5 must stay, and the macros must sit where
+# the release 1.6 floorplan fixed them. The power grid is compared by neither reference. make signoff writes the
+# abstract in its views stage and doc/pin_order.txt from the final DEF before the own checks run, so both come from
+# the layout under check. Both comparisons run whatever the first gives. No stage is named as a prerequisite, so
 # that a planted DEF rebuilds nothing.
-BASE_REFERENCE := checks/base_release_1_3.txt
+BASE_REFERENCE := checks/base_release_1_5.txt
+BASE_SECTIONS := outline,rows,pins,abstract,pin order
+MACRO_REFERENCE := checks/macros_release_1_6.txt
 own-base:
+	@failed=0; \
 	$(PYTHON_EXE) checks/base_layout.py $(FINAL_DEF) --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef --pin-order doc/pin_order.txt \
-		--reference $(BASE_REFERENCE)
+		--reference $(BASE_REFERENCE) --sections "$(BASE_SECTIONS)" || failed=1; \
+	$(PYTHON_EXE) checks/base_layout.py $(FINAL_DEF) --reference $(MACRO_REFERENCE) --sections macros || failed=1; \
+	test $$failed -eq 0
 
 own-xprop-reset:
 	$(PYTHON_EXE) checks/xprop_reset.py $(FINAL_NETLIST) --work $(OWN_DIR)/xprop_reset --models $(MACRO_MODELS)

@@ -2,6 +2,7 @@
 import argparse
 import hashlib
 import re
+import shlex
 import sys
 from pathlib import Path
 
@@ -14,7 +15,7 @@ LONGEST_VALUE = 200
 # pins are kept in full, the power grid only as a count and a digest for each net and layer.
 SCHEMA = {
     "outline": (["design", "units", "diearea"], {}),
-    "rows": (["count", "first", "last"], {}),
+    "rows": (["count", "first", "last", "grid"], {}),
     "pins": (["count"], {"pin": ["direction", "use", "layer", "shape", "place", "orientation"]}),
     "macros": (["count"], {"macro": ["master", "status", "place", "orientation"]}),
     "power grid": ([], {"net": ["use", "connections"], "shapes": ["count", "sha256"]}),
@@ -363,7 +364,10 @@ def read_def(path):
                 else:
                     if len(words) < 7 or not all(re.fullmatch(r"-?\d+", value) for value in words[3:5]):
                         raise ReadError(f"{where}:{number}: cannot parse: {line.strip()[:80]}")
-                    rows.append((int(words[4]), int(words[3]), words[1], " ".join(words[1:-1])))
+                    if len(words) < 13 or not all(re.fullmatch(r"\d+", value) for value in words[11:13]):
+                        raise ReadError(f"{where}:{number}: cannot parse: {line.strip()[:80]}")
+                    step = int(words[11])
+                    rows.append((int(words[4]), words[5], words[2], step, int(words[3]) % step if step else 0))
             elif keyword == "VIAS":
                 vias = via_definitions(lines, where)
             elif keyword == "COMPONENTS":
@@ -405,9 +409,17 @@ def read_def(path):
     for key in ("design", "units", "diearea"):
         if key not in outline:
             problems["outline"] = f"the DEF has no {key.upper()} line"
+    # The row grid is held, not the pieces that the macros cut it into: one line for each row height, with its
+    # orientation, site, step and the x phase of its sites.
     if rows:
-        rows.sort()
-        sections["rows"]["scalars"].update(count=str(len(rows)), first=rows[0][3], last=rows[-1][3])
+        grid = {}
+        for y, orientation, site, step, phase in rows:
+            line = f"y {y} {orientation} {site} step {step} phase {phase}"
+            if grid.setdefault(y, line) != line:
+                problems["rows"] = f"the row pieces at y {y} disagree: {grid[y]} and {line}"
+        lines = [grid[y] for y in sorted(grid)]
+        sections["rows"]["scalars"].update(count=str(len(lines)), first=lines[0], last=lines[-1],
+                                           grid=hashlib.sha256("\n".join(lines).encode()).hexdigest())
     else:
         problems["rows"] = "the DEF has no ROW"
     if not pins_seen:
@@ -705,7 +717,7 @@ def summary(name, section):
     if name == "outline":
         return f"{scalars['design']}, DIEAREA {scalars['diearea']} at {scalars['units']} per um"
     if name == "rows":
-        return f"{scalars['count']} rows"
+        return f"{scalars['count']} row lines"
     if name in ("pins", "macros"):
         return f"{scalars['count']} {name}"
     if name == "power grid":
@@ -716,14 +728,26 @@ def summary(name, section):
     return f"{scalars['lines']} lines"
 
 
+def section_list(text):
+    names = [name.strip() for name in text.split(",") if name.strip()]
+    unknown = [name for name in names if name not in SCHEMA]
+    if unknown or not names:
+        raise argparse.ArgumentTypeError(f"unknown section {', '.join(unknown) or '(none given)'}; the sections are "
+                                         f"{', '.join(SCHEMA)}")
+    return [name for name in SCHEMA if name in names]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write or check the reference of a base layout: outline, rows, "
                                                  "pins, macro places, power grid, abstract pins and pin order.")
-    parser.add_argument("def_file", metavar="DEF", help="final DEF of the layout")
+    parser.add_argument("def_file", metavar="DEF", help="DEF of the layout")
     parser.add_argument("--lef", help="abstract LEF of the block")
     parser.add_argument("--pin-order", help="pin-order file")
     parser.add_argument("--reference", required=True, help="reference file to write or to check against")
     parser.add_argument("--write", action="store_true", help="write the reference from these files")
+    parser.add_argument("--sections", type=section_list,
+                        help="comma-separated sections to write or check, from: " + ", ".join(SCHEMA) +
+                             " (default: every section that the files give, or that the reference holds)")
     parser.add_argument("--source", default="a layout", help="what the files are, for the reference's first line")
     parser.add_argument("--top", help="macro of the abstract (default: the DEF's design)")
     args = parser.parse_args()
@@ -736,19 +760,37 @@ def main():
             print(f"base layout: FAIL (no {label} file {path})")
             return 1
 
+    # INPUTS
+    # A named section that no file gives is still selected, so that it fails below instead of dropping out.
     try:
+        reference = None if args.write else read_reference(args.reference)
+        if args.sections:
+            selected = args.sections
+        elif args.write:
+            selected = DEF_SECTIONS + (["abstract"] if args.lef else []) + (["pin order"] if args.pin_order else [])
+        else:
+            selected = list(reference)
         sections, problems = read_def(args.def_file)
-        if args.lef:
+        if args.lef and "abstract" in selected:
             top = args.top or sections["outline"]["scalars"].get("design", "")
             sections["abstract"], problem = read_lef(args.lef, top)
             if problem:
                 problems["abstract"] = problem
-        if args.pin_order:
+        if args.pin_order and "pin order" in selected:
             sections["pin order"] = read_pin_order(args.pin_order)
-        reference = None if args.write else read_reference(args.reference)
     except (ReadError, OSError, UnicodeError) as error:
         print(f"base layout: FAIL (cannot read {error})")
         return 1
+    selected = [name for name in SCHEMA if name in selected]
+    if not selected:
+        print(f"base layout: FAIL (no section to compare, {args.reference} holds none)")
+        return 1
+    for name in SCHEMA:
+        if name not in sections and name in selected:
+            label = "--lef" if name == "abstract" else "--pin-order"
+            problems[name] = f"no {label} file given"
+    problems = {name: problem for name, problem in problems.items() if name in selected}
+    sections = {name: sections[name] for name in selected if name in sections}
 
     # WRITE
     if args.write:
@@ -757,11 +799,14 @@ def main():
         if problems:
             print(f"base layout: FAIL (reference not written: {', '.join(problems)})")
             return 1
-        inputs = [("final DEF", args.def_file), ("abstract LEF", args.lef), ("pin-order file", args.pin_order)]
-        inputs = [(label, path) for label, path in inputs if path]
+        inputs = [("DEF", args.def_file, True), ("abstract LEF", args.lef, "abstract" in selected),
+                  ("pin-order file", args.pin_order, "pin order" in selected)]
+        inputs = [(label, path) for label, path, used in inputs if path and used]
         labels = [label for label, _ in inputs]
         listed = ", ".join(labels[:-1]) + " and " + labels[-1] if len(labels) > 1 else labels[0]
-        header = [f"# Generated by checks/base_layout.py --write from the {listed} of {args.source}; do not edit."]
+        option = f" --sections {shlex.quote(','.join(selected))}" if args.sections else ""
+        header = [f"# Generated by checks/base_layout.py --write{option} from the {listed} of {args.source}; "
+                  "do not edit."]
         header += [f"# {label} {Path(path).name} sha256 {file_digest(path)}" for label, path in inputs]
         write_reference(args.reference, sections, header)
         for name, section in sections.items():
@@ -772,15 +817,10 @@ def main():
     # CHECK
     print(f"base layout of {args.def_file}" + (f", {args.lef}" if args.lef else "") +
           (f", {args.pin_order}" if args.pin_order else "") + f" against {args.reference}")
+    skipped = [name for name in SCHEMA if name not in selected]
+    print(f"not compared: {', '.join(skipped) or 'none'}")
     failed = []
-    unchecked = []
-    for name in SCHEMA:
-        if name not in sections:
-            label = "--lef" if name == "abstract" else "--pin-order"
-            if name in reference:
-                print(f"{name}: not checked, no {label} file given")
-                unchecked.append(name)
-            continue
+    for name in selected:
         if name in problems:
             print(f"{name}: FAIL, {problems[name]}")
             failed.append(name)
@@ -800,7 +840,7 @@ def main():
     if failed:
         print(f"base layout: FAIL ({', '.join(failed)})")
         return 1
-    print("base layout: PASS" + (f" ({' and '.join(unchecked)} not checked)" if unchecked else ""))
+    print(f"base layout: PASS ({', '.join(selected)})")
     return 0
 
 

@@ -11,6 +11,7 @@ set top_signal_target M7
 set top_supply_target M9
 set chain_targets {clk 63 pclk 1}
 set chain_length_target 450
+set slice_share_target 90.0            ;# % of each bank's registers inside the bank's own slice
 
 set failures 0
 proc fail {message} {
@@ -215,6 +216,76 @@ foreach inst $macros {
     fail "macro $name faces $face into $blocked"
   } elseif {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
     fail "macro $name faces $face out of the core"
+  }
+}
+
+# MACRO PINS ON TRACKS
+# A macro pin whose centre lies between the tracks of its layer has no access point for the router. Turned over,
+# the macros' M4 pins fall midway between tracks unless the macro is shifted by half a pitch.
+set off_track 0
+set pins_seen 0
+set track_sets [dict create]
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set name [$layer getName]
+    if {![dict exists $track_sets $name]} {
+      set grid [$block findTrackGrid $layer]
+      if {$grid eq "NULL"} {
+        fail "no tracks on $name for the pins of macro [$inst getName]"
+        dict set track_sets $name {}
+        continue
+      }
+      set tracks [dict create]
+      foreach y [$grid getGridY] {
+        dict set tracks $y 1
+      }
+      dict set track_sets $name $tracks
+    }
+    set box [$iterm getBBox]
+    incr pins_seen
+    if {![dict exists [dict get $track_sets $name] [expr {([$box yMin] + [$box yMax]) / 2}]]} {
+      if {[incr off_track] <= 5} {
+        fail "pin [[$iterm getMTerm] getName] of macro [$inst getName] lies between the $name tracks"
+      }
+    }
+  }
+}
+if {$off_track > 5} {
+  fail "[expr {$off_track - 5}] more macro pins lie between tracks"
+}
+puts "macro pins on tracks: [expr {$pins_seen - $off_track}] of $pins_seen"
+
+# REGISTERS IN SLICE
+# A register counts by the centre of its cell, and its bank by the unit in its name.
+set in_slice [dict create]
+set bank_registers [dict create]
+foreach inst $cells {
+  if {![regexp {^(DFF|SDF|ASYNC_DFF)} [[$inst getMaster] getName]]} continue
+  if {![regexp {^g_bank\\?\[(\d)\\?\]\.} [$inst getName] -> bank]} continue
+  dict incr bank_registers $bank
+  lassign [dict get $slice_boxes $bank] west south east north
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {$x >= $west && $x <= $east && $y >= $south && $y <= $north} {
+    dict incr in_slice $bank
+  }
+}
+dict for {bank box} $slice_boxes {
+  if {![dict exists $bank_registers $bank]} {
+    fail "bank $bank has no registers"
+    continue
+  }
+  set total [dict get $bank_registers $bank]
+  set inside [expr {[dict exists $in_slice $bank] ? [dict get $in_slice $bank] : 0}]
+  set share [expr {100.0 * $inside / $total}]
+  set line [format "bank %s: %d of %d registers (%.1f%%) inside slice %s" $bank $inside $total $share $bank]
+  if {$share < $slice_share_target} {
+    fail "$line, under $slice_share_target%"
+  } else {
+    puts $line
   }
 }
 

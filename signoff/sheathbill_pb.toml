@@ -151,7 +151,23 @@ reason = "no writable register is wider than 16 bits (IDLE_CYCLES), so the upper
 name = "data_macro_flipped"
 build = "python3 tests/cases/flip_data_macro.py build/flow/final/sheathbill_pb.def"
 command = "make own-floorplan"
-says = "with no data macro facing back across 12.0 um"
+says = "with no data macro facing back across 21.91 um"
+needs = ["build/flow/final/sheathbill_pb.def"]
+release = true
+
+[[fault]]
+name = "macro_pins_off_track"
+build = "python3 tests/cases/shift_macro.py build/flow/final/sheathbill_pb.def"
+command = "make own-floorplan"
+says = "lies between the M4 tracks"
+needs = ["build/flow/final/sheathbill_pb.def"]
+release = true
+
+[[fault]]
+name = "bank_registers_moved"
+build = "python3 tests/cases/move_bank_registers.py build/flow/final/sheathbill_pb.def"
+command = "make own-floorplan"
+says = "inside slice 3, under 90.0%"
 needs = ["build/flow/final/sheathbill_pb.def"]
 release = true
 
