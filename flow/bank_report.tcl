@@ -32,36 +32,16 @@ proc line {text} {
 }
 
 # SLICES
-# The same geometry as the floorplan: two data pairs wide, spread evenly over the core.
-set core [$block getCoreArea]
-set core_x0 [expr {[$core xMin] / $dbu}]
-set core_x1 [expr {[$core xMax] / $dbu}]
-set data_width [expr {[[[ord::get_db] findMaster $data_master] getWidth] / $dbu}]
-set slice_width [expr {2 * (2 * $data_width + $data_channel)}]
-set slice_pitch [expr {($core_x1 - $core_x0 - $slice_width) / ($slices - 1)}]
-set slice_west {}
-for {set bank 0} {$bank < $slices} {incr bank} {
-  lappend slice_west [expr {$core_x0 + $bank * $slice_pitch}]
-}
-
-# A place is a slice (0 to 3) or the gap between two of them (0|1 to 2|3). The outer slices sit flush with the
-# core edges, so every cell is in one of them.
-set places {}
-for {set bank 0} {$bank < $slices} {incr bank} {
-  lappend places $bank
-  if {$bank < $slices - 1} {
-    lappend places $bank|[expr {$bank + 1}]
-  }
-}
-proc place_of {x} {
-  set place 0
-  for {set bank 0} {$bank < $::slices} {incr bank} {
-    set west [lindex $::slice_west $bank]
-    if {$x >= $west} {
-      set place [expr {$x <= $west + $::slice_width || $bank == $::slices - 1 ? $bank : "$bank|[expr {$bank + 1}]"}]
+# A register's place is the slice rectangle that holds its centre, or outside when none does.
+set places [concat [dict keys $slice_boxes] outside]
+proc place_of {x y} {
+  dict for {bank box} $::slice_boxes {
+    lassign $box west south east north
+    if {$x >= $west && $x <= $east && $y >= $south && $y <= $north} {
+      return $bank
     }
   }
-  return $place
+  return outside
 }
 
 # BANK CELLS
@@ -90,7 +70,7 @@ proc centre {inst} {
 
 # PLACEMENT
 line "final layout $final_dir/$::env(DESIGN_NAME).def"
-line [format "slices %.2f um wide, west edges at %s um" $slice_width [join [lmap x $slice_west {format %.2f $x}] {, }]]
+line "slices (west, south, east, north um): [join [lmap {bank box} $slice_boxes {format "%s: %s" $bank [join $box {, }]}] {; }]"
 line ""
 line "Registers are the flops named under g_bank\[b\], placed by the centre of their cell."
 line [format "%-4s %9s %-31s %-15s %-15s %8s %8s" bank registers "bounding box (um)" "centre (um)" \
@@ -129,7 +109,7 @@ for {set bank 0} {$bank < $slices} {incr bank} {
     set y0 [expr {min($y0, $y)}]
     set x1 [expr {max($x1, $x)}]
     set y1 [expr {max($y1, $y)}]
-    dict incr where [place_of $x]
+    dict incr where [place_of $x $y]
   }
   set own [expr {[dict exists $where $bank] ? [dict get $where $bank] : 0}]
   lappend spread $bank $where
@@ -139,7 +119,7 @@ for {set bank 0} {$bank < $slices} {incr bank} {
     [format "%.1f %.1f" $macro_x $macro_y] [expr {$centre_x - $macro_x}] [expr {100.0 * $own / $count}]]
 }
 line ""
-line "Registers of each bank by the slice or the gap between two slices (0|1) that holds them."
+line "Registers of each bank by the slice that holds them."
 line [format "%-4s %s" bank [join [lmap place $places {format "%7s" $place}] ""]]
 foreach {bank where} $spread {
   set counts {}

@@ -180,7 +180,7 @@ foreach inst [$block getInsts] {
       # Names of the tree stage: the trunk and the port branch's root, the branches of the SRAMs, the stages of
       # the port branch and of the port register gates, and the tree builder's buffers below the slices.
       switch -regexp -- $name {
-        {^clock_(feed_\d+|trunk|slices_\d+_\d+|slice_\d+|port)$} { set part "trunk and port branch root" }
+        {^clock_(feed_\d+|trunk|(slices|branch)_\d+_\d+|slice_\d+|port)$} { set part "trunk and port branch root" }
         {_u_ram_clock_buffer_\d+$} { set part "SRAM branches" }
         {^clock_port_clock_buffer_\d+$} { set part "port branch stages" }
         {_clock_buffer_\d+$} { set part "port register gate feeds" }

@@ -86,7 +86,8 @@ for {set i 0} {$i < $repeaters} {incr i} {
 set net [trunk_buffer clock_trunk $root_x $trunk_y $net]
 
 # The trunk splits in halves until each slice has a branch of its own, so every slice sees the same depth and length.
-proc split_trunk {net centers} {
+# A branch longer than the limit gets a repeater at its middle, on both halves alike.
+proc split_trunk {net from_x centers} {
   if {[llength $centers] == 1} {
     set slice [lsearch -exact $::centers [lindex $centers 0]]
     return [list [trunk_buffer clock_slice_$slice [lindex $centers 0] $::trunk_y $net]]
@@ -95,17 +96,21 @@ proc split_trunk {net centers} {
   set nets {}
   foreach part [list [lrange $centers 0 $half-1] [lrange $centers $half end]] {
     if {[llength $part] == 1} {
-      lappend nets {*}[split_trunk $net $part]
+      lappend nets {*}[split_trunk $net $from_x $part]
       continue
     }
     set first [lsearch -exact $::centers [lindex $part 0]]
     set last [lsearch -exact $::centers [lindex $part end]]
     set x [expr {([lindex $part 0] + [lindex $part end]) / 2.0}]
-    lappend nets {*}[split_trunk [trunk_buffer clock_slices_${first}_$last $x $::trunk_y $net] $part]
+    set input $net
+    if {abs($x - $from_x) > $::trunk_branch_repeat} {
+      set input [trunk_buffer clock_branch_${first}_$last [expr {($x + $from_x) / 2.0}] $::trunk_y $net]
+    }
+    lappend nets {*}[split_trunk [trunk_buffer clock_slices_${first}_$last $x $::trunk_y $input] $x $part]
   }
   return $nets
 }
-set taps [split_trunk $net $centers]
+set taps [split_trunk $net $root_x $centers]
 
 # PORT BRANCH
 # The registers on port paths that no clock gate serves leave the slices for a branch of their own, which starts

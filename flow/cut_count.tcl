@@ -2,7 +2,9 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # SLICE CUTS
-# A cut runs midway through the gap between the macros of two neighbouring bank slices.
+# A cut runs along the boundary of two neighbouring bank slices, where their macros meet back to back. It is taken
+# midway between the east edge of one bank's macros and the west edge of the next bank's, which is the boundary
+# itself while they touch.
 set extents [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || ![regexp $bank_pattern [$inst getName] -> bank]} continue

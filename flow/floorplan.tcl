@@ -28,7 +28,6 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / $dbu}]
 set core_y0 [expr {[$core yMin] / $dbu}]
-set core_x1 [expr {[$core xMax] / $dbu}]
 
 # BANK MACROS BY NAME
 set bank_macros [dict create]
@@ -67,28 +66,32 @@ if {[dict size $bank_macros] != $slices} {
 }
 
 # SLICE GEOMETRY
-# The outer slices sit flush with the core edges, so no short rows are left between a macro and the edge.
+# Each slice has its data macros at its two edges and in its middle, where two macros meet back to back, and its
+# two channels between them. The macros of neighbouring slices meet back to back at the slice boundary.
 set db [ord::get_db]
 set data_width [expr {[[$db findMaster $data_master] getWidth] / $dbu}]
+set tag_width [expr {[[$db findMaster $tag_master] getWidth] / $dbu}]
 set tag_height [expr {[[$db findMaster $tag_master] getHeight] / $dbu}]
-set pair_width [expr {2 * $data_width + $data_channel}]
-set slice_pitch [expr {($core_x1 - $core_x0 - 2 * $pair_width) / ($slices - 1)}]
 set data_y [expr {$core_y0 + ceil(($tag_height + $south_gap) / $macro_step_y) * $macro_step_y}]
 
 # MACRO PLACEMENT
-# A data pair faces its pins (west edge in R0) across the channel: MY on the left, R0 on the right. The mask macro
-# faces the first channel from below, and the tag macro faces the open bay east of it.
-for {set bank 0} {$bank < $slices} {incr bank} {
-  set x [expr {$core_x0 + $bank * $slice_pitch}]
+# Every macro has its pins on its west edge in R0. The data macros are turned over (MX, or R180 to face east), which
+# puts their address, control and clock pins at the south end, next to the tag compare, and their read data at the
+# north end, next to the return buses. The mask macro faces the first channel and the tag macro the second, from
+# below, turned over too, so that their read data come out at the top.
+dict for {bank box} $slice_boxes {
+  lassign $box x
+  set channel_a [expr {$x + $data_width}]
+  set channel_b [expr {$x + 3 * $data_width + $data_channel}]
   set places [list \
-    data0 $x $data_y MY \
-    data1 [expr {$x + $data_width + $data_channel}] $data_y R0 \
-    data2 [expr {$x + $pair_width}] $data_y MY \
-    data3 [expr {$x + $pair_width + $data_width + $data_channel}] $data_y R0 \
-    mask $x $core_y0 MY \
-    tag [expr {$x + $data_width + $data_channel}] $core_y0 MY]
+    data0 $x $data_y R180 \
+    data1 [expr {$channel_a + $data_channel}] $data_y MX \
+    data2 [expr {$channel_b - $data_width}] $data_y R180 \
+    data3 [expr {$channel_b + $data_channel}] $data_y MX \
+    mask $x $core_y0 R180 \
+    tag [expr {$channel_b - $tag_width}] $core_y0 R180]
   foreach {role left bottom orientation} $places {
-    set location [list [expr {round($left * 1000) / 1000.0}] $bottom]
+    set location [list [expr {round($left * 1000) / 1000.0}] [expr {$bottom + $flip_shift_y}]]
     place_macro -macro_name [dict get $bank_macros $bank $role] -location $location -orientation $orientation -exact
   }
 }

@@ -1,5 +1,7 @@
 import argparse
+import csv
 import re
+from pathlib import Path
 
 import klayout.db as db
 import klayout.lay as lay
@@ -17,7 +19,7 @@ units = [
     ("drain", "#edc948", r"u_drain\."),
     ("epoch", "#ff9da7", r"u_epoch\."),
     ("registers, APB", "#9c755f", r"u_(regs|apb)\."),
-    ("clock trunk", "#000000", r"clock_(feed|trunk|slices?|port)"),
+    ("clock trunk", "#000000", r"clock_(feed|trunk|slices?|branch|port)"),
     ("clock tree", "#555555", r"clkbuf_|.*_clock_buffer_"),
     ("other logic", "#d4d0cc", r""),
 ]
@@ -25,6 +27,9 @@ skipped_masters = re.compile(r"FILLER|DECAP|TAPCELL")
 
 # Port groups are drawn along the die edge in the colour of the unit that serves them.
 pin_units = [(r"wr_", "ingress"), (r"lk_", "lookup"), (r"dr_", "drain"), (r"ack_", "epoch"), (r"apb_", "registers, APB")]
+
+# The slice outlines are drawn over the cells, in a colour that no unit uses.
+slice_color = "#e6007e"
 
 generator = db.TextGenerator.default_generator()
 
@@ -42,6 +47,14 @@ def read_sizes(paths):
                 sizes[master] = (float(words[1]), float(words[3]))
                 master = None
     return sizes
+
+
+# BANK SLICES
+def read_slices(path):
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(handle))
+    return sorted((int(row["bank"]), db.DBox(float(row["west"]), float(row["south"]), float(row["east"]),
+                                             float(row["north"]))) for row in rows)
 
 
 # DEF
@@ -138,10 +151,13 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs, for the cell sizes")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--slices", default=Path(__file__).with_name("slices.csv"),
+                        help="bank slices, one line per bank: bank, west, south, east, north in um")
     parser.add_argument("--width", type=int, default=1200, help="picture width in pixels")
     arguments = parser.parse_args()
 
     placement = Placement(arguments.def_file, read_sizes(arguments.lef))
+    slices = read_slices(arguments.slices)
     die = placement.die
     scale = placement.scale
 
@@ -155,6 +171,8 @@ def main():
     macro_layer = layout.layer(100, 0)
     label_layer = layout.layer(101, 0)
     edge_layer = layout.layer(102, 0)
+    slice_layer = layout.layer(103, 0)
+    slice_label_layer = layout.layer(104, 0)
 
     matchers = [(label, re.compile(pattern)) for label, color, pattern in units]
     counts = {label: 0 for label, color, pattern in units}
@@ -207,6 +225,12 @@ def main():
     draw_macros(top, macro_layer, label_layer, placement.macros)
     top.shapes(edge_layer).insert(db.DBox(*die))
 
+    # SLICES
+    # The labels go under the south edge, where no pins are drawn, so that they hide no cells.
+    for bank, box in slices:
+        top.shapes(slice_layer).insert(box)
+        write(top, slice_label_layer, f"slice {bank}", box.center().x, die[1] - 5.5, 5.0)
+
     # LEGEND
     legend_x = die[2] + 10.0
     legend_y = die[3] - 6.0
@@ -215,13 +239,16 @@ def main():
         legend_y -= 9.0
     legend_row(top, macro_layer, label_layer, legend_x, legend_y, f"SRAM ({len(placement.macros)})")
     legend_y -= 9.0
+    legend_row(top, slice_layer, label_layer, legend_x, legend_y, f"bank slice ({len(slices)})")
+    legend_y -= 9.0
     write(top, label_layer, "edge bands: pins by unit", legend_x, legend_y - 2.0, 4.0, centred=False)
 
     # DRAWING
     styles = [(macro_layer, "#eeeeee", "#333333", 0, 2)]
     styles += [(layer_of[label], color, color, 0, 1) for label, color, pattern in reversed(units)]
-    styles += [(edge_layer, "#000000", "#000000", 1, 1), (label_layer, "#000000", "#000000", 0, 1)]
-    area = db.DBox(die[0] - 6.0, die[1] - 4.0, legend_x + 70.0, die[3] + 6.0)
+    styles += [(edge_layer, "#000000", "#000000", 1, 1), (slice_layer, slice_color, slice_color, 1, 3)]
+    styles += [(label_layer, "#000000", "#000000", 0, 1), (slice_label_layer, slice_color, slice_color, 0, 1)]
+    area = db.DBox(die[0] - 6.0, die[1] - 11.0, legend_x + 70.0, die[3] + 6.0)
     height = save_picture(layout, styles, area, arguments.width, arguments.out)
     print(f"{arguments.out}: {arguments.width} x {height} px, "
           + ", ".join(f"{label} {count}" for label, count in counts.items()))

@@ -66,12 +66,13 @@ foreach pin $north {
 }
 
 # WEST EDGE
-# The west pins stay above the data macros, which reach the west core edge and block M4.
+# The west pins keep the span of the released abstract, which stays above the data macros and their halo, since
+# those reach the west core edge and block M4.
 set top [expr {[$core yMax] / $dbu - $pin_edge_margin}]
-set bottom 0
+set bottom $west_pin_bottom
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set bottom [expr {max($bottom, [[$inst getBBox] yMax] / $dbu + $macro_halo + $pin_edge_margin)}]
+  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMax] / $dbu + $macro_halo >= $bottom} {
+    error "west pins: macro [$inst getName] and its halo reach above the pins' lowest place, $bottom um"
   }
 }
 set step [expr {($top - $bottom) / ([llength $west] - 1)}]

@@ -28,9 +28,18 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
 set die_area {0 0 447.12 223.56}  ;# RTL freeze outline, 2:1 from 50% utilization
 set core_margin 2.16
 set slices 4
-set data_channel 12.0        ;# between the pin edges of a data pair
+set data_channel 21.91       ;# between the pin edges of a data pair: (slice width - 4 data macros) / 2
 set south_gap 8.0            ;# least gap from the tag and mask row to the data row
 set macro_halo 1.08
+
+# Bank slices are fixed before the layout, and the placement, the reports and the checks all read them from here.
+set slice_boxes [dict create]  ;# bank -> west south east north, um
+set handle [open [file join [file dirname [file normalize [info script]]] slices.csv]]
+foreach line [lrange [split [string trim [read $handle]] \n] 1 end] {
+  lassign [split $line ,] bank west south east north
+  dict set slice_boxes $bank [list $west $south $east $north]
+}
+close $handle
 
 # Bank macros are found by instance name: the bank number follows "bank" and the data macro number follows "data".
 set bank_pattern {bank\D{0,2}(\d)}
@@ -39,11 +48,13 @@ set data_pattern {data\D{0,2}(\d)}
 # Macro corners go on a 2.16 um step in y, which is common to the rows (0.27) and the M4 tracks (0.048), so the
 # macros' M4 pins land on tracks.
 set macro_step_y 2.16
+set flip_shift_y 0.024       ;# turned over, a macro's M4 pins fall midway between tracks, so it sits half a pitch higher
 
 # PINS
 set north_pin_layers {M5 M7}
 set west_pin_layers {M4 M6}
 set pin_edge_margin 2.0
+set west_pin_bottom 145.40      ;# um, the released span: 2 um above the halo of the data row as it stood in release 1.5
 set pin_depth 0.1            ;# over the least metal area of M4 to M7 at their least width
 
 # TAPS
@@ -60,28 +71,23 @@ set cut_pitch_m8_m9 0.114
 # PLACEMENT
 set place_density 0.60
 set place_padding 1          ;# sites on each side of a cell, for the router's pin access
-# Registers that write a macro, by field: the data goes to data macro bit / 128, the others to their one macro.
-set bank_fence_rules {
-  merge_data              data 128
-  merge_be                mask 0
-  req_tag|cmp_tag|mrg_tag tag  0
-}
 
 # SPARE CELLS
 # Clusters for metal-only fixes go in after global placement. Each kind's inputs are tied to the level that turns
 # off its series stack, where the leakage is lowest, and the outputs stay open. Each cluster's mix follows the cell
-# kinds in the cones of the control registers.
+# kinds in the cones of the control registers, with more inverters and buffers and fewer OAI22 and NOR2 after the
+# release 1.5 fix, which took 9 inverters and 2 buffers of its 27 spares and no OAI22.
 set spare_prefix spare_
 set spare_reach 40.0         ;# um, Manhattan, from every register to a spare of each kind on the final layout
-set spare_aim 32.0           ;# um at insertion, so that later legalization of the registers stays within the reach
+set spare_aim 30.0           ;# um at insertion, so that later moves of the registers stay within the reach (9 um on r16-2)
 set spare_cells {
-  inv   INVx2_ASAP7_75t_L   3 low
+  inv   INVx2_ASAP7_75t_L   5 low
   nand2 NAND2x1_ASAP7_75t_L 3 low
-  nor2  NOR2x1_ASAP7_75t_L  4 high
+  nor2  NOR2x1_ASAP7_75t_L  3 high
   aoi22 AOI22x1_ASAP7_75t_L 2 low
-  oai22 OAI22x1_ASAP7_75t_L 5 high
+  oai22 OAI22x1_ASAP7_75t_L 3 high
   xor2  XOR2x1_ASAP7_75t_L  1 low
-  buf   BUFx4_ASAP7_75t_L   1 low
+  buf   BUFx4_ASAP7_75t_L   2 low
   flop  SDFHx1_ASAP7_75t_L  2 low
 }
 set spare_ties {low TIELOx1_ASAP7_75t_L high TIEHIx1_ASAP7_75t_L}
@@ -128,11 +134,12 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 # CLOCK TREE
 set clock_buffer BUFx12_ASAP7_75t_L
 set trunk_buffer BUFx16f_ASAP7_75t_L
-set clock_path_aim 60        ;# ps at SS on estimated wires at every tree pin; routing added up to 14% to it on run r12-1
+set clock_path_aim 58        ;# ps at SS on estimated wires at every tree pin; 60 gave 70.1 ps on sign-off's parasitics in release 1.5
 set clock_wire_layer M5
 set clock_slew 55            ;# ps at SS on register clock pins, under the 60 ps that sign-off allows at TT
 set clock_skew 40            ;# ps, so that routing leaves the port registers within the port skew limit
 set trunk_repeat 110.0       ;# longest trunk wire between two buffers, um
+set trunk_branch_repeat 80.0 ;# um; the 110.7 um branches from the root reached 78.9 ps at SS on run r16-2
 set sram_lead 60.0           ;# ps at SS by which an SRAM clock pin leads the mean arrival at its bank's registers
 set sram_feed_levels 5       ;# tree levels above the nearest leaf that may feed an SRAM
 set sram_feed_repeat 60.0    ;# longest wire between two buffers of an SRAM branch, um

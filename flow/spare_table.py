@@ -1,28 +1,38 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import csv
 import re
 import sys
+from pathlib import Path
 
-SLICE_WEST = [2.16, 119.47, 236.77, 354.08]
-SLICE_WIDTH = 90.88
-STRIP_SOUTH = 143.40  # top of the data row and its halo
+STRIP_SOUTH = 142.32 + 1.08  # top of the data row and its halo
 
 
-def area_of(x, y):
+def read_slices(path):
+    with open(path, newline="") as handle:
+        return sorted((int(row["bank"]), float(row["west"]), float(row["south"]), float(row["east"]),
+                       float(row["north"])) for row in csv.DictReader(handle))
+
+
+# The slices reach the north edge of the core, so the strip is told apart by height alone.
+def area_of(x, y, slices):
     if y >= STRIP_SOUTH:
         return "north strip"
-    for bank, west in enumerate(SLICE_WEST):
-        if west <= x <= west + SLICE_WIDTH:
+    for bank, west, south, east, north in slices:
+        if west <= x <= east and south <= y <= north:
             return f"bank {bank} slice"
-    return "gap between slices"
+    return "outside the slices"
 
 
 def main():
     parser = argparse.ArgumentParser(description="The spare clusters of a DEF as a table: centre, area and cells.")
     parser.add_argument("def_file")
     parser.add_argument("--run", required=True, help="the run that made the DEF, named in the table's title")
+    parser.add_argument("--slices", default=Path(__file__).with_name("slices.csv"),
+                        help="bank slices, one line per bank: bank, west, south, east, north in um")
     args = parser.parse_args()
+    slices = read_slices(args.slices)
 
     places = collections.defaultdict(list)
     units = None
@@ -47,8 +57,9 @@ def main():
         cells = places[cluster]
         x = sum(p[0] for p in cells) / len(cells) / units
         y = sum(p[1] for p in cells) / len(cells) / units
-        count[area_of(x, y)] += 1
-        rows.append((cluster, x, y, area_of(x, y), len(cells)))
+        area = area_of(x, y, slices)
+        count[area] += 1
+        rows.append((cluster, x, y, area, len(cells)))
 
     title = "Sheathbill-PB spare clusters"
     print(title)
