@@ -18,7 +18,8 @@ NETLIST ?= $(SYNTH_DIR)/$(DESIGN_NAME).v
 SDC_FILE ?= constraints/func.sdc
 CHECK_DEF ?= $(RESULTS_DIR)/detail_place.def
 PLACED_NETLIST ?= $(RESULTS_DIR)/scan_stitch.v
-FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/path_classes.tcl $(sort $(wildcard constraints/*.sdc))
+FLOW_COMMON := flow/settings.tcl flow/slices.csv flow/load.tcl flow/extract.tcl flow/path_classes.tcl \
+	$(sort $(wildcard constraints/*.sdc))
 
 CORNERS := slow fast
 VIEW_SDC := constraints/views/func.sdc
@@ -243,13 +244,15 @@ $(RESULTS_DIR)/%.def: $(RESULTS_DIR)/%.odb ;
 $(RESULTS_DIR)/%.v: $(RESULTS_DIR)/%.odb ;
 
 # PICTURES
-# The pictures are drawn from the final DEF with KLayout. The placement picture colours the cells by unit, and the
-# routed picture is a window of the north strip with the signal layers. The congestion map comes with the reports.
+# The pictures are drawn from the final DEF with KLayout. The placement picture colours the cells by unit and
+# outlines the bank slices, and the routed picture is a window of the north strip with the signal layers. The
+# congestion map comes with the reports.
 PICTURE_WINDOW := 30 150 54 166
 
-$(PICTURE_DIR)/placed.png: $(FINAL_DIR)/$(DESIGN_NAME).def flow/picture_units.py
+$(PICTURE_DIR)/placed.png: $(FINAL_DIR)/$(DESIGN_NAME).def flow/picture_units.py flow/slices.csv
 	@mkdir -p $(@D) $(LOG_DIR)
-	$(PYTHON_EXE) flow/picture_units.py --def $< --lef $(GDS_LEFS) --out $@ > $(LOG_DIR)/picture_placed.log 2>&1 \
+	$(PYTHON_EXE) flow/picture_units.py --def $< --lef $(GDS_LEFS) --slices flow/slices.csv --out $@ \
+		> $(LOG_DIR)/picture_placed.log 2>&1 \
 		|| { tail -20 $(LOG_DIR)/picture_placed.log; exit 1; }
 
 $(PICTURE_DIR)/spares.png: $(FINAL_DIR)/$(DESIGN_NAME).def flow/picture_spares.py flow/picture_units.py
@@ -299,11 +302,20 @@ bank-report:
 		> $(LOG_DIR)/bank_report.log 2>&1; status=$$?; grep -v -E "^\[(INFO|WARNING)" $(LOG_DIR)/bank_report.log; \
 		test $$status -eq 0 || { rm -f $(BANK_REPORT); exit 1; }
 
+# OCV LOSS
+# The setup slack that the derates take from the worst path of the final layout at SS.
+OCV_REPORT ?= $(REPORTS_DIR)/ocv_loss.txt
+.PHONY: ocv-loss
+ocv-loss:
+	@mkdir -p $(dir $(OCV_REPORT)) $(LOG_DIR)
+	OCV_REPORT=$(OCV_REPORT) SDC_FILE=constraints/func.sdc openroad -no_splash -threads 4 -exit flow/ocv_loss.tcl \
+		> $(LOG_DIR)/ocv_loss.log 2>&1; status=$$?; grep -E "^(ocv|Error)" $(LOG_DIR)/ocv_loss.log; test $$status -eq 0
+
 # SPARE TABLE
 # The place of every spare cluster of the final layout, for the integration notes. RUN names the run.
 .PHONY: spare-table
-spare-table: $(FINAL_DIR)/$(DESIGN_NAME).def
-	python3 flow/spare_table.py $< --run $(RUN) > doc/spare_clusters.rst
+spare-table: $(FINAL_DIR)/$(DESIGN_NAME).def flow/slices.csv
+	python3 flow/spare_table.py $< --run $(RUN) --slices flow/slices.csv > doc/spare_clusters.rst
 
 # MUTANT PROOFS
 # The mutant check once more with a larger patience for its no-effect proofs (record Mutant proofs with patience).

@@ -9,8 +9,7 @@ set final_dir $::env(FINAL_DIR)
 file mkdir $final_dir
 
 # LAYOUT
-# The database and the DEF are written ahead of extraction, which drops the router's patches. The netlist leaves
-# out the cells without logic.
+# The netlist leaves out the cells without logic.
 set physical_cells [concat $filler_masters $tap_master]
 write_db $final_dir/$::env(DESIGN_NAME).odb
 write_def $final_dir/$::env(DESIGN_NAME).def
@@ -18,7 +17,7 @@ write_verilog -remove_cells $physical_cells $final_dir/$::env(DESIGN_NAME).v
 
 # PARASITICS
 # The hand-off has a file for each corner, which are the same because the kit has one set of extraction rules.
-read_extracted $final_dir/$::env(DESIGN_NAME)_[lindex $corners 0].spef
+read_extracted $final_dir/$::env(DESIGN_NAME)_[lindex $corners 0].spef $final_dir/$::env(DESIGN_NAME).def
 read_constraints
 read_corner_spef $final_dir/$::env(DESIGN_NAME)_[lindex $corners 0].spef
 foreach corner [lrange $corners 1 end] {
@@ -27,6 +26,14 @@ foreach corner [lrange $corners 1 end] {
 
 # REPORTS
 report_corner_timing final
+
+# The register that the port delays count from moves with the tree and with the set of registers.
+set references [open $reports_dir/final_port_reference.txt w]
+foreach clock {clk pclk} {
+  set pin [lindex [at_mean_arrival $clock] 3]
+  puts $references "$clock reference [get_full_name $pin]"
+}
+close $references
 report_clock_tree $reports_dir/final_clock.txt
 drt::check_drc -output_file $reports_dir/final_drc.rpt
 report_design_area

@@ -54,11 +54,17 @@ proc report_corner_timing {stage} {
   report_path_classes $stage [lindex $::corners 0]
 }
 
-# The routed wires are extracted with the kit's rules, and the timer takes them at every corner. The kit has one
-# set of rules, so every corner reads the same file.
-proc read_extracted {file} {
-  extract_parasitics -ext_model_file $::extraction_rules
-  write_spef $file
+# Routed wires are extracted as sign-off extracts them, by OpenROAD's extractor on a DEF of the database as it
+# stands, since the router's own extraction read the clock tree about 2% fast and single port nets up to 10% light.
+# The kit has one set of rules, so every corner reads the same file.
+proc read_extracted {file {def ""}} {
+  set stem [file rootname $file]
+  if {$def eq ""} {
+    set def $stem.def
+    write_def $def
+  }
+  exec env EXTRACT_DEF=$def EXTRACT_SPEF=$file openroad -no_splash -no_init -threads 1 -exit \
+    [file join $::flow_dir extract.tcl] > ${stem}_extract.log 2>@1
   read_corner_spef $file
 }
 
