@@ -655,6 +655,46 @@ close $report
 $root_net setDoNotTouch 1
 detailed_placement
 
+# SPARE FLOP CLOCKS
+# A leaf serves a spare only where no clock gate lies between it and the trunk, so that a fix finds the spare
+# clocked with the free registers around it. The spares join before the sizing below, which then counts their pins
+# (a spare flop's clock pin, joined after it, was the worst clock pin on run r16-3, 74.3 ps at SS).
+set spare_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] getMaster] ni $tree_masters} continue
+  foreach load [$net getITerms] {
+    if {[[$load getMTerm] getName] eq "CLK" && [string match *DF* [[[$load getInst] getMaster] getName]]} {
+      if {[llength [tree_path [$driver getInst]]]} {
+        lappend spare_leaves [list $net {*}[[$driver getInst] getLocation]]
+      }
+      break
+    }
+  }
+}
+if {![llength $spare_leaves]} {
+  error "spare flops: no free leaf in the tree"
+}
+set farthest 0
+foreach inst $spare_flops {
+  lassign [$inst getLocation] x y
+  set nearest ""
+  foreach leaf $spare_leaves {
+    lassign $leaf net leaf_x leaf_y
+    set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $d < $distance} {
+      set nearest $net
+      set distance $d
+    }
+  }
+  [$inst findITerm CLK] connect $nearest
+  $inst setDoNotTouch 1
+  set farthest [expr {max($farthest, $distance)}]
+}
+puts [format "Spare flops: %d on leaves of the free tree, the farthest %.1f um from its leaf buffer" \
+  [llength $spare_flops] [expr {$farthest / $dbu}]]
+
 # SLEW AFTER THE FEEDS
 # The feeds add clock gates and branches to nets of the built tree. A tree buffer whose loads then see more than the
 # aim takes the next size up.
@@ -697,45 +737,6 @@ while {$pending} {
   }
 }
 puts "Clock tree: $unused buffers without loads removed"
-
-# SPARE FLOP CLOCKS
-# A leaf serves a spare only where no clock gate lies between it and the trunk, so that a fix finds the spare
-# clocked with the free registers around it.
-set spare_leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [[$driver getInst] getMaster] ni $tree_masters} continue
-  foreach load [$net getITerms] {
-    if {[[$load getMTerm] getName] eq "CLK" && [string match *DF* [[[$load getInst] getMaster] getName]]} {
-      if {[llength [tree_path [$driver getInst]]]} {
-        lappend spare_leaves [list $net {*}[[$driver getInst] getLocation]]
-      }
-      break
-    }
-  }
-}
-if {![llength $spare_leaves]} {
-  error "spare flops: no free leaf in the tree"
-}
-set farthest 0
-foreach inst $spare_flops {
-  lassign [$inst getLocation] x y
-  set nearest ""
-  foreach leaf $spare_leaves {
-    lassign $leaf net leaf_x leaf_y
-    set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$nearest eq "" || $d < $distance} {
-      set nearest $net
-      set distance $d
-    }
-  }
-  [$inst findITerm CLK] connect $nearest
-  $inst setDoNotTouch 1
-  set farthest [expr {max($farthest, $distance)}]
-}
-puts [format "Spare flops: %d on leaves of the free tree, the farthest %.1f um from its leaf buffer" \
-  [llength $spare_flops] [expr {$farthest / $dbu}]]
 
 detailed_placement
 check_placement -verbose
