@@ -96,15 +96,37 @@ dict for {group members} $pins {
 }
 
 # TRACKS ACROSS EACH CUT
+# The macros block M1 to M4, so an M4 track crosses a cut only where no macro stands on the cut line. Where two
+# macros meet back to back at a cut, both block it.
 set core [$block getCoreArea]
-set tracks 0
-foreach layer {M4 M6} {
-  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
-  foreach y [$grid getGridY] {
-    if {$y > [$core yMin] && $y < [$core yMax]} {
-      incr tracks
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set cut_tracks [dict create]
+foreach cut $cuts {
+  set tracks 0
+  foreach layer {M4 M6} {
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    foreach y [$grid getGridY] {
+      if {$y <= [$core yMin] || $y >= [$core yMax]} continue
+      set blocked 0
+      if {$layer eq "M4"} {
+        foreach box $macro_boxes {
+          if {$cut >= [$box xMin] && $cut <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+            set blocked 1
+            break
+          }
+        }
+      }
+      if {!$blocked} {
+        incr tracks
+      }
     }
   }
+  dict set cut_tracks $cut $tracks
 }
 
 set cut_report [open [file join $reports_dir cut_count.txt] w]
@@ -112,7 +134,8 @@ puts $cut_report [format "%-10s %8s %6s %6s %6s %10s" cut x_um bus other scan m4
 set bank 0
 foreach cut $cuts {
   set figures [lmap kind {bus other scan} {expr {[dict exists $counts "$cut $kind"] ? [dict get $counts "$cut $kind"] : 0}}]
-  set line [format "%-10s %8.1f %6d %6d %6d %10d" "bank $bank|[expr {$bank + 1}]" [expr {$cut / $dbu}] {*}$figures $tracks]
+  set line [format "%-10s %8.1f %6d %6d %6d %10d" "bank $bank|[expr {$bank + 1}]" [expr {$cut / $dbu}] {*}$figures \
+    [dict get $cut_tracks $cut]]
   puts $line
   puts $cut_report $line
   incr bank
