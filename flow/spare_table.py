@@ -6,8 +6,6 @@ import re
 import sys
 from pathlib import Path
 
-STRIP_SOUTH = 142.32 + 1.08  # top of the data row and its halo
-
 
 def read_slices(path):
     with open(path, newline="") as handle:
@@ -15,13 +13,13 @@ def read_slices(path):
                        float(row["north"])) for row in csv.DictReader(handle))
 
 
-# The slices reach the north edge of the core, so the strip is told apart by height alone.
+# The slices stop short of the north edge, and the north strip lies above them.
 def area_of(x, y, slices):
-    if y >= STRIP_SOUTH:
-        return "north strip"
     for bank, west, south, east, north in slices:
         if west <= x <= east and south <= y <= north:
             return f"bank {bank} slice"
+    if y > max(north for _, _, _, _, north in slices):
+        return "north strip"
     return "outside the slices"
 
 
