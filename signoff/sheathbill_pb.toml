@@ -67,7 +67,8 @@ load_ff = 5
 # Release 1.3 is the DDR5-4400 grade: the core clock runs at 1.1 GHz, 909 ps, where the specification's limits hold
 # 1.0 ns as the longest period. Of release 1.2's 172.3 mW on the workload, the 84 mW SRAM allowance stays and the other
 # 88.3 mW scales with the clock to 181.1 mW, and the goal leaves 4 mW above that for the leakage of faster cells.
-# Power and IR drop are estimates, since the SRAMs have no characterized power.
+# Power and IR drop are estimates, since the SRAMs have no characterized power. From release 1.6 the power goal is
+# release 1.5's figure on the workload, 181.6 mW, so that the new floorplan gives none of it away.
 [[goal]]
 figure = "period_ns"
 max = 0.909
@@ -78,7 +79,7 @@ max = 15000
 
 [[goal]]
 figure = "power_mw"
-max = 185
+max = 181.6
 
 [[goal]]
 figure = "ir_drop_pct"
@@ -252,7 +253,8 @@ needs = ["build/flow/final/sheathbill_pb.def"]
 release = true
 
 # The spare reach in its ECO form and the GDS layer comparison serve a metal-only fix. They are planted on the base
-# layout, so that both checks stay tested while no fix is open.
+# layout, so that both checks stay tested while no fix is open: the final GDS, replaced by a copy of the views' GDS
+# with one shape added, is compared with the views' GDS, which equals the final GDS as built.
 [[fault]]
 name = "used_spare_input_floating"
 build = "python3 tests/cases/use_spare.py build/flow/final/sheathbill_pb.def --float B --out build/flow/final/sheathbill_pb.def"
@@ -263,10 +265,10 @@ release = true
 
 [[fault]]
 name = "gate_shape_added"
-build = "$PYTHON_EXE tests/cases/gds_add_shape.py build/flow/final/sheathbill_pb.gds --out build/flow/final/sheathbill_pb_planted.gds"
-command = "make gds-layers GDS_RELEASED=build/flow/final/sheathbill_pb.gds GDS_CHANGED=build/flow/final/sheathbill_pb_planted.gds"
+build = "$PYTHON_EXE tests/cases/gds_add_shape.py build/flow/views/sheathbill_pb.gds --out build/flow/final/sheathbill_pb.gds"
+command = "make gds-layers GDS_RELEASED=build/flow/views/sheathbill_pb.gds"
 says = "gds layers: FAIL"
-needs = ["build/flow/final/sheathbill_pb.gds"]
+needs = ["build/flow/final/sheathbill_pb.gds", "build/flow/views/sheathbill_pb.gds"]
 release = true
 
 # Planted in a copy of the RTL for the bench's ACK_ERROR sweeps (testbench, APB edge rule): the run test=apb must fail
