@@ -10,7 +10,11 @@ delay cells) were reviewed the same way, and rows R1 to R4 are its findings. The
 of release 1.5 was reviewed from the requirements, the interface specification and the
 plan of the change alone, and rows H1 to H15 are its findings. The hold tests are
 ``hold``, ``hold_off``, ``hold_full``, ``hold_edges`` and ``hold_reset`` of the patched
-bench, which run together as one run of the patched design file. Every fault
+bench, which run together as one run of the patched design file. The bank slices of
+release 1.6 were reviewed from the requirements and the plan alone before the release
+layout, by working pins and tracks at each channel, the hop budgets and the clock and power
+feeds of the moved macros through the plan, and rows P1 to P12 are its findings, with the
+layout runs ``r16-1`` to ``r16-3`` and the sign-off run that cover them. Every fault
 is stated with the concrete case that shows it. The runs named below are runs of the
 top-level testbench, by their ``+test`` value, together with the port checks that the
 testbench makes in every run.
@@ -304,3 +308,90 @@ testbench makes in every run.
      - question
      - The ECO stage reports setup and hold through every changed net at SS and FF: the request reaches the hold register with 564.5 ps and DRAIN_HELD the read data with 256.3 ps at SS, after a buffer that the first layout lacked (400 ps of slew, found by sign-off's electrical check).
      - the ECO stage's touched-path report; sign-off's slack
+   * - P1
+     - Turned over, every macro's M4 pins fall midway between tracks (0.036 against 0.012
+       um modulo the 0.048 um pitch), since the macro heights are whole numbers of tracks.
+       The tag pins sit one to a track, so none could be reached off the grid.
+     - serious
+     - Each macro sits 0.024 um above its 2.16 um step. The floorplan check now fails on
+       any macro pin between the tracks of its layer. Run ``r16-1``, which placed the
+       macros on the step, had found the same: the router found no access point on 6,592
+       macro pins.
+     - floorplan check (macro pins on tracks, 6,912 of 6,912) and its planted fault
+       ``macro_pins_off_track``; detailed routing of ``r16-2``
+   * - P2
+     - The grant and request path from the requesters in the north strip to a request
+       register beside the tag macro in bank 3 covers 413 to 614 um, and the plan gives it
+       no budget.
+     - serious
+     - Measured, not budgeted: the grant logic and the request registers are placed by the
+       timing-driven placer inside the slice, which has no room for them to stray south of
+       the data they need. The path classes of every layout report it (ingress, bank
+       state and other).
+     - path classes of the final stage; sign-off setup at SS
+   * - P3
+     - The cut table was that of the trial die, and the cuts now run along seams where M4 is
+       free only above and below the data row. Without a merge in each bank the cut between
+       banks 1 and 2 would carry about 3,665 nets.
+     - serious
+     - The return buses are merged bank by bank as the architecture plans (one AND-OR stage
+       for each bank), so one copy crosses each seam. The cut count runs on every
+       placement at the seams.
+     - cut count of the placement; global route overflow
+   * - P4
+     - The static drop has 0.5 mV of margin in release 1.3 (2.43% against 2.5%), and the
+       floorplan moves and turns over all 24 macros and closes the gaps between slices.
+     - serious
+     - Measured by sign-off on the release layout at the typical corner with the
+       specification's macro power. The M5 grid over each macro follows its place.
+     - IR drop in sign-off
+   * - P5
+     - The channel count left out the enables, the mask data and the drain's tag, which
+       bring the first channel to about 670 wires (65% of its tracks).
+     - minor
+     - The plan counts them. The global route shows no edge short of tracks.
+     - global route overflow
+   * - P6
+     - The tag compare crosses 13 um only to ``data2``. The way pick must also reach
+       ``data0`` (68 to 83 um) and the mask (86 to 100 um) across the tag macro.
+     - minor
+     - The plan states the distances. The bank report gives the class by bank.
+     - bank report, tag compare by bank
+   * - P7
+     - The SRAM clock pins now lie at the south end of each macro, 140 to 218 um from the
+       slice buffers, and the plan's trunk figures were those of freeze.
+     - minor
+     - The SRAM feeds choose their tree level from the lead as before, and the plan gives
+       the new slice centres and trunk. The clock tree stage reports each SRAM's lead.
+     - clock tree stage log (SRAM leads); hold at FF in sign-off
+   * - P8
+     - The write hop to bank 3's second channel and the return hop from bank 0's first
+       channel to the far drain pins run 450 to 580 um, more than the plan's 477 um.
+     - minor
+     - Both classes keep more than 150 ps at the final stage.
+     - path classes of the final stage
+   * - P9
+     - The bank state and the drain picker may spread over the band and both channels.
+     - minor
+     - Left to the timing-driven placer inside the slice. The bank state class is reported
+       at every stage.
+     - path classes (bank state, drain picker, epoch)
+   * - P10
+     - Spare reach is measured in a straight Manhattan line, across the mask macros of banks
+       1 to 3, which an M2 to M5 fix cannot cross.
+     - minor
+     - Open: the reach check does not route around macros. The cluster search places
+       clusters on both sides of most masks, but no check proves it.
+     - not run
+   * - P11
+     - The SRAM grids overlap by 1.0 um at the seven seams where macros meet back to back.
+     - minor
+     - Left to the checks: the router's DRC of the final database and sign-off's DRC and
+       LVS judge every seam.
+     - DRC and LVS in sign-off
+   * - P12
+     - Some figures of the slice text were wrong: the read data lie 24 to 61 um below the
+       slice's north edge, and the pins along a data edge are 0.288 um apart.
+     - minor
+     - Corrected in the plan.
+     - not a run

@@ -23,6 +23,15 @@ and power grid are those of release 1.4. Its changes to these notes are in Relea
 below; the rest holds for both releases. The hand-off views of release 1.5 come from run
 ``release-8`` (commit ``fdd93ce``), and so do its figures there.
 
+Release 1.6 is a new base layout with the drain hold in its RTL, so its function is that of
+release 1.5. The outline, pins, pin order, period and every target are unchanged, and the
+abstract and the boundary constraints are release 1.5's byte for byte, so the block drops
+in where release 1.5 stood. Inside, every macro stands in a new place, turned over, and each
+bank's logic sits in its own slice (design plan, sections Bank slices and Hand-off
+floorplan). The GDS, netlist, SPEF, timing models and floorplan DEF are new. Its changes to
+these notes are in Release 1.6 below, and its figures come from the layout of run
+``r16-4``, which its sign-off run rebuilds.
+
 The hand-off views of release 1.4, and every figure below, come from run ``release-7``,
 whose layout is that of run ``r14-5``; its sign-off results are given in the sign-off
 results (Sheathbill-PB sign-off results). Figures that rest on the typical-only SRAM
@@ -252,6 +261,38 @@ A metal-only fix uses them as follows:
 - No cell is added, moved or removed and the fill stays, so only the metal and via
   layers change, which sign-off's frozen base layers then check.
 
+Release 1.6
+-----------
+
+The abstract (``sheathbill_pb.lef``) and the boundary constraints of both modes are byte for
+byte those of release 1.5, and the pin-order file is unchanged, which the own base check
+holds on every layout. The macros stand in the places of the design plan's hand-off
+floorplan: in each bank slice, ``data0`` at the slice's west edge, ``data1`` and ``data2``
+back to back in its middle, ``data3`` at its east edge, all on the data row at 58.344 um,
+and the mask and tag macros at 2.184 um, every one turned over (S or FS in the DEF). The
+views that changed are the GDS, the netlist, the SPEF, the three timing models and the
+floorplan DEF.
+
+=========================================  ==============  ==============  ==============
+Figure (``r16-4``)                           SS              TT              FF
+=========================================  ==============  ==============  ==============
+``clk`` mean insertion                     441.3           337.6           278.9
+``clk`` registers, earliest to latest      419.5 to 468.1  317.9 to 358.8  260.1 to 301.9
+port registers from that mean              -14.6 to +15.5  -15.1 to +13.0  -15.6 to +11.3
+=========================================  ==============  ==============  ==============
+
+The arrivals are on sign-off's parasitics, and the mean counts the 22,273 ``clk`` registers
+with the 164 spare flops. The worst clock-tree pin reads 67.9 ps at SS.
+
+The release carries 82 spare clusters of 23 cells, 1,886 cells in all: 14, 16, 19 and 14
+over the four bank slices and 24 in the north strip (Sheathbill-PB spare clusters, in
+``doc/``). Each cluster holds five inverters, three NAND2, three NOR2, two AOI22, three
+OAI22, one XOR2, two BUFx4 and two scan flops, with its two tie cells, and every register
+has a spare of each kind within 31.7 um. A metal-only fix on this base would change M1 and
+V1 (the landings on the cells' M1 pins), M2, V2 and M3, and V3, M4, V4 and M5 for links that
+leave a cluster's reach or cross a slice, as release 1.5's did. M6 and up and every base
+layer stay.
+
 Release 1.5
 -----------
 
@@ -298,8 +339,8 @@ reaches a spare or leaves a tie net. The views are rebuilt from the release 1.5 
 the timing models, netlist, SPEF and GDS change, and the abstract's pins and the
 pin-order file are those of release 1.4.
 
-Metal-only fixes on the release 1.6 base (draft)
-------------------------------------------------
+Metal-only fixes on the release 1.6 base
+----------------------------------------
 
 Release 1.6 is a new base layout with the drain hold in its RTL, and it carries spare
 cells from the same spare stage as release 1.4. A later function fix can therefore be

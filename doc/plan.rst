@@ -539,50 +539,107 @@ its taps and macros it fills 50.3% of the core.
 Bank slices
 ~~~~~~~~~~~
 
-The four banks stand west to east in slices 90.88 um wide, bank 0 in the west. The outer
-slices sit flush with the core edges, so no short rows are left beside them, and the
-slice pitch of 117.31 um leaves 26.43 um between neighbours. ``flow/floorplan.tcl``
-finds each macro by its instance name and places it from the west edge x of its slice
-(2.16, 119.47, 236.77 and 354.08 um):
+From release 1.6 the four bank slices tile the core. Each slice is a quarter of the core,
+110.70 um or 2,050 sites wide, and runs from the south core edge to 166.32 um. The
+rectangles are fixed before the layout in ``flow/slices.csv``, which the placement, the
+bank report and the floorplan check all read:
 
-=========  ================  ===========  =========================
-Macro      Lower left (um)   Orientation  Pin edge faces
-=========  ================  ===========  =========================
-``data0``  x, 58.32          MY           first channel
-``data1``  x + 28.72, 58.32  R0           first channel
-``data2``  x + 45.44, 58.32  MY           second channel
-``data3``  x + 74.16, 58.32  R0           second channel
-``mask``   x, 2.16           MY           first channel, from below
-``tag``    x + 28.72, 2.16   MY           bay east of the tag macro
-=========  ================  ===========  =========================
+=====  ==========  ==========  =========  ============
+Bank   West (um)   East (um)   South (um) North (um)
+=====  ==========  ==========  =========  ============
+0      2.16        112.86      2.16       166.32
+1      112.86      223.56      2.16       166.32
+2      223.56      334.26      2.16       166.32
+3      334.26      444.96      2.16       166.32
+=====  ==========  ==========  =========  ============
 
-Every macro has its pins on M4 along its west edge in R0, and MY turns them east. Each
-pair of data macros faces its pins across a 12 um channel, with ``data1`` and ``data2``
-back to back between the two channels, and the bank's merge and return registers are
-placed in these channels. The data row starts at 58.32 um, the first 2.16 um step that
-leaves at least 8 um above the tag macro. That step is common to the 0.27 um rows and the
-0.048 um M4 tracks, so every macro pin lands on a track.
+Above the slices the north strip, 55.08 um deep, holds the shared units and every cell
+that serves more than one bank. Until release 1.5 the slices were 90.88 um wide with
+26.43 um gaps between them, and the placer put most of each bank's state and return
+registers in those gaps, up to 100 um from the bank's macros.
 
-The data row ends at 142.32 um, which leaves a strip 79 um deep along the north edge for
-the bank state, the schedulers and the shared units. The timing-driven placer puts most
-of the logic in that strip and the rest in the channels and in the bays east of the tag
-macros (``doc/images/placed.png``).
+The slice follows the bank pipeline (section Bank pipeline). The request register loads at
+the grant, the tag macro reads the set in d+1, and in d+2 the compare picks the way and
+its result addresses the data and mask macros. In d+3 the read data either merge with the
+write data from the bus and go back into the macros, or load the return register, which
+drives the lookup or drain bus in d+4. So the tag macro's read data must meet the data
+macros' address pins, the write bus must come down to the write data pins, and the read
+data must go up to the return buses in the north strip.
 
-Up to release 1.3 no region was set for any unit, and the placer drew each bank's macro
-registers towards the shared units in the middle of the die. One ingress bus register
-feeds the merge register of the same bit in all four banks, so the placer bunched the
-four copies, and each return register has five loads in the lookup response and the
-drain skid against one macro pin. On the release 1.3 layout bank 3 had 1.3% of its
-registers in its own slice and bank 0 12.4%, and bank 1's state matrix stood in bank
-0's slice. From release 1.4 the registers that write a macro (``merge_data`` by data
-macro, ``merge_be``, and ``req_tag``, ``cmp_tag`` and ``mrg_tag``), with the logic that
-feeds only them, are fenced during global placement to the 12 um strip along their
-macro's pin edge: the channel of a data pair, the bay between the mask and tag macros and
-the bay east of the tag macro. The fences are removed once global placement is done, so
-that repair and clock buffers go where they are needed. The return registers stay free,
-because fenced beside their macros they made every five-load return net cross the die
-(run ``r14-2``: 880 um2 more cells). The bank state has no net to a macro and stays with
-the drain picker. The record of the release 1.4 layout gives the figures by bank.
+Every macro has its signal pins on M4 along its west edge in R0. Along a data macro's
+84 um edge the 128 read data pins take the lowest 36.6 um, the 128 write data pins the
+next 36.6 um, and the address, enables and clock the top 5.2 um. The tag macro has its
+read data in the lowest 12.3 um of its 46.8 um edge and its address and clock at the top.
+All 24 macros are therefore turned over (MX, or R180 where the pins face east). The data
+macros' clock and enables then lie 0.4 to 1.0 um and their address 3.6 to 5.6 um above the
+bottom of the data row, and the tag macro's read data 36.7 to 48.9 um above the die edge.
+From the tag's read data to the nearest address pins, those of ``data2`` across the second
+channel, a tag compare now crosses about 13 um in y where it crossed about 88 um with the
+macros upright. The way pick must still reach ``data3`` (35 to 49 um), ``data1`` (46 to
+61 um), ``data0`` (68 to 83 um) and the mask address (86 to 100 um), the last three across
+the tag macro or through the 9.4 um gap above it. The read data come out at the top of the
+data row, 24 to 61 um below the north edge of the slice. Turned over, a
+macro's M4 pins fall midway between tracks, since the pin centres lie 0.060 um above the
+bottom edge in R0 and every macro height is a whole number of 0.048 um tracks, so each macro
+sits 0.024 um above its 2.16 um step (the router found no access point on 6,592 macro pins
+on run ``r16-1``, which placed them on the step).
+
+=========  =====================  ===========  ================================
+Macro      Lower left (um)        Orientation  Pin edge faces
+=========  =====================  ===========  ================================
+``data0``  x, 58.344              R180         first channel
+``data1``  x + 38.63, 58.344      MX           first channel
+``data2``  x + 55.35, 58.344      R180         second channel
+``data3``  x + 93.98, 58.344      MX           second channel
+``mask``   x, 2.184               R180         first channel, from below
+``tag``    x + 38.82, 2.184       R180         second channel, from below
+=========  =====================  ===========  ================================
+
+Here x is the west edge of the slice. ``data1`` and ``data2`` stand back to back in the
+middle of the slice, and ``data3`` of one slice meets ``data0`` of the next back to back
+at the slice boundary, so all the free area of the data row lies inside the slices, in
+two channels of (110.70 - 4 x 16.72) / 2 = 21.91 um each. The tag macro's pin edge lines
+up with the west edge of the second channel, and the mask macro's with that of the first.
+
+The channel width follows from the wires that leave it. Each channel faces two data
+macros, 534 signal pins, and 512 of its nets run north: 256 bits of write data from the
+bus and 256 bits of read data to the return registers and buses. Across 21.91 um a
+channel has 608 tracks on M3, 456 on M5 and 342 on M7, or 1,040 after the global route's
+hold-back (30%, 25% and 20%), so the bus wires take half of them. The 12 um channel of
+release 1.5 had 569 tracks after hold-back for the same 512 wires, 90%, and its logic
+spread into the gaps. The data and mask pins are 0.288 um apart along their edges, six M4
+tracks, and the tag pins 0.048 um, one track each. The first channel also carries the
+mask's 64 write and 64 read data bits and the enables of ``data0`` and ``data1``, and the
+second the drain's tag and slot from the tag macro, which brings the two to about 670 and
+590 wires, or 65% and 56% of their tracks.
+
+The bank's logic stands where its data flow puts it, and the placer is held only to the
+slice:
+
+- the request and compare logic and the tag write registers in the second channel's south
+  end and the bay under ``data3``, beside the tag macro's pins and just below the address
+  pins of ``data2`` and ``data3``;
+- the merge registers and byte merge in the middle of each channel, beside the write data
+  pins of the macros that they write;
+- the return registers in the upper part of the channels and in the 24 um band between
+  the data row (top at 142.32 um) and the north edge of the slice;
+- the bank state matrix and the drain picker in the band and the channels, wherever the
+  placer finds room, since they have no net to a macro.
+
+The write bus leaves the ingress below the ``wr_`` pins and comes down into each channel on
+M3, M5 and M7, and the return data go up the same way to the AND-OR stages and the lookup
+response and drain skid registers in the north strip, crossing the slices on M6 over the
+macros and on M4 in the strip.
+
+For global placement each bank's cells are held to their slice as a region. The cells are
+found by query: every cell named under the bank's unit (``g_bank[b]``), and every cell
+whose loads all lie in that unit or on its macros, since synthesis keeps only the flops'
+names. The placer closes a region to every other cell, so the shared units and the cells
+with loads in more than one unit must find room outside the slices, which is why the
+slices stop at 166.32 um. The regions are removed once global placement is done, so that
+repair and the clock tree can place their buffers freely. On the first placement of
+release 1.6 the bank regions held 12,304 named cells and 37,454 cells of their cones, and
+each slice held 1,990 to 2,150 um2 of cells against 5,760 um2 in the north strip.
 
 Pins
 ~~~~
@@ -700,6 +757,29 @@ release 1.1. Release 1.3 builds the tree with the same settings at 909 ps: on ``
 the worst pin is 63.8 ps at SS, the ``clk`` mean insertion at SS 463.3 ps, and the port
 registers lie from -12.1 to +16.7 ps of the mean.
 
+From release 1.6 the slice centres are at 57.51, 168.21, 278.91 and 389.61 um and the trunk
+runs at y 181.87 um. The branches from the root to the two pair buffers are 110.7 um long,
+and on run ``r16-2`` the pair buffers' inputs read 78.9 ps at SS on sign-off's parasitics,
+so a branch longer than 80 um now gets a repeater at its middle, on both halves alike, and
+the trunk has 13 buffers. Release 1.5's worst pin, 70.1 ps, was the same pair buffer. The
+SRAM clock pins now lie at the south end of each macro, 0.4 um above the data row and about
+2.4 um above the die edge for the tag and mask macros, and their feeds are chosen as before.
+
+The flow read 64.9 ps at SS on release 1.5's tree where sign-off read 70.1 ps, 8% more,
+and from release 1.6 the flow reads sign-off's parasitics, so its clock report gives
+sign-off's figure. We keep at least that difference, 5.2 ps, below the 75 ps limit, so the
+worst pin must read 69.8 ps or less at the final stage:
+
+- the builder's aim falls from 60 to 58 ps, 3% below the figure that read 70.1 ps;
+- trunk branches over 80 um are repeated (above);
+- the spare flops join their leaves before the tree buffers are sized for the slew, since
+  a spare flop joined after it, 85 um from its leaf buffer, read 74.3 ps on ``r16-3``.
+
+On ``r16-4`` the worst pin reads 67.9 ps at SS, at a buffer of the port branch, 7.1 ps below
+the limit. The ``clk`` mean insertion is 441.3 ps at SS and 278.9 ps at FF, against 473.9
+and 299.4 ps for release 1.5 on sign-off's parasitics, so the tree is shallower by one
+fifteenth.
+
 Port registers must arrive within 30 ps of the mean. Their clocks are set by
 construction (``runs/port_register_feeds.rst``):
 
@@ -762,6 +842,22 @@ is still more than the 2,801 nets of the busiest cut. At the freeze outline a cu
 macros on M5 and M7. Global route has left no edge short of tracks in any run that
 reached it (``runs/runs.rst``), ``freeze-1`` included.
 
+From release 1.6 the cuts run along the seams where two slices' macros meet, and there M4
+crosses only above and below the data row and in the gap over the tag and mask row. Each
+seam then has 5,369 M4 and M6 tracks, or about 4,200 after the hold-back. On the placement
+of ``r16-4``:
+
+==========  ======  =========  =====  =========  ==============
+Cut         x (um)  Bus wires  Other  Scan only  M4 + M6 tracks
+==========  ======  =========  =====  =========  ==============
+bank 0|1    112.9   1,229      283    134        5,369
+bank 1|2    223.6   1,425      826    90         5,369
+bank 2|3    334.3   1,229      639    73         5,369
+==========  ======  =========  =====  =========  ==============
+
+The busiest seam puts 2,341 nets on 56% of its tracks after the hold-back, and the global
+route of ``r16-4`` left no edge short of tracks.
+
 RTL freeze
 ~~~~~~~~~~
 
@@ -800,12 +896,12 @@ South, east       no pins
 =========  ===================  ===========  ======  ========  ========  ========  ========
 Macro      Master               Orientation  y       x bank 0  x bank 1  x bank 2  x bank 3
 =========  ===================  ===========  ======  ========  ========  ========  ========
-``data0``  ``fakeram_256x128``  MY (FN)      58.32   2.160     119.467   236.773   354.080
-``data1``  ``fakeram_256x128``  R0 (N)       58.32   30.880    148.187   265.493   382.800
-``data2``  ``fakeram_256x128``  MY (FN)      58.32   47.600    164.907   282.213   399.520
-``data3``  ``fakeram_256x128``  R0 (N)       58.32   76.320    193.627   310.933   428.240
-``mask``   ``fakeram_256x64``   MY (FN)      2.16    2.160     119.467   236.773   354.080
-``tag``    ``fakeram7_64x256``  MY (FN)      2.16    30.880    148.187   265.493   382.800
+``data0``  ``fakeram_256x128``  R180 (S)     58.344  2.16      112.86    223.56    334.26
+``data1``  ``fakeram_256x128``  MX (FS)      58.344  40.79     151.49    262.19    372.89
+``data2``  ``fakeram_256x128``  R180 (S)     58.344  57.51     168.21    278.91    389.61
+``data3``  ``fakeram_256x128``  MX (FS)      58.344  96.14     206.84    317.54    428.24
+``mask``   ``fakeram_256x64``   R180 (S)     2.184   2.16      112.86    223.56    334.26
+``tag``    ``fakeram7_64x256``  R180 (S)     2.184   40.98     151.68    262.38    373.08
 =========  ===================  ===========  ======  ========  ========  ========  ========
 
 The instance of macro ``data0`` in bank 0 is ``g_bank[0].u_bank.u_data0.u_ram``, and
@@ -824,23 +920,30 @@ cells in the cones of the control registers of the synthesized netlist
 (6,600), the ingress control (743) and the APB registers and counters (512), and 39,213
 cone cells. An AND or OR counts as its NAND or NOR, since an inverter spare completes it.
 
-=========  ==============  ==========  ======  ==========  =========
-Kind       Master          Cone cells  Share   A cluster   Tied to
-=========  ==============  ==========  ======  ==========  =========
-inverter   ``INVx2``       6,470       16.5%   3           low
-NAND2      ``NAND2x1``     6,205       15.9%   3           low
-NOR2       ``NOR2x1``      10,015      25.6%   4           high
-AND-OR     ``AOI22x1``     4,722       12.1%   2           low
-OR-AND     ``OAI22x1``     11,396      29.1%   5           high
-XOR        ``XOR2x1``      132         0.3%    1           low
-buffer     ``BUFx4``       190         0.5%    1           low
-scan flop  ``SDFHx1``      -           -       2           low, clock
-tie cells  ``TIELOx1``,    -           -       1 each      -
+=========  ==============  ==========  ======  ===========  ===========  =========
+Kind       Master          Cone cells  Share   Used by the  A cluster    Tied to
+                                               1.5 fix      (1.4 / 1.6)
+=========  ==============  ==========  ======  ===========  ===========  =========
+inverter   ``INVx2``       6,470       16.5%   9            3 / 5        low
+NAND2      ``NAND2x1``     6,205       15.9%   6            3 / 3        low
+NOR2       ``NOR2x1``      10,015      25.6%   5            4 / 3        high
+AND-OR     ``AOI22x1``     4,722       12.1%   3            2 / 2        low
+OR-AND     ``OAI22x1``     11,396      29.1%   0            5 / 3        high
+XOR        ``XOR2x1``      132         0.3%    0            1 / 1        low
+buffer     ``BUFx4``       190         0.5%    2            1 / 2        low
+scan flop  ``SDFHx1``      -           -       2            2 / 2        low, clock
+tie cells  ``TIELOx1``,    -           -       -            1 each       -
            ``TIEHIx1``
-=========  ==============  ==========  ======  ==========  =========
+=========  ==============  ==========  ======  ===========  ===========  =========
 
-The logic spares of a cluster are 17 shared out by these shares, with at least one of
-each kind, which gives 19. Each is the smallest whole size, since the flow keeps the
+In release 1.4 the logic spares of a cluster were 17 shared out by these shares, with at
+least one of each kind, which gave 19. The release 1.5 fix then took 27 spares, a third of
+them inverters (for the polarity of existing nets and as repeaters) and none of the OR-AND
+cells, and the three clusters that it drew on most gave up all their inverters. Left
+unused, its spares left 168 registers beyond 40 um of an inverter or another kind, 151 of
+them for the inverter. From release 1.6 a cluster therefore holds five inverters and two
+buffers, and one NOR2 and two OR-AND cells fewer, which keeps the 19 logic spares and
+weighs the cone count by what a real fix used. Each is the smallest whole size, since the flow keeps the
 fractional sizes out of repair, and each can drive the 80 um of a fix's detour at SS
 with a slew near 100 ps. No spare clock gate is placed. A fix that changes when a group of
 registers loads changes the enable logic in front of one of the RTL's 281 clock gates,
@@ -869,6 +972,11 @@ slices, 12 in the gaps between slices and 25 in the north strip, 1,541 cells of
 194.4 um2 in all (1.5% of the 104,184 placed cells). The farthest register lies 31.2 um
 from a spare of its kind (``checks/spare_reach.py``).
 
+From release 1.6 the stage aims at 30 um, since on ``r16-2`` a register moved 9 um after the
+spares went in and ended 41.0 um from its nearest NAND2. On ``r16-4`` there are 82 clusters of
+23 cells, 1,886 cells of 224.8 um2 in all (1.9% of the 100,498 cells), and the farthest
+register lies 31.7 um from a spare of its kind.
+
 Every input of a spare is tied through its cluster's tie cells, never to a rail, so a
 fix reconnects it in metal alone. NAND, AND-OR, XOR, buffer, inverter and the flop's D,
 SE and SI go to the TIELO net, and NOR and OR-AND to the TIEHI net, so that each gate's
@@ -883,6 +991,15 @@ lies between the leaf and the trunk. A flop with a tied clock would be unclocked
 the flow's endpoint check and sign-off reject, and on a leaf a spare flop is ready to
 use with the skew of the registers around it. The tree builder never sees them: they
 leave the clock net before the build and join a leaf after it, as the SRAMs do.
+
+A metal-only fix on this base changes the same masks as release 1.5's did. Every spare pin
+and every tie connection is on a cell's M1 pin, so a fix changes M1 and V1 where it lands
+on a spare or leaves a tie net, and M2, V2 and M3 for its links inside a cluster's reach.
+A link that leaves the reach or crosses a slice takes M4 and M5 with their vias, since the
+macros block M1 to M4 over a third of the core. Release 1.5's 56 nets used M2 to M5, and
+M6 and up stayed untouched, because the ECO router is held to M2 to M5. We adopt no further
+rule: holding the router to M2 to M4 would leave no way over a macro, and a tie rule
+cannot keep a landing off M1, where the pins are.
 
 No later stage may move, size, remove or reuse a spare:
 
@@ -904,7 +1021,8 @@ No later stage may move, size, remove or reuse a spare:
 Release 1.5 ECO
 ~~~~~~~~~~~~~~~
 
-Release 1.5 adds the drain hold (interface specification, section Drain hold on
+From release 1.6 the drain hold is in the RTL, and the files that this section names are
+those of commit ``fdd93ce``. Release 1.5 adds the drain hold (interface specification, section Drain hold on
 acknowledgment error) in metal alone on the release 1.4 database. The release 1.4 RTL,
 constraints and scripts stay as they are, and the RTL and bench change is
 ``eco/hold_on_error.patch``. The change needs two registers and 24 gates, which
@@ -976,18 +1094,21 @@ net had wires on M6 or above, which the mapping script checks, so V5 and everyth
 it stay as in release 1.4. The cells' pins are on M1, so M1 and V1 change where a
 connection lands on a spare or leaves a tie net.
 
-Open items kept from release 1.4, which a metal-only release cannot change:
+Release 1.6 closes the two items that release 1.5 kept from release 1.4: every bank keeps
+99.7% or more of its registers in its own slice, and every stage that times routed wires
+extracts as sign-off does. Still open:
 
-- Bank logic stands partly outside its slice: 35.8%, 53.0%, 41.5% and 29.4% of the
-  registers of banks 0 to 3 are inside their slices, and bank 3 keeps 1,844 of its 3,010
-  registers in the gap west of its slice, about 100 um from its last data macro. The tag
-  compare lost 16 to 61 ps by bank against release 1.3 and the return hop up to 85 ps,
-  though every path of both classes keeps more than 80 ps.
-- The flow times on the router's extraction, which read the worst port input 6 ps above
-  sign-off on release 1.4 (8.3 ps against 14.6 ps): the clock tree 2% fast and single port
-  nets up to 10% light. The ECO stage times on OpenROAD's extraction as sign-off does
-  (``flow/extract.tcl``); the next base layout should do the same in ``read_extracted``,
-  and its closing margins can then be set again.
+- The tag compare of banks 0 and 2 and the return hop of bank 2 fall short of release
+  1.3's slack (by 28.0, 54.1 and 36.7 ps). The tag macros of banks 0 and 2 lead their data
+  macros' clocks by about 30 ps less, and bank 2's worst return hop starts at a register
+  that fans out to every skid entry (record of the release 1.6 layout). Every path of both
+  classes keeps more than 135 ps.
+- Spare reach is measured in a straight line, across macros, which an M2 to M5 fix cannot
+  cross (review row P10).
+- Review rows H2 and H10 stay open as the change defines them, and the protocol model now
+  shows H2's case (interface specification, section Drain hold on acknowledgment error).
+- The SRAMs have only typical timing views, so every path and figure that touches them is
+  an estimate.
 
 Timing
 ------
@@ -1049,6 +1170,19 @@ Ports                                        External delay  Inside, 1.0 ns  Ins
 
 Port registers sit at their pins, except that ``dr_ready`` drives the drain output
 enables and the skid queue pointer, for which it has 559 ps.
+
+The mean arrival is taken at each corner over the clock pins of every register of the
+clock that captures on the rising edge, midway between the early and the late edge.
+Clock gates, dividers and the macros are no sinks and are left out, but the spare flops
+are in, since their clock pins sit on leaves of the tree. The constraints then name one
+register as the reference for the port delays: of all those registers, the one whose
+largest distance from the mean over the corners is smallest. The budgets therefore move
+with any change to the tree or to the set of registers, and not only with the port paths.
+In release 1.5 the two spare flops that the fix put into use, and the buffer that it
+added near the drain, moved the reference to another register 0.5 ps away, and the worst
+port input lost 0.5 ps on the same path. A change that touches the clock tree or adds or
+removes registers should therefore compare the reference register and the mean before
+and after (the timing report of the final stage names the reference pin).
 
 The lookup address is the one exception to the rule that nothing lies between the pins
 and the port registers. It is compared on its way in with the ingress queue and with the
@@ -1174,6 +1308,11 @@ the 30 ps rule for port registers limits. The tag compare keeps +37.4 ps, so the
 cycles are not the first limit of the next grade. These figures are a timing of the
 909 ps layout, not of a layout made for 833 ps.
 
+On the release 1.6 layout (``r16-4``) the worst class at 833 ps is again the port inputs,
+at -51.1 ps (4,696 endpoints), then the port outputs at -43.7 ps and the lookup port
+compare at -43.1 ps. The bank state improves to -1.2 ps and the tag compare keeps
++61.5 ps (record of the release 1.6 layout).
+
 Lookup latency
 ~~~~~~~~~~~~~~
 
@@ -1246,6 +1385,17 @@ estimate, so the ECO's hold repair is a planned step of every run. Setup repair 
 the fractional sizes, may be used by hold repair, where one stands for two or three
 buffers on a path that needs only delay.
 
+Up to release 1.5 the closing ECO stage repaired setup below 15 ps and hold below 8 ps:
+release 1.3's sign-off margins of +8.8 and +6.4 ps plus the 4 and 1.4 ps by which sign-off
+read below the flow's own extraction. From release 1.6 the flow extracts as sign-off does,
+and on ``r16-3`` its worst setup at SS, hold at FF and port input lay within 0.2 ps of
+sign-off's, so that allowance is gone and the margins stand for what the release keeps:
+release 1.5's +7.8 ps of setup and +10.1 ps of hold, plus 1 ps for the two timers. Setup
+needs no repair at the ECO (+24.6 ps on ``r16-4`` with a 15 ps margin), and hold repair to
+8 ps ends 2 to 3 ps higher, since each inserted delay cell overshoots: +10.3 ps at FF on
+``r16-4``. The settings therefore keep 15 and 8 ps, and a layout whose hold at FF ends
+below 11.1 ps on the flow's timing is named in its record with its paths.
+
 Scan
 ----
 
@@ -1277,6 +1427,13 @@ EPOCHS   Core flops   Per chain of 63    ``pclk``
 8        24,909       396                81
 16       33,377       530                81
 =======  ===========  =================  ===========
+
+On the release 1.6 layout (``r16-4``) the chains hold at most 351 flops and the scan wire
+is 92.4 mm. The longest link is 492 um, against 504 um in release 1.4, and it is a
+chain-end link: every ``clk`` chain starts and ends on an ingress data register at the
+west scan pins, so a chain whose piece lies under a subtree of bank 3 reaches it across
+the die. It is timed at the 10 ns shift clock and holds at FF like every other link, so
+it stays.
 
 At 4 epochs the chains stay below the limit of 450 flops with about 100 to spare. The
 real lengths come from the stitched layout and are held to the limit by the floorplan
