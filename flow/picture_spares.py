@@ -133,11 +133,14 @@ legend_y -= step
 legend_row(top, macro_layer, label_layer, legend_x, legend_y, f"SRAM ({len(placement.macros)})", text_height)
 legend_y -= 1.5 * step
 
-# The cluster nearest the die centre is repeated large below the legend with the cells between its own, so that its
-# kinds can be told apart. Each cell there is drawn a little smaller than it is, to keep neighbours apart.
+# The compact cluster nearest the die centre is repeated large below the legend with the cells between its own, so
+# that its kinds can be told apart. A cluster that legalization spread around a macro would show as a thin strip.
+# Each cell there is drawn a little smaller than it is, to keep neighbours apart.
 inset_width = 80.0
+inset_spread = 12.0  # um, widest and tallest cluster that the inset shows
 die_centre = db.DBox(*die).center()
-index = min(clusters, key=lambda index: bounds_of[index].center().distance(die_centre))
+compact = [index for index in clusters if max(bounds_of[index].width(), bounds_of[index].height()) <= inset_spread]
+index = min(compact or clusters, key=lambda index: bounds_of[index].center().distance(die_centre))
 bounds = bounds_of[index]
 magnification = min(inset_width / bounds.width(), (legend_y - step - die[1] - 2.0) / bounds.height())
 write(top, label_layer, f"cluster {index} at {magnification:.0f}x", legend_x, legend_y - text_height / 2,
