@@ -29,8 +29,8 @@ abstract and the boundary constraints are release 1.5's byte for byte, so the bl
 in where release 1.5 stood. Inside, every macro stands in a new place, turned over, and each
 bank's logic sits in its own slice (design plan, sections Bank slices and Hand-off
 floorplan). The GDS, netlist, SPEF, timing models and floorplan DEF are new. Its changes to
-these notes are in Release 1.6 below, and its figures come from the layout of run
-``r16-4``, which its sign-off run rebuilds.
+these notes are in Release 1.6 below, and its hand-off views and figures come from run
+``release-9`` (commit ``d7e9351``), whose layout equals that of ``r16-4``.
 
 The hand-off views of release 1.4, and every figure below, come from run ``release-7``,
 whose layout is that of run ``r14-5``; its sign-off results are given in the sign-off
@@ -274,7 +274,7 @@ views that changed are the GDS, the netlist, the SPEF, the three timing models a
 floorplan DEF.
 
 =========================================  ==============  ==============  ==============
-Figure (``r16-4``)                           SS              TT              FF
+Figure (``release-9``)                       SS              TT              FF
 =========================================  ==============  ==============  ==============
 ``clk`` mean insertion                     441.3           337.6           278.9
 ``clk`` registers, earliest to latest      419.5 to 468.1  317.9 to 358.8  260.1 to 301.9

@@ -544,14 +544,14 @@ From release 1.6 the four bank slices tile the core. Each slice is a quarter of 
 rectangles are fixed before the layout in ``flow/slices.csv``, which the placement, the
 bank report and the floorplan check all read:
 
-=====  ==========  ==========  =========  ============
-Bank   West (um)   East (um)   South (um) North (um)
-=====  ==========  ==========  =========  ============
-0      2.16        112.86      2.16       166.32
-1      112.86      223.56      2.16       166.32
-2      223.56      334.26      2.16       166.32
-3      334.26      444.96      2.16       166.32
-=====  ==========  ==========  =========  ============
+=====  ==========  ==========  ==========  ==========
+Bank   West (um)   East (um)   South (um)  North (um)
+=====  ==========  ==========  ==========  ==========
+0      2.16        112.86      2.16        166.32
+1      112.86      223.56      2.16        166.32
+2      223.56      334.26      2.16        166.32
+3      334.26      444.96      2.16        166.32
+=====  ==========  ==========  ==========  ==========
 
 Above the slices the north strip, 55.08 um deep, holds the shared units and every cell
 that serves more than one bank. Until release 1.5 the slices were 90.88 um wide with
@@ -1105,6 +1105,9 @@ extracts as sign-off does. Still open:
   classes keeps more than 135 ps.
 - Spare reach is measured in a straight line, across macros, which an M2 to M5 fix cannot
   cross (review row P10).
+- The cluster search may centre a cluster over a macro, and legalization then spreads its
+  cells to both sides: on ``r16-4`` clusters 56 and 81 span 39.4 and 37.6 um, against a
+  median of 6.8 um.
 - Review rows H2 and H10 stay open as the change defines them, and the protocol model now
   shows H2's case (interface specification, section Drain hold on acknowledgment error).
 - The SRAMs have only typical timing views, so every path and figure that touches them is

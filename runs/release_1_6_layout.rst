@@ -174,3 +174,10 @@ What was not checked
   sign-off's own report.
 - Spare reach is measured in a straight line between cell centres, across macros (review
   row P10).
+- Three spare clusters were centred over or beside macros, and legalization spread their
+  cells: clusters 56 and 81 over 39.4 and 37.6 um in x on both sides of the macro pair
+  ``data3`` of bank 1 and ``data0`` of bank 2, and cluster 70 over 15.5 by 13.0 um. The
+  median cluster spans 6.8 um. The reach counts each spare by itself, so every register
+  still has each kind within 31.7 um, but a fix that takes several cells from one of these
+  clusters would need longer wires. The cluster search does not keep centres off the
+  macros.

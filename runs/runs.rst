@@ -496,9 +496,74 @@ database. Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - 14,818
+   * - ``r16-1``
+     - ``aa1fd5879192``, the folded RTL
+     - release 1.6 floorplan, slices as regions: stopped at detailed routing, no access point on
+       6,592 macro pins (turned over, between the M4 tracks)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+   * - ``r16-2``
+     - ``aa1fd5879192``
+     - whole layout on sign-off's extraction: 45 west pins off release 1.5's, trunk branch
+       78.9 ps, one register 41.0 um from a spare
+     - +38.4
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 14,885
+   * - ``r16-3``
+     - ``aa1fd5879192``, layout scripts of ``731767c``
+     - whole layout; a spare flop's clock pin 74.3 ps at SS; sign-off without the release bars
+       (``r16-3-signoff``) passed every check that it ran but the record (setup moved 19.6 ps)
+     - +27.7
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 14,658
+   * - ``r16-4``
+     - ``aa1fd5879192``, layout scripts of ``8efdd05``
+     - spare flops on their leaves before the tree is sized: worst clock pin 67.9 ps; faults 17 of
+       17 without the release bars; ``record-3`` renewed ``runs/signoff.csv`` on it; release
+       layout
+     - +24.6 (sign-off +24.7)
+     - 0
+     - +10.3 (sign-off +10.4)
+     - 0
+     - 0
+     - 14,662
+   * - ``record-3``
+     - ``aa1fd5879192``, layout of ``r16-4``
+     - sign-off with --record on slack, power, size, routing and placement: renewed nine
+       figures of ``runs/signoff.csv``
+     - sign-off +24.7
+     - 0
+     - sign-off +10.4
+     - 0
+     - 0
+     - 14,662
+   * - ``release-9``
+     - ``d7e9351``, release 1.6
+     - make signoff from a fresh clone with --release: SIGNOFF PASS (30 checks, faults 17 of
+       17, record 20 of 20, 108 min); every own check passed; DEF and netlist equal to
+       ``r16-4``
+     - sign-off +24.7
+     - 0
+     - sign-off +10.4
+     - 0
+     - 0
+     - 14,662
 
 Records of the runs that decided something:
 
+- ``release_1_6_signoff.rst``: the run with the release bars of release 1.6, the record run and the flow against sign-off
+- ``release_1_6_layout.rst``: runs ``r16-1`` to ``r16-4``, the bank slices, the bank figures, clock, scan, spares and the headroom at 833 ps
+- ``release_1_6_function.rst``: the model, APB, mutant-proof and four-state reruns on the folded RTL, and the lost acknowledgment in the model
 - ``release_1_5_signoff.rst``: the run with the release bars of release 1.5 and the timing against release 1.4
 - ``release_1_5_eco.rst``: runs ``e15-1`` to ``e15-4`` and ``record-2``, the metal-only ECO of release 1.5
 - ``release_1_4_layout.rst``: runs ``r14-1`` to ``r14-5``, spare cells, bank fences and the bank figures

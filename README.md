@@ -8,22 +8,26 @@ returns the newest buffered bytes of a line so that the controller can merge rea
 APB holds configuration, status and counters. The block is one flat level,
 `sheathbill_pb`, in ASAP7, with 24 SRAM macros placed among the standard cells, on a
 447.12 x 223.56 um die. The core runs at 1.1 GHz (909 ps) for the DDR5-4400 grade.
-Release 1.5 adds a drain hold on an acknowledgment error, made in metal alone on the spare
-cells of release 1.4, which is a new base layout of release 1.3; release 1.2 is the
-1.0 GHz part.
+Release 1.6 is a new base layout for every mask, with release 1.5's function: the drain
+hold on an acknowledgment error is now in the RTL, each bank's logic stands in its own
+slice, and the flow times on the same extraction as sign-off. The outline, pins, pin order
+and the abstract are release 1.5's, so the block drops in where release 1.5 stood.
+Release 1.5 added the drain hold in metal alone on the spare cells of release 1.4, and
+release 1.2 is the 1.0 GHz part.
 
 ![Cells by unit](doc/images/placed.png)
 
-The release 1.4 layout of run r14-5, cells coloured by unit: four bank slices west to
-east, each with its four data macros in two pairs and its tag and mask macros along the
-south edge, the ingress, lookup and drain logic in the north strip below their pins (the
-bands along the edges), and the clock trunk in black along the strip. Each bank's write
-registers stand in the channels of its data pairs and the bays of its tag macro. Most
-gates carry no unit name after synthesis and are grey.
+The release 1.6 layout of run release-9 (the layout of r16-4), cells coloured by unit,
+with each bank's slice outlined in magenta: the four slices tile the core west to east,
+each with its data macros at its edges and back to back in its middle, its tag and mask
+macros along the south edge and its logic in the channels between the macros and the band
+above them. The ingress, lookup and drain logic stand in the north strip below their pins
+(the bands along the edges), with the clock trunk in black. Most gates carry no unit name
+after synthesis and are grey.
 
 ![Spare cells](doc/images/spares.png)
 
-The 67 spare clusters of the same layout, by kind, with the 40 um reach of each cluster
+The 82 spare clusters of the same layout, by kind, with the 40 um reach of each cluster
 as a diamond and one cluster enlarged.
 
 ![Routed window](doc/images/routed.png)
@@ -31,6 +35,58 @@ as a diamond and one cluster enlarged.
 A 24 by 16 um window of the routed north strip, M2 to M7. The congestion map of the same
 run is `doc/images/congestion.png`. The pictures are drawn by `flow/picture_units.py`,
 `flow/picture_spares.py`, `flow/picture_routed.py` and the report stage (`make pictures`).
+
+## Release 1.6
+
+Release 1.6 folds release 1.5's patch into `rtl/` and `tb/` (the bench equals the locked
+release 1.5 bench) and lays the design out again on a new floorplan (plan, section Bank
+slices): the four bank slices tile the core, every macro is turned over with its pins
+toward one of the two 21.91 um channels of its slice, neighbouring slices' macros meet back
+to back, and each bank's cells are held to their slice during global placement. Every
+stage that times routed wires reads OpenROAD's extraction, as sign-off does, and on the
+release layout the flow's worst setup at SS, hold at FF and port input lie within 0.1 ps of
+sign-off's. The slice was reviewed before the layout (design review, rows P1 to P12).
+The records are `runs/release_1_6_function.rst`, `runs/release_1_6_layout.rst` and
+`runs/release_1_6_signoff.rst`, and the release note is Sheathbill-PB release 1.6, in
+`doc/`.
+
+Release 1.6 is signed off by run release-9, `make signoff SIGNOFF_FLAGS=--release` in a
+fresh clone of commit d7e9351 with an empty build folder (108 min on a shared machine). Its
+final DEF and netlist equal those of the development layout r16-4 byte for byte, and
+sign-off gave **SIGNOFF PASS** with the release bars and an empty pending list: 30 checks
+passed, among them lock, equivalence with the synthesis, goals 11 of 11 (period, cell
+area, power at most 181.6 mW, IR drop), bench 16 of 16, coverage 100% lines and branches,
+mutants 26 of 30 and 19 of 20, gate simulation 24 of 24, DRC, LVS, faults 17 of 17 and
+record 20 of 20; frozen, antenna, rebuilt and levels had nothing to judge. Every own check
+passed on the release layout (own checks summary in the sign-off record). The sign-off
+results (in `doc/`) are release-9's.
+
+| Target | Limit | Release 1.5, run release-8 (fdd93ce) | Release 1.6, run release-9 (d7e9351) |
+|---|---|---|---|
+| `clk` period, functional mode | at most 0.909 ns (goal) | 0.909 ns | 0.909 ns |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | +7.8 ps (shift +838.9 ps) | +24.7 ps (shift +846.6 ps), `wr_data[458]` into an ingress entry |
+| hold at FF, TT, SS | slack at least 0 | +10.1, +16.0, +26.6 ps | +10.4, +16.3, +21.3 ps |
+| flow against sign-off: setup SS, hold FF, port input | within 1 ps | 0.7 ps on the port input (ECO stage) | 0.1, 0.0 and 0.1 ps (flow +24.6, +10.3, +24.6 ps) |
+| port registers around the mean arrival | 50 ps (sign-off), 30 ps (plan) | 18.0 ps; -15.8 to +11.4 ps at SS (own) | 15.6 ps; -14.6 to +15.5 ps at SS (own) |
+| clock-tree pin slew at SS, own clock report | 75 ps | 70.1 ps (sign-off's parasitics) | 67.9 ps (sign-off's parasitics) |
+| `clk` mean insertion SS, FF; OCV loss on the worst setup path | - | 473.9, 299.4 ps; 60.4 ps | 441.3, 278.9 ps; 56.6 ps |
+| ingress, drain, epoch gap, lookup latency | 990, 480, 45, 7 | 996, 500, 42, 6 | 996, 500, 42, 6 |
+| static IR drop | 2.5% | 2.42% VDD, 2.26% VSS (estimate) | 2.34% VDD, 2.23% VSS (estimate) |
+| power on the workload at TT | at most 181.6 mW (goal) | 181.6 mW (estimate) | 180.9 mW (estimate) |
+| standard cell area, spares included | at most 15,000 um2 (goal) | 14,817.5 um2 | 14,661.9 um2 |
+| registers of each bank in its slice | at least 90% (own) | 35.8%, 53.0%, 41.5%, 29.4% (release 1.4's layout) | 100.0%, 100.0%, 99.8%, 99.7% |
+| macro nets by bank | - | 91.6, 81.8, 75.4, 92.8 mm | 73.1, 67.7, 67.8, 81.5 mm |
+| spares, reach of the unused spares | every register within 40 um | 1,541 (27 used), 46.4 um worst, 168 registers beyond | 1,886 in 82 clusters, 31.7 um worst |
+| bench, coverage | every run, 90% | 16 of 16, 100% / 100% | 16 of 16, 100% / 100% |
+| mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 (release 1.5's five survivors) |
+| gate simulation, faults | every run, every fault | 24 of 24, 16 of 16 | 24 of 24, 17 of 17 |
+| scan chains, longest link | at most 450 flops each | 64, at most 352; 504 um | 64, at most 351; 492 um |
+| outline, pins, pin order, abstract | those of release 1.5 | - | equal (own base check; the abstract byte for byte) |
+| headroom at 833 ps | - | -63.5 ps (release 1.3) | -51.1 ps, port inputs first |
+
+The tag compare of banks 0 and 2 and the return hop of bank 2 keep less slack than in
+release 1.3 (the record of the release 1.6 layout names the paths and the cause); every
+path of both classes keeps more than 135 ps.
 
 ## Release 1.5
 
@@ -58,8 +114,8 @@ the patched synthesis, goals 16 of 16, bench 16 of 16, coverage 100% lines and
 branches, mutants 26 of 30 and 19 of 20, gate simulation 24 of 24, DRC, LVS, faults 16
 of 16 and record 20 of 20; antenna, rebuilt and levels had nothing to judge. Every own
 check passed on the ECO layout, the GDS layer comparison with release 1.4's among them.
-The sign-off results (in `doc/`) are release-8's, and release 1.4's are kept as
-Sheathbill-PB release 1.4 sign-off results.
+Its sign-off results are kept as Sheathbill-PB release 1.5 sign-off results, and release
+1.4's as Sheathbill-PB release 1.4 sign-off results (in `doc/`).
 
 ![The change](doc/images/eco_change.png)
 
@@ -220,7 +276,7 @@ check passed, and the run with the release bars (30 checks, faults 8 of 8) passe
 
 Each release is rebuilt from its own commit, in a fresh clone with an empty build folder.
 Head has changed the sources of every earlier release, so none of them can be rebuilt
-there. Head's `make signoff` signs off its own layout, which becomes release 1.6.
+there. Head's `make signoff` rebuilds and signs off release 1.6.
 
 | Release | Commit | Command |
 |---|---|---|
@@ -230,40 +286,39 @@ there. Head's `make signoff` signs off its own layout, which becomes release 1.6
 | 1.3 | 142a879 (design files), 72b1d50 (design files and bench, run release-6), 5a425ea (notes) | `make signoff SIGNOFF_FLAGS=--release` at 72b1d50 or 5a425ea |
 | 1.4 | be3b11c (design files, run release-7), 2aa3229 (notes) | `make signoff SIGNOFF_FLAGS=--release` at be3b11c or 2aa3229, as run release-7 did, or `make signoff-base SIGNOFF_FLAGS=--release` at fdd93ce |
 | 1.5 | fdd93ce (design files, run release-8), 330be2e (notes) | `make signoff SIGNOFF_FLAGS=--release` at fdd93ce, as run release-8 did (`SIGNOFF_FLAGS=--record` renews the record in a run of its own) |
-| 1.6 | head | `make signoff SIGNOFF_FLAGS=--release` |
+| 1.6 | d7e9351 (design files, run release-9), later commits (notes) | `make signoff SIGNOFF_FLAGS=--release` at d7e9351 or head, as run release-9 did (`SIGNOFF_FLAGS=--record` renews the record in a run of its own) |
 
 ## What is closed and what is open
 
-Closed: release 1.5 is signed off at 909 ps by run release-8 (SIGNOFF PASS of the ECO
-configuration with the release bars and an empty pending list), on a release 1.4 base
-rebuilt equal to release-7's. Every own check passed on the ECO layout (floorplan and
-scan targets, the base layout of release 1.3, reset X, SLVT share, scan shift through
-all 64 chains, the clock report in both modes at SS, TT and FF, utilization, the routed
-lookup latency, the spare reach in its ECO form and the GDS layers against release
-1.4's). The protocol model with the hold passes, and each of its two hold fixes taken out
-gives a counterexample (`make model`). Every bench run of the patched design passes in
-the four-state simulator (12 of 12, in the bench's own folder). Release 1.4 stays signed
-off by run release-7 and release 1.3 by run release-6.
+Closed: release 1.6 is signed off at 909 ps by run release-9 (SIGNOFF PASS with the
+release bars and an empty pending list, commit d7e9351). Every own check passed on the
+release layout: floorplan (every bank 99.7% or more of its registers in its slice, every
+macro pin on a track), base layout (outline, row grid, pins, abstract pins and pin order of
+release 1.5, macros of the release 1.6 floorplan), reset X, SLVT share, scan shift through
+all 64 chains, the clock report in both modes at SS, TT and FF (67.9 ps at worst),
+utilization, the routed lookup latency and the spare reach. The flow's worst setup at SS,
+hold at FF and port input lie within 0.1 ps of sign-off's. The protocol model with a lost
+tail acknowledgment passes, and its planted mistake gives a counterexample (`make model`);
+the APB sweeps, their planted faults, the mutant proofs and the four-state bench and its
+planted fault pass on the folded RTL (`runs/release_1_6_function.rst`), and the flow's
+spare guards catch 7 of 7 bad edits on the release 1.6 stages. Release 1.5 stays signed off
+by run release-8 and release 1.4 by run release-7.
 
-Open, not sign-off items: DRAIN_HELD stays 0 if the tail cannot retire during a hold with
-lines read ahead in the drain, and every CONTROL write sets bit 2, so firmware must repeat
-it (design review rows H2 and H10); the unused spares now leave 168 registers beyond 40 um
-of a spare of some kind (46.4 um at worst); setup at SS is +7.8 ps against release 1.4's
-+8.3 ps on the same path, whose port delay now counts from another reference register;
-the flow's own extraction, which reads port inputs up to 9 ps off sign-off's, is kept in
-the release 1.4 base and is to give way to OpenROAD's, as the ECO stage uses, in the next
-base layout; the five mutant survivors (none in the new logic) listed in `tb/README.rst`
-and the release 1.5 record; the APB edge rule, which the bench checks only through
-ACK_ERRORS and ACK_ERROR and only as simulation gives it; the drain's guard against
-issuing while a write of its epoch is in a bank pipeline, which no bench run reaches; the
-SRAM views, which are typical-only, so timing through the macros, power, IR drop and the
-timing models are estimates; the bank state and return registers, which still stand
-partly in the gaps beside their slices (29% to 53% of each bank's registers inside its
-slice), and the tag compare and return hop, which lost up to 61 and 85 ps to the write
-register fences of release 1.4 (all above +80 ps), which a metal-only release cannot move;
-the longest scan links (504 um) and the scan wire after routing, not measured net by net.
-`make apb-runs`, `make apb-faults` and `make mutants-proof` were not rerun on the patched
-design.
+Open, not sign-off items: the tag compare of banks 0 and 2 and the return hop of bank 2
+keep less slack than release 1.3's (by 28.0, 54.1 and 36.7 ps; the tag macros of banks 0
+and 2 lead their data macros by about 30 ps less, and every path of both classes keeps
+more than 135 ps); the spare reach is measured in a straight line, across macros, which an
+M2 to M5 fix cannot cross (review row P10), and two spare clusters centred over macros
+are spread over about 38 um (the median spans 6.8 um); DRAIN_HELD stays 0 while a line read ahead
+waits for a tail that cannot retire, which the protocol model now shows and no bench run
+reaches, and every CONTROL write sets bit 2 (review rows H2 and H10); the five mutant
+survivors (none in the drain hold) listed in `tb/README.rst` and the release 1.6 function
+record; the APB edge rule, which the bench checks only through ACK_ERRORS and ACK_ERROR and
+only as simulation gives it; the drain's guard against issuing while a write of its epoch
+is in a bank pipeline, which no bench run reaches; the SRAM views, which are typical-only,
+so timing through the macros, power, IR drop and the timing models are estimates; the scan
+wire after routing, not measured net by net. `runs/signoff.csv` still holds the figures of
+release 1.5's ECO configuration, which head no longer has.
 
 The closure of release 1.0 from the baseline run on the freeze layout is recorded in
 `runs/`: the baseline sign-off (`runs/baseline_signoff.rst`), the port register feeds
@@ -279,10 +334,10 @@ runs table (`runs/runs.rst`). The ECO stage's guards were seen to fail on bad in
 | `rtl/` | SystemVerilog RTL, one module per file; `sheathbill_pb.sv` is the top |
 | `tb/` | testbench, reference model, scoreboard and the macro and cell simulation models |
 | `constraints/` | SDC for the functional and scan shift modes, and the views' constraints |
-| `flow/` | layout stages as OpenROAD Tcl scripts, one per stage, and the metal-only ECO stage |
+| `flow/` | layout stages as OpenROAD Tcl scripts, one per stage, the bank slices (`slices.csv`) and the metal-only ECO stage |
 | `tools/` | synthesis script and the make includes of the team's tools (see `tools/README.rst`) |
 | `signoff/` | sign-off configurations (the layout and the mutant proofs), the locked limits and the pending list |
-| `checks/` | the project's own checks: floorplan and scan targets, base layout against release 1.3, reset X, SLVT share, scan shift, clock report, utilization, routed lookup latency, spare reach, GDS layers against a release, pin order and view read-back |
+| `checks/` | the project's own checks: floorplan, slice and scan targets, base layout against release 1.5 and the release 1.6 macro places, reset X, SLVT share, scan shift, clock report, utilization, routed lookup latency, spare reach, GDS layers against a release, pin order and view read-back |
 | `tests/cases/` | bad inputs that each own check must fail on, planted by sign-off at a release, and the flow's spare guard cases |
 | `tests/faults/` | planted RTL faults that the bench's APB test and the four-state member-gate assertions must fail on (patches, not design changes) |
 | `model/` | Murphi models of the epoch protocol and the bank pipeline |
