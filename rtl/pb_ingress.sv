@@ -194,7 +194,9 @@ module pb_ingress
 
   assign close_epoch = barrier_close | park_close | idle_close;
 
-  assign idle_expired = (idle_cycles != '0) & (idle_count == idle_cycles - 16'd1);
+  // The count stops at its top value and is compared with "at least", so an
+  // IDLE_CYCLES written below the idle time already passed expires at once.
+  assign idle_expired = (idle_cycles != '0) & (idle_count >= idle_cycles - 16'd1);
   assign idle_start = ~idle_pending & ~arrive & head_nonempty & idle_expired;
   assign flush_pending_next = flush_req | (flush_pending & ~closing_done);
   assign idle_pending_next = idle_start | (idle_pending & ~closing_done);
@@ -209,7 +211,7 @@ module pb_ingress
       idle_pending <= idle_pending_next;
       if (arrive || !head_nonempty || idle_pending || idle_expired) begin
         idle_count <= '0;
-      end else begin
+      end else if (idle_count != '1) begin
         idle_count <= idle_count + 16'd1;
       end
     end

@@ -1447,15 +1447,46 @@ module sheathbill_pb_tb;
     if (value[15] !== 1'b0 || value[3:0] != value[7:4])
       model.fail($sformatf("STATUS %h with lines buffered in the open epoch", value));
     apb_read(REG_CLOSED, closed);
+
+    // The timer turned on below the idle time that has passed closes the epoch at once
+    drained = board.drain_cycle.size();
+    apb_write(REG_IDLE, idle);
+    last = board.cycle;
+    while (board.drain_cycle.size() == drained && board.cycle < last + idle + 400)
+      wait_cycles(1);
+    first_drain = (board.drain_cycle.size() > drained) ? board.drain_cycle[drained] : -1;
+    if (first_drain < 0 || first_drain > last + 64)
+      model.fail($sformatf("idle close: IDLE_CYCLES %0d set after 3000 idle edges at %0d, first drain at %0d", idle, last, first_drain));
+    wait_drained();
+
+    // The same after more idle edges than the 16-bit field holds
+    apb_write(REG_IDLE, 0);
+    tag = fresh_tag();
+    drained = board.drain_cycle.size();
+    put_write(line_address(1, 42, tag), '1);
+    wait_writes();
+    // Lookups keep the watchdog quiet and are no writes for the idle timer
+    for (int i = 0; i < 11; i++) begin
+      put_lookup(line_address(1, 42, tag));
+      wait_cycles(6000);
+    end
+    apb_write(REG_IDLE, 32'hFF00);
+    last = board.cycle;
+    while (board.drain_cycle.size() == drained && board.cycle < last + 400)
+      wait_cycles(1);
+    first_drain = (board.drain_cycle.size() > drained) ? board.drain_cycle[drained] : -1;
+    if (first_drain < 0 || first_drain > last + 64)
+      model.fail($sformatf("idle close: IDLE_CYCLES %0d set after 66000 idle edges at %0d, first drain at %0d", 32'hFF00, last, first_drain));
+    apb_write(REG_IDLE, 0);
     drain_all();
-    apb_expect(REG_CLOSED, closed + 1);
+    apb_expect(REG_CLOSED, closed + 2);
     check_quiet_status();
 
     // A flush with no line in the open epoch does nothing
     drained = board.drain_cycle.size();
     request_flush();
     wait_cycles(200);
-    apb_expect(REG_CLOSED, closed + 1);
+    apb_expect(REG_CLOSED, closed + 2);
     if (board.drain_cycle.size() != drained)
       model.fail("a flush of an empty epoch drained something");
     check_quiet_status();
