@@ -168,7 +168,7 @@ interface specification, section Resets.
 APB
 ---
 
-The APB3 port has a 12-bit word address and 32-bit data on ``pclk``. The register map,
+The APB3 port has a 12-bit byte address and 32-bit data on ``pclk``. The register map,
 the reset values and the error responses are in the interface specification, section
 Registers. ``apb_pwdata[31:16]`` is not read, because no writable register is wider than
 16 bits.
@@ -515,8 +515,9 @@ The DDR5 controller must meet these rules:
 - Each line taken on ``dr_`` is acknowledged once, with ``ack_valid`` high for one cycle
   and ``ack_epoch`` equal to the line's ``dr_epoch``, any number of cycles later.
 - Into each pending read the controller merges every ``dr_`` line of that address that it
-  accepted between the lookup request and its response, with the response's masked bytes
-  taking precedence, because such a line can be missing from the response.
+  accepted from the edge that accepts the lookup to the edge at which its response is
+  seen, both included, with the response's masked bytes taking precedence, because such a
+  line can be missing from the response.
 - ``dr_ready`` comes from a register, or from logic that does not wait for this cycle's
   ``dr_valid``, because inside the block it drives the drain output enables in the same
   cycle.

@@ -112,9 +112,14 @@ A close happens for one of these reasons:
 - a write with ``wr_barrier`` high closes the epoch after itself, whether or not it
   carries byte enables (``wr_be`` zero makes it a barrier alone);
 - a flush requested through the CONTROL register closes the epoch after every write
-  accepted before the APB write that requested it, if the open epoch holds any line;
+  accepted up to the edge after the edge at which that CONTROL write acts (APB
+  accesses), if the open epoch holds any line by then: a write accepted at that next
+  edge lands in the flushed epoch, and if the open epoch was empty until then the flush
+  closes that write's epoch;
 - the idle timer closes it after IDLE_CYCLES consecutive cycles with no write
-  accepted, if the open epoch holds any line;
+  accepted, counted from the cycle in which the open epoch holds a line (four cycles
+  after its first write when the bank is free), so the close comes IDLE_CYCLES + 4 idle
+  cycles after the first write of an epoch;
 - a write whose set is full in its bank closes the open epoch just ahead of itself, if
   that epoch holds any line (an implicit close, described under Full sets).
 
@@ -122,13 +127,16 @@ A barrier always creates a new epoch number, even if the epoch it closes holds n
 so that the controller can see the barrier count. An epoch without lines sends nothing
 on ``dr_`` and retires at once. At most ``EPOCHS`` epochs are in flight (open, closed,
 or draining). A close that would exceed this waits, and while it waits the block
-accepts writes up to its queue capacity and then holds ``wr_ready`` low.
+accepts writes up to its queue capacity and then holds ``wr_ready`` low. The queue holds
+eight writes, a waiting barrier write included; while a flush or idle close waits,
+``wr_ready`` is low.
 
 The guarantees, which the testbench checks:
 
 - Barrier order: a write accepted at or before a barrier write lands in an epoch with a
   lower number (in sequence, counting wraps) than any write accepted after it. The same
-  holds for a flush around the APB write that requested it.
+  holds for a flush, between the writes accepted up to the edge after the acting edge of
+  its CONTROL write and those accepted later.
 - Same-line order: of two writes to one line address, the later one never lands in an
   earlier epoch.
 - Drain order: every line of epoch E is handed over on ``dr_`` and acknowledged before
@@ -188,15 +196,19 @@ seen, so their order against the lookup is free.
 A line can be handed over on ``dr_`` after the lookup is accepted and before it is
 answered, and the response then misses it or returns only the bytes still buffered.
 The controller must therefore merge into each pending read every ``dr_`` line of the
-same address that it accepted between the lookup request and its response, with the
-response's masked bytes taking precedence, because they are at least as new.
+same address that it accepted from the edge that accepts the lookup to the edge at which
+its response is seen, both included, with the response's masked bytes taking
+precedence, because they are at least as new; merging a line handed over at either end
+is therefore harmless.
 
 Latency. Without contention, ``lk_rsp_valid`` is seen high at the sixth rising edge
-after the edge that accepted the request, from every bank. The limit is seven. A
-lookup can wait longer when a write to the same line accepted no later than the lookup
-is still waiting to start or is parked, when an older lookup waits, or when a write or
-drain that has waited eight cycles for the bank goes first. Lookups never starve
-writes or drains: the block then lowers ``lk_req_ready``.
+after the edge that accepted the request, from every bank. The limit is seven. A lookup
+is uncontended when no write was granted its bank in the cycle before and no write or
+drain that has waited eight cycles wants that bank; a write granted the cycle before
+adds one edge. A lookup can wait longer when a write to the same line accepted no later
+than the lookup is still waiting to start or is parked, when an older lookup waits, or
+when a write or drain that has waited eight cycles for the bank goes first. Lookups
+never starve writes or drains: the block then lowers ``lk_req_ready``.
 
 Drain
 -----
@@ -213,9 +225,9 @@ cycle and ``ack_epoch`` equal to ``dr_epoch``, any number of cycles later. The t
 retires when it is closed, every one of its lines has been handed over and
 acknowledged, and no write of it is still in progress. Then the next epoch's first
 line is offered. With the next epoch closed and buffered, the gap from the tail's last
-handshake to the next epoch's first is at most the acknowledgment latency plus 5 cycles
-(45 cycles at a 40-cycle acknowledgment latency) when the controller holds ``dr_ready``
-high.
+handshake to the next epoch's first is at most the larger of the acknowledgment latency
+plus 5 cycles and 9 cycles (45 cycles at a 40-cycle acknowledgment latency) when the
+controller holds ``dr_ready`` high.
 
 An acknowledgment is an error when its epoch is not the tail's or when every line of the
 tail that was handed over has already been acknowledged. It is then counted in
@@ -275,7 +287,9 @@ Requests that meet
      - taken after the barrier close; if the epoch opened by the barrier holds no line,
        the flush or idle close does nothing
    * - flush or idle close and an incoming write in the same cycle
-     - the write is accepted first and lands in the closed epoch
+     - the write is accepted first and lands in the closed epoch; a flush closes the
+       epoch after the writes accepted up to the edge after the acting edge of its
+       CONTROL write
    * - close with ``EPOCHS`` epochs in flight
      - waits until the tail retires
    * - drain handshake and lookup of the same line
@@ -350,9 +364,10 @@ therefore varies from one access to the next; only the count after R is fixed.
 Registers
 ---------
 
-Registers are 32 bits wide, in the core domain, at word addresses. An access to an
-unmapped address, or a write to a read-only register other than the counters, ends with
-``apb_pslverr`` high and changes nothing. An access takes several ``pclk`` cycles,
+Registers are 32 bits wide, in the core domain. ``apb_paddr`` is a byte address; an
+address that is not a multiple of 4 is unmapped. An access to an unmapped address, or a
+write to a read-only register other than the counters, ends with ``apb_pslverr`` high
+and changes nothing. An access takes several ``pclk`` cycles,
 because it crosses into the core clock domain and back. It acts in the core at a single
 ``clk`` edge, which APB accesses gives.
 
@@ -387,7 +402,8 @@ because it crosses into the core clock domain and back. It acts in the core at a
      - RO
      - 0x0000_8100
      - bits 3:0 head (open epoch), 7:4 tail, 12:8 epochs in flight, 13 flush pending,
-       14 a write is parked, 15 buffer empty (no line buffered and no write in progress),
+       14 a write is parked, 15 buffer empty: no write queued, every closed epoch retired
+       and no line in the open epoch,
        16 DRAIN_HELD (release 1.5): the drain hold is in force and no taken line is left
    * - 0x010
      - EPOCHS
@@ -435,8 +451,18 @@ because it crosses into the core clock domain and back. It acts in the core at a
      - 0
      - writes parked on a full set
 
-Counters are 32 bits and wrap. A write of any value to a counter clears it. An event at
-the edge at which that write acts is counted after the clear, so the counter then reads 1.
+Bits not listed read 0 and ignore writes.
+
+Counters are 32 bits and wrap. A write of any value to a counter clears it. An event
+counted at the edge at which that write acts is counted after the clear, so the counter
+then reads 1. The counting edge of each counter:
+
+- WRITES, LOOKUPS and LINES_DRAINED: the edge after the handshake, so a write accepted
+  one edge before the clear acts reads 1 after it;
+- ACKS and ACK_ERRORS: the edge after the one that samples the acknowledgment;
+- LOOKUP_HITS: the edge at which the response is seen;
+- EPOCHS_CLOSED and PARKS: internal edges.
+
 STATUS reads 0x0000_8100 after reset: the buffer is empty, head and tail are 0, and the
 open epoch counts as one epoch in flight.
 
@@ -495,9 +521,10 @@ bit sees the block of release 1.4.
 - A core reset clears HOLD_ON_ERROR and the hold at the edge at which it acts. An APB
   reset alone leaves both, like the other registers.
 
-A line taken at edge T is offered with ``dr_valid`` from edge T+5 at the earliest, and
-exactly then when the skid queue holds no older line and the port register is free.
-After a release at C the first new line is therefore offered at C+7 at the earliest.
+A line taken at edge T is offered at edge T+5 at the earliest, and exactly then when the
+skid queue holds no older line and the port register is free: ``dr_valid`` is high after
+edge T+5, so the first handshake is at T+6 at the earliest (C+8 after a release at C,
+whose first new line is offered at C+7 at the earliest).
 
 Where two events meet on one edge E:
 
@@ -575,16 +602,24 @@ falls, and acknowledgments are ignored from then on.
 The core reset discards data that the host may regard as persistent: the integration
 notes require that the controller treats a core reset of the buffer as a loss of the
 buffered epochs and resets the acknowledgment source with it. A lookup accepted before
-the reset is not answered. A line offered on ``dr_`` but not yet taken is withdrawn.
+the reset is not answered, except that a response can still be seen at the third
+``clk`` edge after ``rst_n`` falls. A line offered on ``dr_`` but not yet taken is
+withdrawn.
 
 After a core reset the first write, lookup and handshake can take place at the first
-edge at which the ready output is high again. After an APB reset alone, the first access
-can start at the first ``pclk`` edge after ``presetn`` has been high for two edges.
+edge at which the ready output is high again. After a core reset, the first APB access
+can have its setup phase sampled at the third ``pclk`` edge after the core leaves reset
+(the second ``clk`` edge after ``rst_n`` rises). After an APB reset alone, the first
+access can have its setup phase sampled at the third ``pclk`` edge after ``presetn``
+rises.
 
-While the core is in reset, an APB access completes within three ``pclk`` cycles with
-``apb_pslverr`` high. A core reset that begins during an access makes it end with
-``apb_pslverr`` high, whether the register access has reached the core or not; a write
-may or may not have taken effect, but the reset clears it in any case.
+While the core is in reset, an APB access completes within three ``pclk`` cycles of the
+edge that samples its setup phase, with ``apb_pslverr`` high. A core reset that begins
+during an access makes it end with ``apb_pslverr`` high, whether the register access has
+reached the core or not, unless the access acted before the reset and completes by the
+third ``pclk`` edge after the reset acts (the second ``clk`` edge after ``rst_n``
+falls); it then ends normally with that edge's data. A write may or may not have taken
+effect, but the reset clears it in any case.
 
 Test mode
 ---------
