@@ -119,7 +119,8 @@ A close happens for one of these reasons:
 - the idle timer closes it after IDLE_CYCLES consecutive cycles with no write
   accepted, counted from the cycle in which the open epoch holds a line (four cycles
   after its first write when the bank is free), so the close comes IDLE_CYCLES + 4 idle
-  cycles after the first write of an epoch;
+  cycles after the first write of an epoch; an IDLE_CYCLES written below the idle time
+  already counted, whatever that time, lets the timer expire at once;
 - a write whose set is full in its bank closes the open epoch just ahead of itself, if
   that epoch holds any line (an implicit close, described under Full sets).
 
