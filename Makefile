@@ -101,7 +101,7 @@ $(RESULTS_DIR)/spares.odb: $(STAMP_DIR)/spares.sha256
 	$(call run_stage,spares)
 
 $(STAMP_DIR)/scan_stitch.sha256: $(RESULTS_DIR)/spares.odb FORCE
-	$(call layout_stamp,flow/scan_stitch.tcl $(FLOW_COMMON) $(STAMP_DIR)/spares.sha256)
+	$(call layout_stamp,flow/scan_stitch.tcl flow/synchronizers.tcl $(FLOW_COMMON) $(STAMP_DIR)/spares.sha256)
 $(RESULTS_DIR)/scan_stitch.odb: $(STAMP_DIR)/scan_stitch.sha256
 	$(call run_stage,scan_stitch)
 

@@ -1,6 +1,7 @@
 set flow_dir [file join [file dirname [file dirname [file normalize [info script]]]] flow]
 source [file join $flow_dir settings.tcl]
 source [file join $flow_dir pin_order.tcl]
+source [file join $flow_dir synchronizers.tcl]
 
 # TARGETS
 # From the specification (sections Physical requirements and Targets) and the plan (section Floorplan). The outline
@@ -12,6 +13,7 @@ set top_supply_target M9
 set chain_targets {clk 63 pclk 1}
 set chain_length_target 450
 set slice_share_target 90.0            ;# % of each bank's registers inside the bank's own slice
+set sync_distance_target 10.0          ;# um between the centres of a synchronizer's two stages
 
 set failures 0
 proc fail {message} {
@@ -288,6 +290,34 @@ dict for {bank box} $slice_boxes {
     puts $line
   }
 }
+
+# SYNCHRONIZER STAGES
+# Each first stage must stand beside the flop that it feeds, so that the wire between them stays short.
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+set sync_stages 0
+foreach inst [$block getInsts] {
+  if {![regexp $sync_first_stage [$inst getName]]} continue
+  incr sync_stages
+  set second [sync_second_stage $inst]
+  if {$second eq ""} {
+    fail "synchronizer first stage [$inst getName] feeds no single flop"
+    continue
+  }
+  lassign [center $inst] x0 y0
+  lassign [center $second] x1 y1
+  set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  if {$distance > $sync_distance_target} {
+    fail [format "synchronizer stages %s and %s stand %.1f um apart, over %g um" [$inst getName] \
+      [$second getName] $distance $sync_distance_target]
+  }
+}
+if {!$sync_stages} {
+  fail "no synchronizer first stage matches $sync_first_stage"
+}
+puts "synchronizers: $sync_stages first stages checked"
 
 # SCAN CHAINS
 # Chains are followed from scan_in to scan_out through the buffers and inverters that repair may have added.

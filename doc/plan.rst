@@ -283,6 +283,12 @@ seen in ``pclk``. Each is bounded by ``set_max_delay`` of 1 ns, one core period 
 release 1.2 and well inside the two periods of the synchronizers at 909 ps, and no
 multicycle path is planned.
 
+The two flops of each synchronizer stand side by side. The layout moves each first stage
+beside the flop that it feeds before it legalizes the stitched placement, and the
+floorplan check holds the centres of the two within 10 um, so that the wire between them
+takes nothing from the time to resolve and both hang on the same part of their clock's
+tree. The crossing's own wire runs ahead of the first stage, inside the 1 ns bound.
+
 Sizing
 ------
 

@@ -1,4 +1,5 @@
 source [file join [file dirname [file normalize [info script]]] load.tcl]
+source [file join $flow_dir synchronizers.tcl]
 
 open_stage spares
 
@@ -174,6 +175,25 @@ foreach flops $chain_flops domain $chain_domains {
   incr chain
 }
 close $report
+
+# SYNCHRONIZER STAGES
+# Global placement draws a synchronizer's first stage toward the other domain, which drives it. Each first stage is
+# moved beside the flop that it feeds, so that the wire between the two stages, which takes from the time to
+# resolve, stays short and both stages hang on the same part of their clock's tree. The crossing's wire then runs
+# ahead of the first stage, where the crossing's max delay bounds it. The legalizing below settles the places.
+foreach inst [$block getInsts] {
+  if {![regexp $sync_first_stage [$inst getName]]} continue
+  set second [sync_second_stage $inst]
+  if {$second eq ""} {
+    error "synchronizer first stage [$inst getName] feeds no single flop"
+  }
+  lassign [$inst getLocation] x0 y0
+  lassign [$second getLocation] x y
+  set x [expr {$x - [[$inst getMaster] getWidth]}]
+  $inst setLocation $x $y
+  puts [format "Synchronizer: %s moved %.1f um to %s" [$inst getName] \
+    [expr {(abs($x - $x0) + abs($y - $y0)) / $dbu}] [$second getName]]
+}
 
 # LEGAL PLACEMENT
 # The stitched placement is legalized here, so the floorplan check in CI sees every cell on a site. Repair moves

@@ -173,6 +173,14 @@ needs = ["build/flow/final/sheathbill_pb.def"]
 release = true
 
 [[fault]]
+name = "sync_stages_apart"
+build = "python3 tests/cases/move_sync_stage.py build/flow/final/sheathbill_pb.def"
+command = "make own-floorplan"
+says = "synchronizer stages u_apb.u_core_reset_sync.meta"
+needs = ["build/flow/final/sheathbill_pb.def"]
+release = true
+
+[[fault]]
 name = "pin_moved_one_track"
 build = "python3 tests/cases/move_pin.py build/flow/final/sheathbill_pb.def"
 command = "make own-base"
