@@ -339,34 +339,33 @@ reaches a spare or leaves a tie net. The views are rebuilt from the release 1.5 
 the timing models, netlist, SPEF and GDS change, and the abstract's pins and the
 pin-order file are those of release 1.4.
 
-Metal-only fixes on the release 1.6 base
+Metal-only fixes on the release 1.7 base
 ----------------------------------------
 
-Release 1.6 is a new base layout with the drain hold in its RTL, and it carries spare
-cells from the same spare stage as release 1.4. A later function fix can therefore be
-made in metal alone on the release 1.6 database, as release 1.5 was made on release
-1.4's. No such fix is open. These notes say how one would be made with the ECO stage of
-``eco.mk``.
+Release 1.7 is a new base layout, and it carries spare cells from the same spare stage as
+release 1.4. A later function fix can therefore be made in metal alone on the release 1.7
+database, as release 1.5 was made on release 1.4's. No such fix is open. These notes say
+how one would be made with the ECO stage of ``eco.mk``.
 
-The fix keeps the release 1.6 RTL, testbench, constraints and layout scripts as they
-are, so that the base stages rebuild the release 1.6 database exactly. It adds these
+The fix keeps the release 1.7 RTL, testbench, constraints and layout scripts as they
+are, so that the base stages rebuild the release 1.7 database exactly. It adds these
 files, where NAME is the fix's name:
 
 ===================================  =====================================================
 File                                 Contents
 ===================================  =====================================================
-``eco/NAME.patch``                   the RTL and testbench change against the release 1.6
+``eco/NAME.patch``                   the RTL and testbench change against the release 1.7
                                      sources, which make applies to a copy
 ``eco/NAME.map``                     the change written in spare cells, on the nets of the
-                                     release 1.6 final netlist
-``eco/release_1_6.sha256``           the sums of the release 1.6 final DEF and netlist
+                                     release 1.7 final netlist
+``eco/release_1_7.sha256``           the sums of the release 1.7 final DEF and netlist
 ``signoff/sheathbill_pb-NAME.toml``  the ECO sign-off configuration
 ===================================  =====================================================
 
 Spare map
 ~~~~~~~~~
 
-The map has the format of ``eco/hold_on_error.map`` at commit ``fdd93ce``. Each line is
+The map has the format of release 1.5's ``eco/release_1_5/hold_on_error.map``. Each line is
 one of three kinds, and ``#`` starts a comment. We group the cells by function under
 comments in capitals, as that map does.
 
@@ -384,7 +383,7 @@ Line                                   Meaning
 =====================================  =====================================================
 
 An anchor is a list of instances, whose mean place is taken, or a place ``x,y`` in um.
-Net names are those of the release 1.6 netlist, and a name that a map cell drives (on
+Net names are those of the release 1.7 netlist, and a name that a map cell drives (on
 ``Y`` or ``QN``) and that the netlist lacks is a new net, named with ``ECO_PREFIX``
 (``eco_NAME`` by default). A net that already has wires on ``ECO_KEEP_LAYERS`` (M6 and M7)
 is refused. The mapping script shows by simulation that the mapped netlist gives every
@@ -395,12 +394,12 @@ written beside the spare report.
 Base sums
 ~~~~~~~~~
 
-The sums are written once, from the final layout of the release 1.6 sign-off run, in
+The sums are written once, from the final layout of the release 1.7 sign-off run, in
 that run's build folder:
 
 .. code-block:: text
 
-   make eco-base-sums ECO_BASE=eco/release_1_6.sha256
+   make eco-base-sums ECO_BASE=eco/release_1_7.sha256
 
 Every ECO layout target rebuilds the base and compares its final DEF and netlist with
 these sums first. It stops when either differs, because the change would then not fit
@@ -410,7 +409,7 @@ Make targets
 ~~~~~~~~~~~~
 
 Every target below needs ``ECO_NAME=NAME``, and every one from ``eco-layout`` on also
-needs ``ECO_BASE=eco/release_1_6.sha256``. Each fails with a message when one is
+needs ``ECO_BASE=eco/release_1_7.sha256``. Each fails with a message when one is
 missing. They run in this order:
 
 ========================  ===============================================================
@@ -444,8 +443,8 @@ ECO sign-off configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The configuration is a copy of ``signoff/sheathbill_pb.toml`` with the same limits, and
-release 1.5's ``signoff/sheathbill_pb-eco.toml`` at ``fdd93ce`` is the example. The copy
-differs in these entries:
+release 1.5's configuration is the example (``eco/release_1_5/sheathbill_pb-eco.toml``,
+which runs at ``fdd93ce``). The copy differs in these entries:
 
 - ``design`` names ``$eco_dir/src/design.json``, and ``[files]`` the ECO synthesis,
   final DEF and GDS in ``build/eco``.
@@ -462,12 +461,13 @@ differs in these entries:
   ``SYNTH_DIR=build/eco/synth`` and ``OWN_DIR=build/eco/own_checks``. The RTL fault
   patches are written again against the patched copy. Release 1.5 also planted a used
   spare flop put back on its tie net (floorplan check) and a moved base cell (frozen),
-  whose generators are at ``fdd93ce`` and must be given the fix's own cell names.
+  whose generators are kept in ``eco/release_1_5/`` and must be given the fix's own cell
+  names.
 
 GDS layer comparison
 ~~~~~~~~~~~~~~~~~~~~
 
-``eco-own`` compares the ECO GDS with the rebuilt release 1.6 GDS layer by layer
+``eco-own`` compares the ECO GDS with the rebuilt release 1.7 GDS layer by layer
 (``make gds-layers``). Every base layer (below M1, with the local interconnect and V0)
 and every layer of ``ECO_KEEP_LAYERS``, M8 and M9 must be unchanged. The table of shapes
 that differ on each layer is written to ``build/eco/own_checks/gds_layers.txt``. It gives

@@ -851,18 +851,18 @@ reached it (``runs/runs.rst``), ``freeze-1`` included.
 From release 1.6 the cuts run along the seams where two slices' macros meet, and there M4
 crosses only above and below the data row and in the gap over the tag and mask row. Each
 seam then has 5,369 M4 and M6 tracks, or about 4,200 after the hold-back. On the placement
-of ``r16-4``:
+of the release 1.7 layout (``r17-3``):
 
 ==========  ======  =========  =====  =========  ==============
 Cut         x (um)  Bus wires  Other  Scan only  M4 + M6 tracks
 ==========  ======  =========  =====  =========  ==============
-bank 0|1    112.9   1,229      283    134        5,369
-bank 1|2    223.6   1,425      826    90         5,369
-bank 2|3    334.3   1,229      639    73         5,369
+bank 0|1    112.9   1,222      295    124        5,369
+bank 1|2    223.6   1,459      815    87         5,369
+bank 2|3    334.3   1,229      646    73         5,369
 ==========  ======  =========  =====  =========  ==============
 
-The busiest seam puts 2,341 nets on 56% of its tracks after the hold-back, and the global
-route of ``r16-4`` left no edge short of tracks.
+The busiest seam puts 2,361 nets on 56% of its tracks after the hold-back, and the global
+route of ``r17-3`` left no edge short of tracks.
 
 RTL freeze
 ~~~~~~~~~~
@@ -979,9 +979,10 @@ slices, 12 in the gaps between slices and 25 in the north strip, 1,541 cells of
 from a spare of its kind (``checks/spare_reach.py``).
 
 From release 1.6 the stage aims at 30 um, since on ``r16-2`` a register moved 9 um after the
-spares went in and ended 41.0 um from its nearest NAND2. On ``r16-4`` there are 82 clusters of
-23 cells, 1,886 cells of 224.8 um2 in all (1.9% of the 100,498 cells), and the farthest
-register lies 31.7 um from a spare of its kind.
+spares went in and ended 41.0 um from its nearest NAND2. The count follows the placement:
+on the release 1.7 layout (``r17-3``) there are 68 clusters of 23 cells, 1,564 cells of
+186.4 um2 in all (1.6% of the 100,543 cells), 12, 12, 12 and 11 over the slices and 21 in
+the north strip.
 
 Every input of a spare is tied through its cluster's tie cells, never to a rail, so a
 fix reconnects it in metal alone. NAND, AND-OR, XOR, buffer, inverter and the flop's D,
@@ -1104,16 +1105,16 @@ Release 1.6 closes the two items that release 1.5 kept from release 1.4: every b
 99.7% or more of its registers in its own slice, and every stage that times routed wires
 extracts as sign-off does. Still open:
 
-- The tag compare of banks 0 and 2 and the return hop of bank 2 fall short of release
-  1.3's slack (by 28.0, 54.1 and 36.7 ps). The tag macros of banks 0 and 2 lead their data
-  macros' clocks by about 30 ps less, and bank 2's worst return hop starts at a register
-  that fans out to every skid entry (record of the release 1.6 layout). Every path of both
-  classes keeps more than 135 ps.
+- On the release 1.7 layout the tag compare of banks 0 and 2 and the return hop of bank 1
+  fall short of release 1.3's slack (by 27.8, 68.5 and 2.3 ps). Bank 2's worst tag compare
+  runs from the tag macro's read data to the mask macro's address, and bank 1's worst
+  return hop from a register that fans out to every skid entry (record of the release 1.7
+  layout). Every path of both classes keeps more than 120 ps.
 - Spare reach is measured in a straight line, across macros, which an M2 to M5 fix cannot
   cross (review row P10).
-- The cluster search may centre a cluster over a macro, and legalization then spreads its
-  cells to both sides: on ``r16-4`` clusters 56 and 81 span 39.4 and 37.6 um, against a
-  median of 6.8 um.
+- The cluster search does not keep centres off the macros, and legalization spreads a
+  cluster centred over one to both sides (two clusters over about 38 um on ``r16-4``). On
+  the release 1.7 layout none is spread: the widest spans 6.4 um.
 - Review rows H2 and H10 stay open as the change defines them, and the protocol model now
   shows H2's case (interface specification, section Drain hold on acknowledgment error).
 - The SRAMs have only typical timing views, so every path and figure that touches them is
@@ -1317,10 +1318,10 @@ the 30 ps rule for port registers limits. The tag compare keeps +37.4 ps, so the
 cycles are not the first limit of the next grade. These figures are a timing of the
 909 ps layout, not of a layout made for 833 ps.
 
-On the release 1.6 layout (``r16-4``) the worst class at 833 ps is again the port inputs,
-at -51.1 ps (4,696 endpoints), then the port outputs at -43.7 ps and the lookup port
-compare at -43.1 ps. The bank state improves to -1.2 ps and the tag compare keeps
-+61.5 ps (record of the release 1.6 layout).
+On the release 1.7 layout (``r17-3``) the worst class at 833 ps is again the port inputs,
+at -52.9 ps (4,667 endpoints), then the lookup port compare at -52.2 ps and the port
+outputs at -23.7 ps. The bank state passes with +7.1 ps and the tag compare keeps
++46.5 ps (record of the release 1.7 layout).
 
 Lookup latency
 ~~~~~~~~~~~~~~
@@ -1437,9 +1438,8 @@ EPOCHS   Core flops   Per chain of 63    ``pclk``
 16       33,377       530                81
 =======  ===========  =================  ===========
 
-On the release 1.6 layout (``r16-4``) the chains hold at most 351 flops and the scan wire
-is 92.4 mm. The longest link is 492 um, against 504 um in release 1.4, and it is a
-chain-end link: every ``clk`` chain starts and ends on an ingress data register at the
+On the release 1.7 layout (``r17-3``) the chains hold at most 351 flops and the scan wire
+is 90.7 mm. The longest link is 507 um, and it is a chain-end link: every ``clk`` chain starts and ends on an ingress data register at the
 west scan pins, so a chain whose piece lies under a subtree of bank 3 reaches it across
 the die. It is timed at the 10 ns shift clock and holds at FF like every other link, so
 it stays.

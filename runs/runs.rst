@@ -558,9 +558,52 @@ database. Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - 14,662
+   * - ``r17-1``
+     - ``78a5f3fa0e2b``, the idle-close RTL, layout scripts of ``65a36e7`` (release
+       1.6's)
+     - final: every own check passed, but power 181.67 mW over the 181.6 mW goal; the core
+       reset's pclk first stage 200.3 um from its second stage, 1,280 clock-tree cells and
+       6,989 hold buffers
+     - +23.9
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 14,948
+   * - ``r17-1`` with ``clock_skew`` 67
+     - ``78a5f3fa0e2b``
+     - ECO stage, stopped: the same clock tree as ``r17-1`` to the buffer
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``r17-2``
+     - ``78a5f3fa0e2b``
+     - final: synchronizer first stages moved beside their second stages in the repair
+       stage; power 181.33 mW; sign-off's slack, electrical and clocks passed
+     - +30.9
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 14,631
+   * - ``r17-3``
+     - ``78a5f3fa0e2b``, layout scripts of ``0195407``
+     - final: the move in the scan stitching stage; power 180.53 mW; release layout, rebuilt
+       byte for byte from the committed files
+     - +23.5
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 14,611
 
 Records of the runs that decided something:
 
+- ``release_1_7_layout.rst``: runs ``r17-1`` to ``r17-3``, the synchronizer rule, the bank figures, scan, spares and the headroom at 833 ps
+- ``release_1_7_function.rst``: the locked APB run on the old and the new idle count, and the APB, mutant-proof and four-state reruns
 - ``release_1_6_signoff.rst``: the run with the release bars of release 1.6, the record run and the flow against sign-off
 - ``release_1_6_layout.rst``: runs ``r16-1`` to ``r16-4``, the bank slices, the bank figures, clock, scan, spares and the headroom at 833 ps
 - ``release_1_6_function.rst``: the model, APB, mutant-proof and four-state reruns on the folded RTL, and the lost acknowledgment in the model
