@@ -32,6 +32,14 @@ floorplan). The GDS, netlist, SPEF, timing models and floorplan DEF are new. Its
 these notes are in Release 1.6 below, and its hand-off views and figures come from run
 ``release-9`` (commit ``d7e9351``), whose layout equals that of ``r16-4``.
 
+Release 1.7 mends the idle close (interface specification, section Epochs) and is laid out
+again on the release 1.6 floorplan: the outline, pins, pin order, macro places, power grid,
+period and targets are release 1.6's, and the abstract and the boundary constraints equal
+release 1.6's byte for byte. The GDS, netlist, SPEF and timing models are new, and the
+floorplan DEF differs in net names. Its changes to these notes are in Release 1.7 below,
+and its hand-off views and figures come from run ``release-10`` (commit ``09bbf1e``),
+whose layout equals that of ``r17-3``.
+
 The hand-off views of release 1.4, and every figure below, come from run ``release-7``,
 whose layout is that of run ``r14-5``; its sign-off results are given in the sign-off
 results (Sheathbill-PB sign-off results). Figures that rest on the typical-only SRAM
@@ -260,6 +268,31 @@ A metal-only fix uses them as follows:
   inversion.
 - No cell is added, moved or removed and the fill stays, so only the metal and via
   layers change, which sign-off's frozen base layers then check.
+
+Release 1.7
+-----------
+
+Firmware sees one change: an IDLE_CYCLES written below the idle time already counted closes
+the open epoch within a few cycles, as it would after that many idle cycles, where release
+1.6 waited until its 16-bit count wrapped. The register map is unchanged.
+
+=========================================  ==============  ==============  ==============
+Figure (``release-10``)                      SS              TT              FF
+=========================================  ==============  ==============  ==============
+``clk`` mean insertion                     457.8           349.0           287.4
+``clk`` registers, earliest to latest      433.3 to 495.1  330.7 to 379.3  272.1 to 313.4
+port registers from that mean              -20.4 to +19.5  -15.2 to +9.3   -12.3 to +6.6
+``pclk`` mean insertion                    67.2            49.8            39.6
+=========================================  ==============  ==============  ==============
+
+The arrivals are on sign-off's parasitics, and the mean counts the 22,245 ``clk`` registers
+with the 136 spare flops. The worst clock-tree pin reads 63.5 ps at SS. The two flops of
+each synchronizer stand side by side, so the ``pclk`` tree stays next to the APB registers.
+
+The release carries 68 spare clusters of 23 cells, 1,564 cells in all: 12, 12, 12 and 11
+over the four bank slices and 21 in the north strip (Sheathbill-PB spare clusters, in
+``doc/``), with the mix of release 1.6 below, and every register has a spare of each kind
+within 29.3 um. A metal-only fix changes the layers that Release 1.6 below names.
 
 Release 1.6
 -----------

@@ -781,10 +781,10 @@ worst pin must read 69.8 ps or less at the final stage:
 - the spare flops join their leaves before the tree buffers are sized for the slew, since
   a spare flop joined after it, 85 um from its leaf buffer, read 74.3 ps on ``r16-3``.
 
-On ``r16-4`` the worst pin reads 67.9 ps at SS, at a buffer of the port branch, 7.1 ps below
-the limit. The ``clk`` mean insertion is 441.3 ps at SS and 278.9 ps at FF, against 473.9
-and 299.4 ps for release 1.5 on sign-off's parasitics, so the tree is shallower by one
-fifteenth.
+On the release 1.7 layout (``r17-3``) the worst pin reads 63.5 ps at SS, at a buffer of the
+port branch, 11.5 ps below the limit. The ``clk`` mean insertion is 457.8 ps at SS and
+287.4 ps at FF (441.3 and 278.9 ps on release 1.6, 473.9 and 299.4 ps on release 1.5, all
+on sign-off's parasitics).
 
 Port registers must arrive within 30 ps of the mean. Their clocks are set by
 construction (``runs/port_register_feeds.rst``):

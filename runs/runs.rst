@@ -599,9 +599,21 @@ database. Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - 14,611
+   * - ``release-10``
+     - ``09bbf1e``, release 1.7
+     - make signoff from a fresh clone with --release: SIGNOFF PASS (30 checks, faults 18 of
+       18, record 20 of 20, 58 min); every own check passed; DEF and netlist equal to
+       ``r17-3``
+     - sign-off +24.7
+     - 0
+     - sign-off +10.4
+     - 0
+     - 0
+     - 14,611
 
 Records of the runs that decided something:
 
+- ``release_1_7_signoff.rst``: the run with the release bars of release 1.7 and the flow against sign-off
 - ``release_1_7_layout.rst``: runs ``r17-1`` to ``r17-3``, the synchronizer rule, the bank figures, scan, spares and the headroom at 833 ps
 - ``release_1_7_function.rst``: the locked APB run on the old and the new idle count, and the APB, mutant-proof and four-state reruns
 - ``release_1_6_signoff.rst``: the run with the release bars of release 1.6, the record run and the flow against sign-off

@@ -8,16 +8,16 @@ returns the newest buffered bytes of a line so that the controller can merge rea
 APB holds configuration, status and counters. The block is one flat level,
 `sheathbill_pb`, in ASAP7, with 24 SRAM macros placed among the standard cells, on a
 447.12 x 223.56 um die. The core runs at 1.1 GHz (909 ps) for the DDR5-4400 grade.
-Release 1.6 is a new base layout for every mask, with release 1.5's function: the drain
-hold on an acknowledgment error is now in the RTL, each bank's logic stands in its own
-slice, and the flow times on the same extraction as sign-off. The outline, pins, pin order
-and the abstract are release 1.5's, so the block drops in where release 1.5 stood.
-Release 1.5 added the drain hold in metal alone on the spare cells of release 1.4, and
-release 1.2 is the 1.0 GHz part.
+Release 1.7 mends the idle close, so that an IDLE_CYCLES written below the idle time
+already passed closes the open epoch at once, and is laid out again on the floorplan of
+release 1.6, in which each bank's logic stands in its own slice. The outline, pins, pin
+order, macro places and the abstract are those of release 1.6, so the block drops in
+where release 1.6 stood. Release 1.5 added the drain hold on an acknowledgment error in
+metal alone on the spare cells of release 1.4, and release 1.2 is the 1.0 GHz part.
 
 ![Cells by unit](doc/images/placed.png)
 
-The release 1.6 layout of run release-9 (the layout of r16-4), cells coloured by unit,
+The release 1.7 layout of run release-10 (the layout of r17-3), cells coloured by unit,
 with each bank's slice outlined in magenta: the four slices tile the core west to east,
 each with its data macros at its edges and back to back in its middle, its tag and mask
 macros along the south edge and its logic in the channels between the macros and the band
@@ -27,7 +27,7 @@ after synthesis and are grey.
 
 ![Spare cells](doc/images/spares.png)
 
-The 82 spare clusters of the same layout, by kind, with the 40 um reach of each cluster
+The 68 spare clusters of the same layout, by kind, with the 40 um reach of each cluster
 as a diamond and one cluster enlarged.
 
 ![Routed window](doc/images/routed.png)
@@ -35,6 +35,62 @@ as a diamond and one cluster enlarged.
 A 24 by 16 um window of the routed north strip, M2 to M7. The congestion map of the same
 run is `doc/images/congestion.png`. The pictures are drawn by `flow/picture_units.py`,
 `flow/picture_spares.py`, `flow/picture_routed.py` and the report stage (`make pictures`).
+
+## Release 1.7
+
+Release 1.7 changes one thing in the RTL: the idle count stops at its top value and is
+compared with "at least", so the idle timer expires once IDLE_CYCLES - 1 idle cycles have
+passed, even when firmware writes IDLE_CYCLES below the time already counted (interface
+specification, section Epochs). The bench equals the locked bench, whose `apb` run now
+turns the timer on after 3,000 and after 66,000 idle edges. The layout is made again on
+the release 1.6 floorplan and flow, which now moves each synchronizer's first stage beside
+its second stage before the stitched placement is legalized; the floorplan check holds
+the two within 10 um. The interface specification and the integration notes also state
+the counters' edges, the flush cut, the idle count's start, the epoch gap, the merge
+window and the reset edges as the block has them. The records are
+`runs/release_1_7_function.rst`, `runs/release_1_7_layout.rst` and
+`runs/release_1_7_signoff.rst`, and the release note is Sheathbill-PB release 1.7, in
+`doc/`.
+
+Release 1.7 is signed off by run release-10, `make signoff SIGNOFF_FLAGS=--release` in a
+fresh clone of commit 09bbf1e with an empty build folder (58 min). Its final DEF and
+netlist equal those of the development layout r17-3 byte for byte, and sign-off gave
+**SIGNOFF PASS** with the release bars and an empty pending list: 30 checks passed, among
+them lock, equivalence with the synthesis, goals 11 of 11 (period, cell area, power at
+most 181.6 mW, IR drop), bench 16 of 16, coverage 100% lines and branches, mutants 27 of
+30 and 19 of 20, gate simulation 24 of 24, DRC, LVS, faults 18 of 18 and record 20 of 20;
+frozen, antenna, rebuilt and levels had nothing to judge. Every own check passed on the
+release layout. The sign-off results (in `doc/`) are release-10's.
+
+| Target | Limit | Release 1.6, run release-9 (d7e9351) | Release 1.7, run release-10 (09bbf1e) |
+|---|---|---|---|
+| `clk` period, functional mode | at most 0.909 ns (goal) | 0.909 ns | 0.909 ns |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | +24.7 ps, `wr_data[458]` into an ingress entry | +24.7 ps, `wr_data[269]` into an ingress entry |
+| hold at FF, TT, SS | slack at least 0 | +10.4, +16.3, +21.3 ps | +10.4, +15.0, +16.8 ps |
+| flow against sign-off: setup SS, hold FF, port input | within 1 ps (plan) | 0.1, 0.0 and 0.1 ps | 1.2, 0.04 and 1.2 ps (flow +23.5, +10.4, +23.5 ps): missed, see below |
+| port registers around the mean arrival | 45.5 ps (sign-off), 30 ps (plan) | 15.6 ps; -14.6 to +15.5 ps at SS (own) | 20.4 ps; -20.4 to +19.5 ps at SS (own) |
+| clock-tree pin slew at SS, own clock report | 75 ps | 67.9 ps | 63.5 ps |
+| `clk` mean insertion SS, FF; OCV loss on the worst setup path | - | 441.3, 278.9 ps; 56.6 ps | 457.8, 287.4 ps; 58.5 ps |
+| synchronizer stages apart (own floorplan check) | at most 10 um | 45.9 um (core reset, `pclk` side) | side by side |
+| ingress, drain, epoch gap, lookup latency | 990, 480, 45, 7 | 996, 500, 42, 6 | 996, 500, 42, 6 |
+| static IR drop | 2.5% | 2.34% VDD, 2.23% VSS (estimate) | 2.34% VDD, 2.24% VSS (estimate) |
+| power on the workload at TT | at most 181.6 mW (goal) | 180.9 mW (estimate) | 180.5 mW (estimate) |
+| standard cell area, spares included | at most 15,000 um2 (goal) | 14,661.9 um2 | 14,610.7 um2 |
+| registers of each bank in its slice | at least 90% (own) | 100.0%, 100.0%, 99.8%, 99.7% | 99.9%, 99.9%, 99.8%, 99.9% |
+| spares, reach of the unused spares | every register within 40 um | 1,886 in 82 clusters, 31.7 um worst | 1,564 in 68 clusters, 29.3 um worst |
+| bench, coverage | every run, 90% | 16 of 16, 100% / 100% | 16 of 16, 100% / 100% |
+| mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | 27 of 30, 19 of 20 (four survivors) |
+| gate simulation, faults | every run, every fault | 24 of 24, 17 of 17 | 24 of 24, 18 of 18 |
+| scan chains, longest link | at most 450 flops each | 64, at most 351; 492 um | 64, at most 351; 507 um |
+| outline, pins, pin order, abstract | those of release 1.5 | equal (own base check; the abstract byte for byte) | equal (own base check; the abstract byte for byte) |
+| headroom at 833 ps | - | -51.1 ps, port inputs first | -52.9 ps, port inputs first |
+
+The flow reads setup and the port input 1.2 ps below sign-off on the same path: its final
+stage times SS and FF together and takes one port reference register for both, where
+sign-off takes one a corner (record of the release 1.7 sign-off). The gap is on the safe
+side. The tag compare of banks 0 and 2 and the return hop of bank 1 keep less slack than
+in release 1.3 (record of the release 1.7 layout); every path of both classes keeps more
+than 120 ps.
 
 ## Release 1.6
 
@@ -276,7 +332,7 @@ check passed, and the run with the release bars (30 checks, faults 8 of 8) passe
 
 Each release is rebuilt from its own commit, in a fresh clone with an empty build folder.
 Head has changed the sources of every earlier release, so none of them can be rebuilt
-there. Head's `make signoff` rebuilds and signs off release 1.6.
+there. Head's `make signoff` rebuilds and signs off release 1.7.
 
 | Release | Commit | Command |
 |---|---|---|
@@ -286,39 +342,50 @@ there. Head's `make signoff` rebuilds and signs off release 1.6.
 | 1.3 | 142a879 (design files), 72b1d50 (design files and bench, run release-6), 5a425ea (notes) | `make signoff SIGNOFF_FLAGS=--release` at 72b1d50 or 5a425ea |
 | 1.4 | be3b11c (design files, run release-7), 2aa3229 (notes) | `make signoff SIGNOFF_FLAGS=--release` at be3b11c or 2aa3229, as run release-7 did, or `make signoff-base SIGNOFF_FLAGS=--release` at fdd93ce |
 | 1.5 | fdd93ce (design files, run release-8), 330be2e (notes) | `make signoff SIGNOFF_FLAGS=--release` at fdd93ce, as run release-8 did (`SIGNOFF_FLAGS=--record` renews the record in a run of its own) |
-| 1.6 | d7e9351 (design files, run release-9), later commits (notes) | `make signoff SIGNOFF_FLAGS=--release` at d7e9351 or head, as run release-9 did (`SIGNOFF_FLAGS=--record` renews the record in a run of its own) |
+| 1.6 | d7e9351 (design files, run release-9), 8e74756 (notes) | `make signoff SIGNOFF_FLAGS=--release` at d7e9351 or 8e74756, as run release-9 did |
+| 1.7 | 09bbf1e (design files, run release-10), later commits (notes) | `make signoff SIGNOFF_FLAGS=--release` at 09bbf1e or head, as run release-10 did (`SIGNOFF_FLAGS=--record` renews the record in a run of its own) |
+
+Release 1.5's change files (its RTL and bench patch, spare map, base sums, ECO sign-off
+configuration and planted faults) stay in `eco/release_1_5/`, outside the build and CI.
+They run at fdd93ce, where they sit at the paths that the folder's note lists. The
+metal-only ECO stage (`eco.mk`, `flow/eco_*`) runs only when `ECO_NAME` and `ECO_BASE`
+name a change; the integration notes say how a fix on the release 1.7 base would use it.
 
 ## What is closed and what is open
 
-Closed: release 1.6 is signed off at 909 ps by run release-9 (SIGNOFF PASS with the
-release bars and an empty pending list, commit d7e9351). Every own check passed on the
-release layout: floorplan (every bank 99.7% or more of its registers in its slice, every
-macro pin on a track), base layout (outline, row grid, pins, abstract pins and pin order of
-release 1.5, macros of the release 1.6 floorplan), reset X, SLVT share, scan shift through
-all 64 chains, the clock report in both modes at SS, TT and FF (67.9 ps at worst),
-utilization, the routed lookup latency and the spare reach. The flow's worst setup at SS,
-hold at FF and port input lie within 0.1 ps of sign-off's. The protocol model with a lost
-tail acknowledgment passes, and its planted mistake gives a counterexample (`make model`);
-the APB sweeps, their planted faults, the mutant proofs and the four-state bench and its
-planted fault pass on the folded RTL (`runs/release_1_6_function.rst`), and the flow's
-spare guards catch 7 of 7 bad edits on the release 1.6 stages. Release 1.5 stays signed off
-by run release-8 and release 1.4 by run release-7.
+Closed: release 1.7 is signed off at 909 ps by run release-10 (SIGNOFF PASS with the
+release bars and an empty pending list, commit 09bbf1e). Every own check passed on the
+release layout: floorplan (every bank 99.8% or more of its registers in its slice, every
+macro pin on a track, the two stages of each synchronizer within 10 um), base layout
+(outline, row grid, pins, abstract pins and pin order of release 1.5, macros of the
+release 1.6 floorplan), reset X, SLVT share, scan shift through all 64 chains, the clock
+report in both modes at SS, TT and FF (63.5 ps at worst), utilization, the routed lookup
+latency and the spare reach. The locked bench's idle-close cases fail on the release 1.6
+RTL and on a compare-only mend and pass on release 1.7's; the APB sweeps, their planted
+faults, the mutant proofs and the four-state bench and its planted fault pass on the new
+RTL (`runs/release_1_7_function.rst`), and the flow's spare guards catch 7 of 7 bad edits
+on the release 1.7 stages. Release 1.6 stays signed off by run release-9, release 1.5 by
+run release-8 and release 1.4 by run release-7.
 
-Open, not sign-off items: the tag compare of banks 0 and 2 and the return hop of bank 2
-keep less slack than release 1.3's (by 28.0, 54.1 and 36.7 ps; the tag macros of banks 0
-and 2 lead their data macros by about 30 ps less, and every path of both classes keeps
-more than 135 ps); the spare reach is measured in a straight line, across macros, which an
-M2 to M5 fix cannot cross (review row P10), and two spare clusters centred over macros
-are spread over about 38 um (the median spans 6.8 um); DRAIN_HELD stays 0 while a line read ahead
-waits for a tail that cannot retire, which the protocol model now shows and no bench run
-reaches, and every CONTROL write sets bit 2 (review rows H2 and H10); the five mutant
-survivors (none in the drain hold) listed in `tb/README.rst` and the release 1.6 function
-record; the APB edge rule, which the bench checks only through ACK_ERRORS and ACK_ERROR and
-only as simulation gives it; the drain's guard against issuing while a write of its epoch
-is in a bank pipeline, which no bench run reaches; the SRAM views, which are typical-only,
-so timing through the macros, power, IR drop and the timing models are estimates; the scan
-wire after routing, not measured net by net. `runs/signoff.csv` still holds the figures of
-release 1.5's ECO configuration, which head no longer has.
+Open, not sign-off items: the flow's final stage reads setup and the port input 1.2 ps
+below sign-off, over the plan's 1 ps, because it times SS and FF in one session against
+one port reference register; the tag compare of banks 0 and 2 and the return hop of bank
+1 keep less slack than release 1.3's (by 27.8, 68.5 and 2.3 ps; every path of both
+classes keeps more than 120 ps); the tree builder gave slice 2 a branch of 143 buffers on
+the first release 1.7 layout against 72 on the release layout, for reasons inside the
+builder that were not traced; the spare reach is measured in a straight line, across
+macros, which an M2 to M5 fix cannot cross (review row P10), and the cluster search does
+not keep centres off the macros (no cluster is spread on this layout); DRAIN_HELD stays 0
+while a line read ahead waits for a tail that cannot retire, which the protocol model
+shows and no bench run reaches, and every CONTROL write sets bit 2 (review rows H2 and
+H10); the four mutant survivors listed in the release 1.7 function and sign-off records;
+the APB edge rule, which the bench checks only through ACK_ERRORS and ACK_ERROR and only as
+simulation gives it; the drain's guard against issuing while a write of its epoch is in a
+bank pipeline, which no bench run reaches; the SRAM views, which are typical-only, so
+timing through the macros, power, IR drop and the timing models are estimates; the scan
+wire after routing, not measured net by net. `make proofs`, `make endpoint-slack` and the
+protocol models were not run on release 1.7. `runs/signoff.csv` still holds the figures of
+release 1.5's ECO configuration, which head no longer signs off.
 
 The closure of release 1.0 from the baseline run on the freeze layout is recorded in
 `runs/`: the baseline sign-off (`runs/baseline_signoff.rst`), the port register feeds
@@ -335,9 +402,10 @@ runs table (`runs/runs.rst`). The ECO stage's guards were seen to fail on bad in
 | `tb/` | testbench, reference model, scoreboard and the macro and cell simulation models |
 | `constraints/` | SDC for the functional and scan shift modes, and the views' constraints |
 | `flow/` | layout stages as OpenROAD Tcl scripts, one per stage, the bank slices (`slices.csv`) and the metal-only ECO stage |
+| `eco/` | release 1.5's change files, kept outside the build and CI; they run at fdd93ce |
 | `tools/` | synthesis script and the make includes of the team's tools (see `tools/README.rst`) |
 | `signoff/` | sign-off configurations (the layout and the mutant proofs), the locked limits and the pending list |
-| `checks/` | the project's own checks: floorplan, slice and scan targets, base layout against release 1.5 and the release 1.6 macro places, reset X, SLVT share, scan shift, clock report, utilization, routed lookup latency, spare reach, GDS layers against a release, pin order and view read-back |
+| `checks/` | the project's own checks: floorplan, slice, synchronizer and scan targets, base layout against release 1.5 and the release 1.6 macro places, reset X, SLVT share, scan shift, clock report, utilization, routed lookup latency, spare reach, GDS layers against a release, pin order and view read-back |
 | `tests/cases/` | bad inputs that each own check must fail on, planted by sign-off at a release, and the flow's spare guard cases |
 | `tests/faults/` | planted RTL faults that the bench's APB test and the four-state member-gate assertions must fail on (patches, not design changes) |
 | `model/` | Murphi models of the epoch protocol and the bank pipeline |
@@ -368,7 +436,7 @@ project's own checks on the final layout; `SIGNOFF_FLAGS=--record` renews
 takes the two only in separate runs). The functional
 ECO stage (`eco.mk`) is kept for the next metal-only change to a released layout. It
 runs only when `ECO_NAME` names a patch and a spare map in `eco/` and `ECO_BASE` the sums
-of the base layout (integration notes, section Metal-only fixes on the release 1.6 base);
+of the base layout (integration notes, section Metal-only fixes on the release 1.7 base);
 no change is open at head. Other targets: `make synth`,
 `make place`, `make final`, `make gds`, `make retime` (a routed layout timed at another
 `clk` period, by path class), `make views` (GDS, abstract, SS/TT/FF timing
