@@ -88,7 +88,7 @@ Open items
 What was not run
 ----------------
 
-- ``make proofs``, ``make endpoint-slack`` and the protocol models were not run on release
-  1.7.
+- The proofs, the protocol models and ``make endpoint-slack`` ran outside the release run
+  (records of the release 1.7 function and layout).
 - The path slack by bank is the flow's timer on sign-off's parasitics at SS, not sign-off's
   own report.

@@ -47,6 +47,10 @@ sign-off, bench, coverage   pass      bench 16 of 16, coverage 3 of 3 items (``s
 ``make bench-sim-all``      pass      12 of 12 runs, no failed assertion                        7 s
 ``make bench-sim-fault``    pass      the planted member-row fault fails ``reset_core`` with    1 s
                                       332 failed assertions, as it must
+``make proofs``             pass      the three proofs pass and their three broken copies       665 s
+                                      fail, on the sources of ``2c71b3c``
+``make model``              pass      13 of 13 runs as expected, 5 pass and 8 give their        344 s
+                                      counterexample
 ==========================  ========  =======================================================  =======
 
 The mutants are drawn from the RTL, so the changed ingress draws another set. The control
@@ -55,7 +59,8 @@ mutant on the idle count's clear (``arrive || !head_nonempty`` inverted) is caug
 clock of bank 2's merge gate, bit 168 of bank 1's tag write data and the tag enable of
 bank 0 held high. Bit 2 of the reset value of the ingress age is now proved equivalent.
 
-Not rerun: the protocol models (``make model``), which model the idle timer as a close
-that may come whenever the open epoch holds a line and read no RTL, and the proofs of
-``make proofs``, whose logic (removed ports and membership row gates) the change does not
-touch.
+The protocol models read no RTL: they model the idle timer as a close that may come
+whenever the open epoch holds a line. Their passing runs keep release 1.6's state counts
+(``epoch`` 3,915,838, ``epoch_hold`` 876,310, ``epoch_hold_lost_ack`` 1,190,030,
+``bank_contention`` 767,082, ``bank_park`` 1,526,830). This machine had no Rumur, so
+``make model`` ran after Debian's ``rumur`` was installed, as the README asks.

@@ -97,7 +97,9 @@ and bank 1's return hop from ``ret_drain`` to a drain skid entry's clock-gate en
 Clock, scan and spares
 ----------------------
 
-The derates take 58.5 ps from the worst setup path at SS (``make ocv-loss``:
+``make endpoint-slack`` reads 49,245 endpoints at SS: worst +23.1 ps, 10% at +92.3 ps,
+25% at +279.1 ps and the median at +426.4 ps (the flow's timer, port references chosen at
+SS alone). The derates take 58.5 ps from the worst setup path at SS (``make ocv-loss``:
 ``wr_data[269]`` into an ingress entry, +24.7 ps derated and +83.2 ps without, with the
 port reference chosen at SS alone), against 56.6 ps on ``r16-4``. The 64 chains hold at
 most 351 flops. The longest scan link is 507 um (492 on ``r16-4``), again a link from a

@@ -93,4 +93,6 @@ age, is now proved equivalent.
 What was not run
 ----------------
 
-- ``make proofs`` and ``make endpoint-slack`` were not run on release 1.7.
+- The proofs and the protocol models ran on head after the release run (record of the
+  release 1.7 function), and ``make endpoint-slack`` on ``r17-3`` (record of the release
+  1.7 layout), not inside ``release-10``.

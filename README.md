@@ -363,9 +363,10 @@ report in both modes at SS, TT and FF (63.5 ps at worst), utilization, the route
 latency and the spare reach. The locked bench's idle-close cases fail on the release 1.6
 RTL and on a compare-only mend and pass on release 1.7's; the APB sweeps, their planted
 faults, the mutant proofs and the four-state bench and its planted fault pass on the new
-RTL (`runs/release_1_7_function.rst`), and the flow's spare guards catch 7 of 7 bad edits
-on the release 1.7 stages. Release 1.6 stays signed off by run release-9, release 1.5 by
-run release-8 and release 1.4 by run release-7.
+RTL (`runs/release_1_7_function.rst`), as do the proofs and the protocol models, and the
+flow's spare guards catch 7 of 7 bad edits on the release 1.7 stages. Release 1.6 stays
+signed off by run release-9, release 1.5 by run release-8 and release 1.4 by run
+release-7.
 
 Open, not sign-off items: the flow's final stage reads setup and the port input 1.2 ps
 below sign-off, over the plan's 1 ps, because it times SS and FF in one session against
@@ -383,8 +384,7 @@ the APB edge rule, which the bench checks only through ACK_ERRORS and ACK_ERROR 
 simulation gives it; the drain's guard against issuing while a write of its epoch is in a
 bank pipeline, which no bench run reaches; the SRAM views, which are typical-only, so
 timing through the macros, power, IR drop and the timing models are estimates; the scan
-wire after routing, not measured net by net. `make proofs`, `make endpoint-slack` and the
-protocol models were not run on release 1.7. `runs/signoff.csv` still holds the figures of
+wire after routing, not measured net by net. `runs/signoff.csv` still holds the figures of
 release 1.5's ECO configuration, which head no longer signs off.
 
 The closure of release 1.0 from the baseline run on the freeze layout is recorded in
